@@ -1,0 +1,311 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, stream, packets, registers and TX frames
+.. ============================================================================
+
+===============================
+Kirtle-NPA Interface
+===============================
+
+1. Ports
+========
+
+The block has the following ports. Times are at the pins. RX budgets count from
+the rising edge of the lane's own RCLK at its pin, and TX budgets from the rising
+edge of ``tclk`` at its pin.
+
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| Port          | Dir | Width | Clock   | Use                                                           |
++===============+=====+=======+=========+===============================================================+
+| ``aclk``      | in  | 1     |         | core clock, 909 ps                                            |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``rst_n``     | in  | 1     | async   | block reset, active low                                       |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``scan_mode`` | in  | 1     | static  | 1 switches every RCLK lane to ``aclk``                        |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``scan_en``   | in  | 1     | aclk    | scan shift enable, also the clock gates' test enable          |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``scan_in``   | in  | 8     | aclk    | scan chain inputs                                             |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``scan_out``  | out | 8     | aclk    | scan chain outputs                                            |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``rclk0``     | in  | 1     |         | reader 0 lane clock, 909 ps                                   |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``rx0_data``  | in  | 32    | rclk0   | reader 0, four 8-bit signed samples                           |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``rclkc``     | in  | 1     |         | control lane clock, 909 ps                                    |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``rxc_tbit``  | in  | 8     | rclkc   | tentative bits, four per track                                |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``rxc_valid`` | in  | 1     | rclkc   | sample valid                                                  |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``rxc_pkt``   | in  | 1     | rclkc   | packet flag                                                   |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``rclk1``     | in  | 1     |         | reader 1 lane clock, 909 ps                                   |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``rx1_data``  | in  | 32    | rclk1   | reader 1, four 8-bit signed samples                           |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``tclk``      | out | 1     |         | forwarded TX clock, ``aclk`` divided by two                   |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``tx_data``   | out | 16    | tclk    | TX word                                                       |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``tx_valid``  | out | 1     | tclk    | TX word valid                                                 |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+| ``tx_resp``   | out | 1     | tclk    | TX word belongs to a register response                        |
++---------------+-----+-------+---------+---------------------------------------------------------------+
+
+The following table gives the timing at the pins.
+
++--------------------+---------------------------------------------+----------+----------+
+| Ports              | Reference                                   | Min (ps) | Max (ps) |
++====================+=============================================+==========+==========+
+| ``rx0_*``          | input delay against ``rclk0`` at its pin    | 410      | 500      |
++--------------------+---------------------------------------------+----------+----------+
+| ``rxc_*``          | input delay against ``rclkc`` at its pin    | 410      | 500      |
++--------------------+---------------------------------------------+----------+----------+
+| ``rx1_*``          | input delay against ``rclk1`` at its pin    | 410      | 500      |
++--------------------+---------------------------------------------+----------+----------+
+| ``tx_*``           | output delay against ``tclk`` at its pin    | -500     | 700      |
++--------------------+---------------------------------------------+----------+----------+
+| all other ports    | 25% of the clock period, either mode        | 0        | 25%      |
++--------------------+---------------------------------------------+----------+----------+
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF.
+
+2. RX stream
+============
+
+2.1 Lane words
+--------------
+
+Each lane is captured on the rising edge of its own RCLK. Word i of a lane is
+the value at its i-th RCLK edge. Sample k of a word is the k-th in time, with
+k = 0 the earliest. The fields are as follows.
+
++---------------------+--------------------------------------------------------------+
+| Field               | Meaning                                                      |
++=====================+==============================================================+
+| ``rx0_data[8k+7:8k]`` | sample k of reader 0, signed                               |
++---------------------+--------------------------------------------------------------+
+| ``rx1_data[8k+7:8k]`` | sample k of reader 1, signed                               |
++---------------------+--------------------------------------------------------------+
+| ``rxc_tbit[k]``     | tentative bit of track 0 at sample k, 1 means +1, 0 means -1 |
++---------------------+--------------------------------------------------------------+
+| ``rxc_tbit[4+k]``   | tentative bit of track 1 at sample k                         |
++---------------------+--------------------------------------------------------------+
+
+The control lane's flags give the kind of a word.
+
++---------------+-------------+---------+-----------------------------------------------------+
+| ``rxc_valid`` | ``rxc_pkt`` | Kind    | Use                                                 |
++===============+=============+=========+=====================================================+
+| 1             | 0           | sample  | one covariance vector, counted in the window        |
++---------------+-------------+---------+-----------------------------------------------------+
+| 1             | 1           | marker  | alignment marker, both reader lanes carry           |
+|               |             |         | ``32'h5AC3_3CA5`` in the same word                  |
++---------------+-------------+---------+-----------------------------------------------------+
+| 0             | 1           | packet  | one configuration word on ``rx0_data``              |
++---------------+-------------+---------+-----------------------------------------------------+
+| 0             | 0           | idle    | gap word, its samples and bits enter the histories  |
++---------------+-------------+---------+-----------------------------------------------------+
+
+Idle and sample words shift the sample and bit histories. Marker and packet
+words do not. The equalizer must therefore send, in the last idle word before
+a sector, the four samples and bits that precede the sector's first sample
+(the lead-in word). The noise of idle words is computed but never correlated,
+accumulated or counted.
+
+2.2 Gaps and markers
+--------------------
+
+The equalizer must send a marker at the start of every gap between sectors,
+ahead of any packet, and after reset. The block aligns the three lanes on the
+marker. Until alignment, no word is used.
+
+Alignment proceeds as follows. Each lane discards words until a marker is at
+the head of its FIFO, and then holds it. When all three lanes hold a marker,
+the aligner waits one more ACLK cycle, so that every lane keeps one spare
+visible word, and then consumes the three markers together. From then on the
+three lanes are read in lockstep, one word per ACLK cycle. A marker that is
+found in lockstep on all three lanes is consumed as a gap word. A control-lane
+marker without the marker word on both reader lanes, a FIFO underflow or a
+FIFO overflow sets its sticky bit in ``STATUS``, stops the data path, and
+starts a new alignment at the next marker.
+
+A false marker can be seen during alignment when a reader lane's sample word
+equals the marker word. The lanes then misalign, and the next marker is seen
+as lost, which starts a new alignment.
+
+2.3 Stream position
+-------------------
+
+After alignment, each word leaves the aligner in one ACLK cycle, its stream
+position p. Every latency in this document counts from p. Marker words and
+cycles without alignment carry no word.
+
+3. Configuration packets
+========================
+
+A packet word has the following fields.
+
++-------------+-----------------------------------------------+
+| Bits        | Field                                         |
++=============+===============================================+
+| ``[31:28]`` | opcode: ``4'h1`` write, ``4'h2`` read         |
++-------------+-----------------------------------------------+
+| ``[27:16]`` | register address                              |
++-------------+-----------------------------------------------+
+| ``[15:0]``  | write data, ignored for reads                 |
++-------------+-----------------------------------------------+
+
+A packet with any other opcode is ignored and counted in ``BAD_PKT_COUNT``.
+A write at stream position p takes effect at the end of cycle p, so that a word
+at p+1 sees it. A read samples the register in cycle p+1. Writes to read-only
+and unmapped addresses are ignored. Reads of unmapped addresses return 0.
+
+Each read is answered by a response of two TX words. The response queue holds
+four entries in request order. The interface allows one read per four ACLK
+cycles and four outstanding responses. A read that finds all four entries in
+use is dropped, counted in ``READ_DROP_COUNT`` and flagged in ``STATUS[4]``.
+An entry is freed when its second TX word is launched.
+
+4. Registers
+============
+
+Registers are 16 bits wide. Narrower fields read zero-extended, and taps
+read sign-extended. The following table lists them.
+
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| Address         | Name                | Access      | Reset   | Meaning                                                   |
++=================+=====================+=============+=========+===========================================================+
+| ``0x000``       | ``ID``              | RO          | 0x4E50  | block identifier                                          |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x001``       | ``STATUS``          | RO, W1C     | 0       | [0] aligned (live), [1] underflow, [2] overflow,          |
+|                 |                     |             |         | [3] marker lost, [4] read dropped, [5] pivot fault,       |
+|                 |                     |             |         | [6] accumulator overflow; [6:1] sticky                    |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x002``       | ``LANE_RESET``      | WO, pulse   | 0       | [0] lane 0, [1] lane C, [2] lane 1; reads give the        |
+|                 |                     |             |         | active pulses                                             |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x004``       | ``WINDOW_LEN``      | RW, close   | 4096    | window length in sample words, clamped to 4096 to 16384   |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x005``       | ``LAMBDA``          | RW, close   | 3       | [2:0] history blend shift                                 |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x006``       | ``STEP``            | RW, close   | 8       | [3:0] target adaptation step shift                        |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x007``       | ``PHASE``           | RW, close   | 0       | [1:0] sample of the word that forms the vector            |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x008``       | ``DEFAULT_VAR``     | RW          | 0x0100  | default noise variance, upper 16 of 24 bits               |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x010-0x01B`` | ``TAP``             | RW, at once | 0       | tap g[r][t][j] at 0x010 + 6r + 3t + j, 10-bit signed,     |
+|                 |                     |             |         | two fraction bits                                         |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x020``       | ``WINDOW_COUNT``    | RO          | 0       | windows closed                                            |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x021``       | ``SOLVE_CYCLES``    | RO          | 0       | cycles from the last close to its last coefficient write  |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x022``       | ``DROP_COUNT``      | RO          | 0       | vectors dropped for solver accesses                       |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x023``       | ``SKIP_COUNT``      | RO          | 0       | conditions skipped for no hits or overflow                |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x024``       | ``PIVOT_COUNT``     | RO          | 0       | conditions with a pivot at or below zero                  |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x025``       | ``READ_DROP_COUNT`` | RO          | 0       | register reads dropped                                    |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x026``       | ``SET_COUNT``       | RO          | 0       | predictor sets started on TX                              |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x027``       | ``BAD_PKT_COUNT``   | RO          | 0       | packets with an unknown opcode                            |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x040-0x05F`` | ``HIT_COUNT``       | RO          | 0       | hits of condition c in region g at 0x040 + 16g + c        |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x060``       | ``OVF_FLAGS0``      | RO          | 0       | accumulator overflow of region 0, one bit per condition   |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x061``       | ``OVF_FLAGS1``      | RO          | 0       | the same for region 1                                     |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x062``       | ``HIST_VALID``      | RO          | 0       | history valid, one bit per condition                      |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+| ``0x800-0x9FF`` | ``COEF``            | RO          |         | coefficient store word addr[8:2], 16-bit part addr[1:0]   |
++-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
+
+Counters are 16 bits and wrap. A field marked "close" holds the written value
+until the next window close. At each close the active copy is loaded from it,
+and the window that then starts uses that copy throughout: its length, its
+sample phase, the step of its own tap update at its close, and the lambda of
+its own solve. Reads return the written value.
+
+5. TX frames
+============
+
+``tclk`` is ``aclk`` divided by two. One TX word is launched per ``tclk``
+period, on the ``aclk`` edge on which ``tclk`` falls, so the detector samples it
+on the next rising edge of ``tclk``. ``tclk``, ``tx_valid`` and ``tx_resp`` are
+low while the block is in reset.
+
+A predictor set is a header word and 256 data words with ``tx_resp`` low. The
+header is ``{4'hA, SET_COUNT[11:0]}``. The data words run over conditions 0 to
+15, readers 0 and 1 within a condition, coefficient words 0 and 1 within a
+reader, and 16-bit parts 0 to 3 within a word, with bits 15:0 first. Each
+reader's five 24-bit values are packed as value i at bits 24i+23 to 24i of a
+128-bit pair, word 0 being bits 63:0 and bits 127:120 zero. The values are, in
+order: own-reader lag-1 tap, other-reader lag-1 tap, own-reader lag-2 tap,
+other-reader lag-2 tap, and residual noise variance.
+
+A register response is two words with ``tx_resp`` high: ``{opcode, address}``
+and then the data. It is inserted between stream words as soon as it is ready.
+
+``tx_valid`` stays high from a set's header to its last data word, inserted
+responses included. At least one word time with ``tx_valid`` low precedes every
+header, after reset and between sets. A ``tclk`` rise with ``tx_valid`` low
+therefore ends a set for the detector, and a set cut short by a reset can be
+discarded.
+
+6. Shared resources
+===================
+
+Where requests meet on one address or resource, the outcome is as follows.
+
++------------------------------------------+-------------------------------------------------------------------+
+| Requests                                 | Outcome                                                           |
++==========================================+===================================================================+
+| Vectors on one covariance row at         | Every vector is added exactly once, in stream order. A vector one |
+| distances 1 to 5                         | ahead is forwarded by the add loop, two to four ahead by the sum  |
+|                                          | and history registers, five ahead from the macro.                 |
++------------------------------------------+-------------------------------------------------------------------+
+| Solver access against a vector           | The vector in that slot is dropped and counted in ``DROP_COUNT``. |
+|                                          | The slots are fixed: after a window whose last sample is at t,    |
+|                                          | the sample words at t + 7 + 240c + {0, 1, 120}, c = 0 to 15.      |
++------------------------------------------+-------------------------------------------------------------------+
+| Coefficient store: solver, TX stream,    | The solver is served first, then the stream, then register        |
+| register reads                           | reads. A set on TX is never paused for it.                        |
++------------------------------------------+-------------------------------------------------------------------+
+| Register read of the set being written   | Either the old or the new value is returned (order free).         |
++------------------------------------------+-------------------------------------------------------------------+
+| Reads against the response queue         | See section 3: in order, a read that finds the queue full is      |
+|                                          | dropped and counted.                                              |
++------------------------------------------+-------------------------------------------------------------------+
+| Tap write against the close update       | A write at t+1 to t+4 after the window's last sample t keeps its  |
+|                                          | value, and its correlator holds only later products. A write at   |
+|                                          | t or earlier gets the close update on top.                        |
++------------------------------------------+-------------------------------------------------------------------+
+| Register write against the window close  | A write at t or earlier takes effect at that close, a later one   |
+|                                          | at the next.                                                      |
++------------------------------------------+-------------------------------------------------------------------+
+| Response against a set on TX             | The response is inserted between two set words, with ``tx_valid`` |
+|                                          | kept high.                                                        |
++------------------------------------------+-------------------------------------------------------------------+
+
+7. Resets
+=========
+
+``rst_n`` resets the whole block. It must be held low for at least 16
+``aclk`` cycles with ``aclk`` and all three RCLKs running. It is sampled by a
+two-flop synchronizer in each clock domain, so its assertion and release both
+take effect on a clock edge. No port accepts a word while the logic behind it
+is in reset. After reset the block needs a marker before it uses any word.
+
+Each RX lane also has a reset of its own, a 16-cycle pulse started by writing
+its bit in ``LANE_RESET``. It resets the lane's RCLK logic and FIFO, holds the
+lane's ACLK read side in reset for 8 more cycles, and returns the aligner to
+alignment. Samples and packets resume at the next marker. Note that a reset of
+lane C or lane 0 takes away the packet path until that marker, so the
+equalizer must send one after it.

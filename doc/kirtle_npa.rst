@@ -1,0 +1,319 @@
+.. ============================================================================
+.. kirtle_npa.rst
+.. Kirtle-NPA block specification
+.. ============================================================================
+
+==============================
+Kirtle-NPA Specification
+==============================
+
+1. Design
+=========
+
+Kirtle-NPA adapts the two-dimensional target and the per-condition noise
+predictors of a two-dimensional magnetic recording read channel. Two readers
+span two adjacent tracks. Each ``aclk`` cycle the equalizer sends four 8-bit
+samples per reader and the pre-detector's tentative bits for both tracks. The
+block subtracts the target from every sample, adapts the target by LMS,
+accumulates the joint noise covariance per bit condition, and solves each
+condition for a cross-track noise predictor. The predictor sets and register
+responses stream to the detector on TX.
+
+The block is one flat level, ``kirtle_npa``, in ASAP7 at 1.1 GHz (909 ps), with
+about 50,000 cells and nine SRAM macros. Ports, packets, registers and TX frames
+are given in Kirtle-NPA Interface. The solver's formats and schedule are given
+in Kirtle-NPA Solver.
+
+The units and their clocks are listed in the following table.
+
++---------------------------+----------+------------------------------------------------------------+
+| Unit                      | Clock    | Function                                                   |
++===========================+==========+============================================================+
+| RX lane (three)           | RCLK     | capture flops, 8-entry FIFO, Gray write pointer            |
++---------------------------+----------+------------------------------------------------------------+
+| RX align                  | aclk     | FIFO read sides, lane alignment on the marker              |
++---------------------------+----------+------------------------------------------------------------+
+| Configuration             | aclk     | packet decode, registers, status, response queue           |
++---------------------------+----------+------------------------------------------------------------+
+| Window control            | aclk     | window count, active copies of the close registers         |
++---------------------------+----------+------------------------------------------------------------+
+| Noise generator           | aclk     | eight noise samples per word, target subtraction           |
++---------------------------+----------+------------------------------------------------------------+
+| Target adaptation         | aclk     | 12 correlators, tap update at each close                   |
++---------------------------+----------+------------------------------------------------------------+
+| Covariance accumulator    | aclk     | vector former, 21-column product array, row pipeline       |
++---------------------------+----------+------------------------------------------------------------+
+| Solver                    | aclk     | blend, 2x2-block Cholesky on one two-stage MAC             |
++---------------------------+----------+------------------------------------------------------------+
+| Coefficient store         | aclk     | 128x64 macro, active and shadow sets, arbiter              |
++---------------------------+----------+------------------------------------------------------------+
+| TX                        | aclk     | framer, TCLK divider, launch flops                         |
++---------------------------+----------+------------------------------------------------------------+
+
+2. Data path
+============
+
+2.1 Histories
+-------------
+
+Bits map to +1 for 1 and -1 for 0. Idle and sample words shift the sample
+and bit histories, so a_t[k-1] and a_t[k-2] of a word's first samples come
+from the previous idle or sample word. Marker and packet words leave the
+histories alone. A sample word is one with ``rxc_valid`` high and ``rxc_pkt``
+low.
+
+2.2 Noise generator
+-------------------
+
+For reader r and sample k, in quarter units,
+
+   e = 4 y_r[k] - sum over t = 0, 1 and j = 0, 1, 2 of g[r][t][j] a_t[k-j]
+
+and the noise is n_r[k] = sat7(e >>> 2), where sat7 clamps to -64 to 63 and
+>>> is an arithmetic shift. Taps g are 10-bit signed with two fraction bits.
+The noise of the word at stream position p uses the taps as they stand in cycle
+p, and it is registered in two stages, so it is available in cycle p+2.
+
+2.3 Target adaptation
+---------------------
+
+Each of the 12 correlators c[r][t][j] adds n_r[k] a_t[k-j] over the four
+samples of every sample word, saturating at 24 bits. Products of the word at p
+enter the correlators at the end of cycle p+3. When a window closes with its
+last sample at t, every tap takes g = sat10(g + (c >>> s)) at the end of cycle
+t+4, where s is the window's step, and every correlator restarts with the
+products of the word at t+1. The new taps are used for words from t+5.
+
+A tap written by a packet at p takes the new value at the end of cycle p, and
+its correlator is cleared at the end of cycle p+3, so that it holds only
+products of later words. A write at t+1 to t+4 cancels that tap's close
+update. On a shared edge the write wins.
+
+2.4 Covariance vector
+---------------------
+
+Each sample word gives one vector at the sample k set by ``PHASE``:
+
+   v = [n_0[k], n_0[k-1], n_0[k-2], n_1[k], n_1[k-1], n_1[k-2]]
+
+with the condition c = {b_0[k], b_0[k-1], b_1[k], b_1[k-1]}, a 4-bit number
+with b_0[k] as its most significant bit. The 21 products v_i v_j with i <= j
+form the row entries in the order (0,0), (0,1) to (0,5), (1,1) to (1,5), and
+so on to (5,5).
+
+3. Covariance accumulator
+=========================
+
+3.1 Rows and regions
+--------------------
+
+A row holds the 21 entries of one condition, 24 bits each, 504 bits in all.
+Entry e occupies bits 24e+23 to 24e of the row, and macro m holds bits 64m+63
+to 64m, so that the eight ``fakeregfile_64x64`` macros hold one row per
+address. Bits 504 to 511 are written as zero. The address is {region,
+condition}. Regions 0 and 1 alternate as the accumulating window and the
+window being solved, region 2 holds the smoothed history, and region 3 is not
+used. An entry wraps on overflow and sets the sticky overflow flag of its
+condition and region, which makes that window invalid for the solver.
+
+3.2 Pipeline
+------------
+
+With 21 product columns (``PA_COLS`` = 21) one vector enters per cycle. The
+stages are as follows.
+
++-------+--------------------------------------------------------------------------+
+| Stage | Work                                                                     |
++=======+==========================================================================+
+| C0    | vector and condition registered (cycle p+3), read address to the macros  |
++-------+--------------------------------------------------------------------------+
+| C1    | macro read, first product stage                                          |
++-------+--------------------------------------------------------------------------+
+| C2    | read data and products registered, in-flight sums selected by address,   |
+|       | youngest first                                                           |
++-------+--------------------------------------------------------------------------+
+| C3    | sum = (previous vector on the same address ? sum register : C2           |
+|       | selection) + product, registered                                         |
++-------+--------------------------------------------------------------------------+
+| C4    | sum register drives the macro write port                                 |
++-------+--------------------------------------------------------------------------+
+| C5    | macro write edge, five cycles after C0                                   |
++-------+--------------------------------------------------------------------------+
+
+A read at the C1 edge does not see the writes of the four vectors ahead of it.
+The vector one ahead is forwarded by the C3 loop, a 24-bit add and a 2:1 mux,
+which closes in one cycle. The vectors two to four ahead are forwarded from the
+sum register and two history registers by the C2 selection. A same-edge read and
+write on one address returns the old data. Other values of ``PA_COLS`` are
+rejected at elaboration, because 21 columns are needed for one vector per
+cycle and trial synthesis placed the block near its cell estimate at that
+width.
+
+3.3 Window control
+------------------
+
+A window is ``WINDOW_LEN`` sample words. The window's last sample word at t
+closes it. At cycle t+4 (the close) the regions swap, and the first-hit mask,
+hit counters and overflow flags of the new accumulating region clear, so that
+the first hit of each condition adds to zero. Words up to t are accumulated in
+the old region and later words in the new one. The hit counter of each
+condition and region counts accumulated vectors in 16 bits.
+
+3.4 Solver accesses
+-------------------
+
+The solver uses every covariance macro for three cycles per condition. Its
+slot for condition c begins at the close plus 6 + 240c. It reads the window row
+in the first cycle of the slot, the history row in the second, and writes the
+new history row on the write port freed by the vector dropped in cycle 120 of
+the slot. The vectors of those three cycles are dropped and counted. In stream
+positions, after a window whose last sample is at t, the sample words at
+t + 7 + 240c + {0, 1, 120} are dropped. They still count toward the window's
+length. Six cycles after the close the last writes of the closed window have
+landed, so the first solver read sees them.
+
+4. Solver and coefficient store
+===============================
+
+For each condition in turn, the solver normalises the window row by its hit
+count, blends it into the history, writes the history back, and factors it by
+2x2-block Cholesky on one two-stage 24-bit multiply-add unit with a reciprocal
+square root. Kirtle-NPA Solver gives the formats and the schedule. Each
+condition has a fixed slot of 240 cycles, so that all 16 are processed 6 + 16
+x 240 = 3,846 cycles after the close, within the 4,000-cycle target.
+
+A condition with no hits or with an overflowed window keeps its history and
+its coefficients, and is counted in ``SKIP_COUNT``. A condition whose history is
+not yet valid takes the normalised window as its history. A pivot at or below
+zero keeps the previous coefficients, sets ``STATUS[5]`` and is counted in
+``PIVOT_COUNT``. A condition that keeps its coefficients copies its four words
+from the active set to the shadow set inside its slot.
+
+The ``fakeram7_128x64`` coefficient store holds two sets of 16 conditions, two
+readers and two words. The word address is {set, condition, reader, word}.
+After reset the solver writes both sets with zero taps and a variance of
+``{DEFAULT_VAR, 8'h00}``, and the active set is streamed once. When all 16
+conditions of a solve are processed and the stream of the active set has
+finished, the sets swap and the new active set streams out. The arbiter serves
+the solver first, then the stream, then register reads.
+
+5. Clocks
+=========
+
+The clocks are listed in the following table.
+
++----------------+------------+------------------------------------+----------------------------------------+
+| Clock          | Period     | Source                             | Sinks                                  |
++================+============+====================================+========================================+
+| ``aclk``       | 909 ps     | ``aclk`` pin                       | core flops, clock gates, nine macros   |
++----------------+------------+------------------------------------+----------------------------------------+
+| ``rclk0``,     | 909 ps     | own pin                            | the lane's capture and FIFO flops      |
+| ``rclk1``,     |            |                                    |                                        |
+| ``rclkc``      |            |                                    |                                        |
++----------------+------------+------------------------------------+----------------------------------------+
+| ``tclk_div``   | 1,818 ps   | buffer after the divider flop      | none, master of ``tclk``               |
++----------------+------------+------------------------------------+----------------------------------------+
+| ``tclk``       | 1,818 ps   | ``tclk`` pin                       | none, forwarded                        |
++----------------+------------+------------------------------------+----------------------------------------+
+| ``aclk`` in    | 5 ns       | ``aclk`` pin                       | every flop, through the test clock     |
+| ``shift``      |            |                                    | muxes                                  |
++----------------+------------+------------------------------------+----------------------------------------+
+
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps. RCLK and
+``aclk`` come from one PLL at an unknown phase, so they are asynchronous, and the
+FIFO level does not drift. Gray pointers and FIFO words cross with a maximum
+delay of one ``aclk`` period. ``tclk`` is synchronous to ``aclk``.
+
+5.1 TX timing
+-------------
+
+The divider flop near the east edge toggles every ``aclk`` cycle and drives the
+``tclk`` pin through one buffer. The TX launch flops are ``aclk`` flops beside it
+and load only on the edge on which ``tclk`` falls, so data and ``tclk`` each
+leave through one flop and one pin buffer. The data changes about 909 ps after
+the ``tclk`` rising edge at the pins. The detector's window is 500 ps to
+1,818 - 700 = 1,118 ps after that edge, less 54.5 ps of setup uncertainty,
+which leaves about 120 ps of setup margin and 400 ps of hold margin.
+
+Because the launch flops could in timing change on every ``aclk`` edge, the
+constraints carry a one-cycle hold multicycle from them to the TX ports. Every
+bench run asserts that they change only on the ``tclk``-fall edge. No delay is
+added on the ``tclk`` path. The divider's ``aclk`` arrival is budgeted at 260 ps
+or less, so that ``tclk`` insertion stays within 420 ps.
+
+5.2 RX timing
+-------------
+
+Data changes at T/2 plus or minus 45 ps from the RCLK edge at the pins, so the
+input delay is 410 ps minimum and 500 ps maximum. The capture flops of each
+lane are placed next to its pins, and each lane gets its own short balanced
+tree, so that RCLK insertion stays within 200 ps and the spread of clock
+arrival minus data arrival stays within 35 ps per lane and 60 ps over all
+three.
+
+6. Resets and modes
+===================
+
+``rst_n`` is sampled by a two-flop synchronizer without asynchronous clear in
+every clock domain, so that reset assertion and release both land on a clock
+edge of that domain. Every flop has a synchronous reset or none, so every
+functional flop is a plain scan flop. ``rst_n`` must be held for at least 16
+``aclk`` cycles with ``aclk`` and all three RCLKs running: this covers the two
+synchronizer stages, the two-stage noise pipeline and the accumulator's
+six-cycle row pipeline, with margin for an RCLK that starts late within a
+cycle. Every clock-gate enable is ORed with its domain's reset, so that gated
+registers take their reset.
+
+A reset of one RCLK domain alone is a lane reset (Kirtle-NPA Interface,
+section 7). The ACLK domain has no reset of its own apart from ``rst_n``.
+
+In ``shift`` mode ``scan_mode`` is 1 and each RCLK lane is switched to ``aclk``
+by a test clock mux, so every flop shifts at 200 MHz. There are eight chains,
+balanced within one flop, rising-edge only, stitched by location after global
+placement, and no chain ends on a synchronizer's first stage. In ``func``
+``scan_mode`` and ``scan_en`` are 0. Clock gates (``ICGx*`` with SE on ``scan_en``)
+stop the solver, the register bank and the TX framer when they are idle.
+
+7. Floorplan
+============
+
+The floorplan follows the data flow from west to east. The die is a
+rectangle of 1.3:1 at 54% starting utilization of cells and macros.
+
++-------------------------------+------------------------------------------------------------+
+| Region                        | Contents                                                   |
++===============================+============================================================+
+| West fence, north of the band | RX capture flops beside their pins, FIFO write sides       |
++-------------------------------+------------------------------------------------------------+
+| West centre                   | RX read sides, alignment, noise generator, target          |
+|                               | adaptation                                                 |
++-------------------------------+------------------------------------------------------------+
+| Centre                        | product array and vector former                            |
++-------------------------------+------------------------------------------------------------+
+| South band                    | eight covariance macros in bit-slice order, in pairs       |
++-------------------------------+------------------------------------------------------------+
+| Centre east                   | solver                                                     |
++-------------------------------+------------------------------------------------------------+
+| East, above the band          | coefficient macro, pins facing west                        |
++-------------------------------+------------------------------------------------------------+
+| East fence                    | TX framer, divider and launch flops beside their pins      |
++-------------------------------+------------------------------------------------------------+
+| North centre                  | configuration registers, ``aclk`` entry                    |
++-------------------------------+------------------------------------------------------------+
+
+The macros keep orientation N or MY, because their pins are on one vertical
+edge on M4. The covariance macros stand in pairs (MY, then N) whose pin edges
+face a shared channel of at least 14 um, four pairs side by side. Each macro
+input needs room for about five hold buffers. The coefficient macro stands
+above the east end of the band with its pin edge facing west across its own
+channel. West pins run north to south as lane 0, lane C and lane 1, each
+lane's RCLK pin in the middle of its data pins, all north of the band.
+
+8. Power grid
+=============
+
+Rails are on M1 and M2. Straps run on M5 and M6 over the core and the macros,
+whose supply pins are M4 stripes, and on M7. A mesh of M8 and M9 carries the
+current, with the block's supply pins on M9. Signals use M1 to M7 only. The
+static drop limit is 2.5% of the supply per rail, with 1.5 mW per covariance
+macro and 1.0 mW for the coefficient macro.
