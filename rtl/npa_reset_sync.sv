@@ -1,0 +1,28 @@
+// ============================================================================
+// npa_reset_sync.sv
+// Two-flop reset synchronizer, synchronous assertion
+// ============================================================================
+
+module npa_reset_sync (
+  input  logic clk,       // destination clock
+  input  logic rst_n_in,  // raw reset, active low
+  input  logic rst_req,   // extra reset request, active high
+  output logic rst        // synchronous reset, active high
+);
+
+  logic reset_raw;
+  logic reset_stage1;
+  logic reset_stage2;
+
+  assign reset_raw = ~rst_n_in | rst_req;
+
+  // Neither flop has an asynchronous clear. An asynchronous assertion could
+  // reach flops on different sides of one clock edge.
+  always_ff @(posedge clk) begin
+    reset_stage1 <= reset_raw;
+    reset_stage2 <= reset_stage1;
+  end
+
+  assign rst = reset_stage2;
+
+endmodule
