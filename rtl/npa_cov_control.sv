@@ -201,10 +201,10 @@ module npa_cov_control (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  a_one_steal : assert property (@(posedge aclk) disable iff (rst_a) !(steal_rd && steal_wr_reserve));
+  a_one_steal : assert property (@(posedge aclk) disable iff (rst_a !== 1'b0) !(steal_rd && steal_wr_reserve));
 
-  a_write_slot : assert property (@(posedge aclk) disable iff (rst_a) steal_wr |-> reserve_stage[4]);
+  a_write_slot : assert property (@(posedge aclk) disable iff (rst_a !== 1'b0) steal_wr |-> reserve_stage[4]);
 
-  a_close_region : assert property (@(posedge aclk) disable iff (rst_a) win_close |-> (vec_region != close_region));
+  a_close_region : assert property (@(posedge aclk) disable iff (rst_a !== 1'b0) win_close |-> (vec_region != close_region));
 
 endmodule
