@@ -1,0 +1,189 @@
+# ============================================================================
+# tools.mk
+# Tool programs, synthesis and equivalence rules
+# ============================================================================
+
+TOP            ?= kirtle_npa
+BUILD          ?= build
+FLOW_HOME      ?= /opt/orfs/flow
+
+# ============================================================================
+# Programs
+# ============================================================================
+
+SYNTH_EXE      := gatesyn
+PNR_EXE        := laypnr
+OPENROAD_GUI   := openroad
+SIM_EXE        := poppy
+EQUIV_EXE      := eqcheck
+TOOLS_THREADS  := 4
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR  := $(ASAP7_DIR)/lib/NLDM
+
+# The first flavour gives the flops. Standard cells come before the macros,
+# whose Liberty is in ns and pF, because the first file read sets the units.
+ASAP7_VT       := LVT RVT SLVT
+CELL_GROUPS    := SEQ INVBUF SIMPLE AO OA
+CELL_LIBS      := $(foreach vt,$(ASAP7_VT),$(foreach group,$(CELL_GROUPS), \
+                    $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS     := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib \
+                  $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
+SYNTH_LIBS     := $(strip $(CELL_LIBS) $(MACRO_LIBS))
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+RTL_LIST       := rtl/$(TOP).f
+RTL_FILES       = $(addprefix $(dir $(RTL_LIST)), \
+                    $(shell sed -e 's://.*::' -e '/^+incdir+/d' $(RTL_LIST) 2>/dev/null))
+SDC_FUNC       := constraints/$(TOP)_func.sdc
+SDC_SHIFT      := constraints/$(TOP)_shift.sdc
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_DIR      := $(BUILD)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
+SYNTH_LOG      := $(SYNTH_DIR)/$(TOP).log
+SYNTH_STAT     := $(SYNTH_DIR)/$(TOP).stat
+SYNTH_STAGES   := $(SYNTH_DIR)/stages
+UNITS_DIR      := $(SYNTH_DIR)/units
+SLVT_MAX_PCT   := 35
+
+export ASAP7_DIR SYNTH_LIBS
+
+.PHONY: synth synth-units vt-share equiv equiv-scan equiv-layout sim cell-models
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_EXE) tools/synth.tcl $(TOP) $(RTL_LIST) $(SDC_FUNC) $(SYNTH_DIR) flat \
+	  > $(SYNTH_LOG) 2>&1 || { tail -30 $(SYNTH_LOG); exit 1; }
+	@grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_LOG)
+	$(MAKE) --no-print-directory vt-share VT_NETLIST=$@
+
+# Cell counts by unit, from a build that keeps each module as a group
+synth-units: $(UNITS_DIR)/$(TOP).stat
+
+$(UNITS_DIR)/$(TOP).stat: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC)
+	@mkdir -p $(UNITS_DIR)
+	$(SYNTH_EXE) tools/synth.tcl $(TOP) $(RTL_LIST) $(SDC_FUNC) $(UNITS_DIR) units \
+	  > $(UNITS_DIR)/$(TOP).log 2>&1 || { tail -30 $(UNITS_DIR)/$(TOP).log; exit 1; }
+	@grep -E 'FLOW-040' $(UNITS_DIR)/$(TOP).log
+	python3 tools/unit_cells.py $@ $(TOP) | tee $(UNITS_DIR)/units.txt
+
+# SLVT share of the standard cells of a netlist, held to the specification's
+# limit. Taps, fillers and decaps are left out of both counts.
+VT_NETLIST     ?= $(SYNTH_NETLIST)
+
+vt-share:
+	@awk -v limit=$(SLVT_MAX_PCT) ' \
+	  $$1 ~ /_ASAP7_75t_(L|R|SL|SRAM)$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/ { \
+	    cells++; if ($$1 ~ /_SL$$/) slvt++ } \
+	  END { if (!cells) { print "vt-share: no kit cells in $(VT_NETLIST)"; exit 1 } \
+	        share = 100 * slvt / cells; \
+	        printf "vt-share: %d of %d cells SLVT (%.1f%%, limit %d%%)\n", slvt, cells, share, limit; \
+	        exit (share > limit) }' $(VT_NETLIST)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below.
+EQUIV_DIR       = $(shell readlink -f $(BUILD))/eqcheck
+EQUIV_CLOCKS   := aclk rclk0 rclkc rclk1
+EQUIV_WALL_S   := 3600
+EQUIV_NETLIST  ?= $(SYNTH_NETLIST)
+SCAN_NETLIST   ?= $(FLOW_SCAN_NETLIST)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+
+# An x in the reference (an undriven net, a read past an array's end) would
+# have to match every value of the netlist, so the golden's x turns into a
+# don't-care exactly when the reference findings name one.
+UNKNOWN_KINDS  := x|undriven|full_case|parallel_case
+
+# $(1) job, $(2) netlist, $(3) reference options, $(4) job template
+define equiv_prepare
+	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
+	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(3) \
+	  -F $(RTL_LIST) -o $(EQUIV_DIR)/$(1)/in/ref.v --findings $(EQUIV_DIR)/$(1)/in/ref.findings
+	python3 tools/eqcheck/prepare_netlist.py $(2) $(EQUIV_DIR)/$(1)/in/net.v $(3)
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBS@|$(call yaml_list,$(SYNTH_LIBS))|" \
+	    -e "s|@CLOCKS@|$(call yaml_list,$(EQUIV_CLOCKS))|" \
+	    -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	    -e "s|@THREADS@|$(TOOLS_THREADS)|" \
+	    -e "s|@GOLDEN_X@|$$(grep -qE '^($(UNKNOWN_KINDS)) ' $(EQUIV_DIR)/$(1)/in/ref.findings \
+	                        && echo dont_care || echo free)|" \
+	    $(4) > $(EQUIV_DIR)/$(1)/job.yaml
+endef
+
+# The synthesized netlist against the RTL, guided by the synthesis stages
+equiv: $(EQUIV_NETLIST)
+	$(call equiv_prepare,synth,$(EQUIV_NETLIST),,tools/eqcheck/synth.yaml)
+	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/synth/in/stages
+	cd $(EQUIV_DIR)/synth && $(EQUIV_EXE) --config job.yaml
+
+# The layout's netlist with scan flops and chains, in functional mode. The
+# synthesis stages still guide it, since the registers keep their names.
+equiv-scan: $(SCAN_NETLIST)
+	$(call equiv_prepare,scan,$(SCAN_NETLIST),--remove-port scan_out,tools/eqcheck/scan.yaml)
+	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/scan/in/stages
+	cd $(EQUIV_DIR)/scan && $(EQUIV_EXE) --config job.yaml
+
+# The layout's netlist against the synthesized netlist that it was built
+# from (the flow's copy, so that a newer synthesis does not stand in for it).
+LAYOUT_GOLDEN  ?= $(FLOW_SYNTH_COPY)
+
+equiv-layout: $(SCAN_NETLIST) $(LAYOUT_GOLDEN)
+	rm -rf $(EQUIV_DIR)/layout && mkdir -p $(EQUIV_DIR)/layout/in
+	python3 tools/eqcheck/prepare_netlist.py $(LAYOUT_GOLDEN) $(EQUIV_DIR)/layout/in/golden.v \
+	  --remove-port scan_out
+	python3 tools/eqcheck/prepare_netlist.py $(SCAN_NETLIST) $(EQUIV_DIR)/layout/in/net.v \
+	  --remove-port scan_out
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBS@|$(call yaml_list,$(SYNTH_LIBS))|" \
+	    -e "s|@CLOCKS@|$(call yaml_list,$(EQUIV_CLOCKS))|" \
+	    -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	    -e "s|@THREADS@|$(TOOLS_THREADS)|" \
+	    tools/eqcheck/layout.yaml > $(EQUIV_DIR)/layout/job.yaml
+	cd $(EQUIV_DIR)/layout && $(EQUIV_EXE) --config job.yaml
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# The RTL instantiates kit cells (clock gates, clock muxes, the TCLK buffer),
+# whose models come from the platform's RVT library files.
+SIM_TOP        ?= tb_$(TOP)
+SIM_FILES      ?= $(RTL_FILES) models/fakeregfile_64x64.sv models/fakeram7_128x64.sv \
+                  $(wildcard tb/*.sv)
+SIM_CELLS      := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SIM_SEED       ?= 1
+SIM_ARGS       ?=
+CELL_MODELS    := $(SYNTH_DIR)/cell_models.v
+
+sim:
+	$(SIM_EXE) sim $(SIM_FILES) $(foreach file,$(SIM_CELLS),-v $(file)) --top $(SIM_TOP) \
+	  --seed $(SIM_SEED) --threads $(TOOLS_THREADS) $(SIM_ARGS)
+
+# Delay-free models of every standard cell of the three flavours, for
+# simulations of a netlist. Clock gates get none and need a model of their own.
+cell-models: $(CELL_MODELS)
+
+$(CELL_MODELS):
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_EXE) models $(foreach lib,$(CELL_LIBS),--lib $(lib)) -o $@
