@@ -23,6 +23,10 @@ rules, because the block relies on them.
    four responses outstanding.
 4. After a write to ``LANE_RESET``, a marker must follow once the 16-cycle pulse
    and its 8-cycle hold have passed, that is at least 24 ``aclk`` cycles later.
+5. Markers are at least 16 words apart.
+6. ``DEFAULT_VAR`` is written, if at all, in the gap after the first marker
+   after reset and before the first sector, because the default sets are
+   written when the first sample word arrives.
 
 2. Detector
 ===========

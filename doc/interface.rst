@@ -132,6 +132,15 @@ marker without the marker word on both reader lanes, a FIFO underflow or a
 FIFO overflow sets its sticky bit in ``STATUS``, stops the data path, and
 starts a new alignment at the next marker.
 
+The read side counts a FIFO overflow when the level it sees is above four.
+A word is read up to three ACLK cycles after the write that its level shows,
+and a fast lane clock can write four more entries in that time, so a higher
+threshold would let overwritten words through. Aligned lanes sit at a level of
+three or less. A lane that holds a marker while its level rises above four
+drops it as stale, and a lane that is still hunting with more than two
+entries restarts from its write pointer. Markers must therefore be at least
+16 words apart for alignment to be dependable.
+
 A false marker can be seen during alignment when a reader lane's sample word
 equals the marker word. The lanes then misalign, and the next marker is seen
 as lost, which starts a new alignment.
@@ -140,8 +149,13 @@ as lost, which starts a new alignment.
 -------------------
 
 After alignment, each word leaves the aligner in one ACLK cycle, its stream
-position p. Every latency in this document counts from p. Marker words and
-cycles without alignment carry no word.
+position p. The first word after the aligning marker is at position 0, and a
+marker consumed in lockstep takes one position without a word. Every latency
+in this document counts from p. Cycles without alignment carry no word.
+
+The histories are undefined after ``rst_n``, after a lane reset and after a new
+alignment, so a lead-in word must precede the first sample after every
+alignment.
 
 3. Configuration packets
 ========================
@@ -195,7 +209,8 @@ read sign-extended. The following table lists them.
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
 | ``0x007``       | ``PHASE``           | RW, close   | 0       | [1:0] sample of the word that forms the vector            |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
-| ``0x008``       | ``DEFAULT_VAR``     | RW          | 0x0100  | default noise variance, upper 16 of 24 bits               |
+| ``0x008``       | ``DEFAULT_VAR``     | RW          | 0x0100  | default noise variance, upper 16 of 24 bits, used by the  |
+|                 |                     |             |         | first set after reset (section 5)                         |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
 | ``0x010-0x01B`` | ``TAP``             | RW, at once | 0       | tap g[r][t][j] at 0x010 + 6r + 3t + j, 10-bit signed,     |
 |                 |                     |             |         | two fraction bits                                         |
@@ -227,7 +242,15 @@ read sign-extended. The following table lists them.
 | ``0x800-0x9FF`` | ``COEF``            | RO          |         | coefficient store word addr[8:2], 16-bit part addr[1:0]   |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
 
-Counters are 16 bits and wrap. A field marked "close" holds the written value
+Counters are 16 bits and wrap. Values that traffic changes become visible
+to a read at the following positions after the word p that causes them: hit
+counters at p+7, overflow flags and ``STATUS[6]`` at p+8, ``DROP_COUNT`` at p+4,
+``BAD_PKT_COUNT`` at p+1. Only solver slots that fall on sample words drop a
+vector or count. At a close after the last sample t, ``WINDOW_COUNT`` steps
+and the new region's counters and flags clear at t+5. ``SOLVE_CYCLES`` reads
+3,782 after every solve, and ``SKIP_COUNT``, ``PIVOT_COUNT``, ``HIST_VALID`` and
+``STATUS[5]`` change inside the condition's slot. Where a status clear and a
+status event meet on one edge, the event wins. Resets set no sticky bit. A field marked "close" holds the written value
 until the next window close. At each close the active copy is loaded from it,
 and the window that then starts uses that copy throughout: its length, its
 sample phase, the step of its own tap update at its close, and the lambda of
@@ -242,13 +265,24 @@ on the next rising edge of ``tclk``. ``tclk``, ``tx_valid`` and ``tx_resp`` are
 low while the block is in reset.
 
 A predictor set is a header word and 256 data words with ``tx_resp`` low. The
-header is ``{4'hA, SET_COUNT[11:0]}``. The data words run over conditions 0 to
-15, readers 0 and 1 within a condition, coefficient words 0 and 1 within a
-reader, and 16-bit parts 0 to 3 within a word, with bits 15:0 first. Each
-reader's five 24-bit values are packed as value i at bits 24i+23 to 24i of a
-128-bit pair, word 0 being bits 63:0 and bits 127:120 zero. The values are, in
-order: own-reader lag-1 tap, other-reader lag-1 tap, own-reader lag-2 tap,
-other-reader lag-2 tap, and residual noise variance.
+header is ``{4'hA, SET_COUNT[11:0]}``, where ``SET_COUNT`` is the number of sets
+started before it, so the first set after reset has the header ``0xA000``.
+Each set after the first starts within 40 cycles of the last coefficient write
+of its solve, once the previous set has finished. The data words run over
+conditions 0 to 15, readers 0 and 1 within a condition, coefficient words 0
+and 1 within a reader, and 16-bit parts 0 to 3 within a word, with bits 15:0
+first. Each reader's five 24-bit values are packed as value i at bits 24i+23
+to 24i of a 128-bit pair, word 0 being bits 63:0 and bits 127:120 zero. The
+values are, in order: own-reader lag-1 tap, other-reader lag-1 tap,
+own-reader lag-2 tap, other-reader lag-2 tap, and residual noise variance.
+
+The first set after reset holds zero taps and a variance of
+``{DEFAULT_VAR, 8'h00}`` for every condition. Both coefficient sets are written
+with these values when the first sample word after reset reaches the block,
+using ``DEFAULT_VAR`` as written by the packets before that word. The set
+starts within 640 cycles of that word, and no set is sent before it. The
+equalizer must therefore write ``DEFAULT_VAR`` in the gap after the first
+marker, before the first sector.
 
 A register response is two words with ``tx_resp`` high: ``{opcode, address}``
 and then the data. It is inserted between stream words as soon as it is ready.
@@ -306,6 +340,9 @@ is in reset. After reset the block needs a marker before it uses any word.
 Each RX lane also has a reset of its own, a 16-cycle pulse started by writing
 its bit in ``LANE_RESET``. It resets the lane's RCLK logic and FIFO, holds the
 lane's ACLK read side in reset for 8 more cycles, and returns the aligner to
-alignment. Samples and packets resume at the next marker. Note that a reset of
+alignment. Every lane is flushed for those 24 cycles. A marker captured more
+than 21 ACLK cycles after the edge that samples the write is used, and one
+captured earlier is not. After ``rst_n``, the first word captured more than two
+cycles after ``rst_n`` rises is used. Samples and packets resume at the next marker. Note that a reset of
 lane C or lane 0 takes away the packet path until that marker, so the
 equalizer must send one after it.

@@ -191,11 +191,19 @@ from the active set to the shadow set inside its slot.
 
 The ``fakeram7_128x64`` coefficient store holds two sets of 16 conditions, two
 readers and two words. The word address is {set, condition, reader, word}.
-After reset the solver writes both sets with zero taps and a variance of
-``{DEFAULT_VAR, 8'h00}``, and the active set is streamed once. When all 16
-conditions of a solve are processed and the stream of the active set has
-finished, the sets swap and the new active set streams out. The arbiter serves
-the solver first, then the stream, then register reads.
+When all 16 conditions of a solve are processed and the stream of the active
+set has finished, the sets swap and the new active set streams out. The
+arbiter serves the solver first, then the stream, then register reads.
+
+After reset the store holds no valid set and nothing is streamed. Window
+control pulses ``first_sample`` in the cycle in which the first sample word
+after reset is at the aligner output, and only ``rst_n`` rearms it. In that
+cycle the solver captures ``DEFAULT_VAR``, and over the next 128 cycles it
+writes both sets with zero taps and a variance of ``{DEFAULT_VAR, 8'h00}``. The
+active set is then streamed once. A ``DEFAULT_VAR`` write in the gap after the
+first marker is used, and a later write leaves the sets unchanged. The solver
+holds ``init_busy`` from reset until the defaults are written and ignores a
+window close in that time.
 
 5. Clocks
 =========

@@ -213,12 +213,18 @@ The store is one 128x64 single-port macro with two sets. A word address is
 bits 24i+23 .. 24i of a 128-bit pair, with word 0 holding bits 63:0 and
 word 1 bits 127:64. Bits 127:120 are zero.
 
-After reset the solver writes all 128 words, taps 0 and the default variance,
-in 128 cycles from address 0. ``solve_done`` is then asserted, and the store
-starts the stream of set 0 without a swap. After a solve, ``solve_done``
-marks all 16 conditions processed. The store swaps the sets when the stream
-of the active set is no longer busy and then starts the stream of the new
-active set.
+After reset the solver waits for ``first_sample``, which window control
+pulses in the cycle of the first sample word after reset. In that cycle the
+solver captures ``default_var``, and in the 128 cycles that follow it writes
+all 128 words from address 0, taps 0 and the captured variance. ``solve_done``
+is asserted in the cycle after the last write, and the store starts the
+stream of set 0 without a swap. ``init_busy`` is high from reset to that
+cycle, and a window close is ignored while it is high. A later
+``first_sample`` pulse before the next reset is ignored.
+
+After a solve, ``solve_done`` marks all 16 conditions processed. The store
+swaps the sets when the stream of the active set is no longer busy and then
+starts the stream of the new active set.
 
 The store grants one access per cycle. The solver is served first, then the
 stream, then register reads. The data of a read is valid two cycles after its
@@ -244,6 +250,7 @@ Port                   Dir  Width  Use
 ``close_region``       in   1      region of the window that closed
 ``close_lambda``       in   3      blend shift of that window
 ``default_var``        in   16     ``DEFAULT_VAR`` register
+``first_sample``       in   1      first sample word after reset, one cycle
 ``sv_cond``            out  4      condition whose count is read
 ``sv_hits``            in   16     hit count of ``sv_cond`` in the closed region
 ``sv_ovf``             in   1      overflow flag of ``sv_cond``
@@ -261,7 +268,7 @@ Port                   Dir  Width  Use
 ``sv_rdata``           in   64     read data, two cycles after the access
 ``active_set``         in   1      set that streams
 ``solve_done``         out  1      all conditions processed, or defaults written
-``init_busy``          out  1      defaults being written
+``init_busy``          out  1      defaults pending or being written
 ``hist_valid``         out  16     history-valid flags
 ``ev_skip``            out  1      one cycle per skipped condition
 ``ev_pivot``           out  1      one cycle per pivot fault
@@ -286,7 +293,7 @@ Port                   Dir  Width  Use
 ``sv_wdata``           in   64     solver write data
 ``sv_rdata``           out  64     read data, two cycles after a grant
 ``solve_done``         in   1      sets ready to swap, or defaults written
-``init_busy``          in   1      defaults being written
+``init_busy``          in   1      defaults pending or being written
 ``active_set``         out  1      set that streams
 ``stream_start``       out  1      start of a set's stream
 ``stream_busy``        in   1      stream in progress

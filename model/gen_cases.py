@@ -22,6 +22,8 @@ TARGET = [[[20, 10, 3], [5, 2, 0]],
           [[5, 2, 0], [20, 10, 3]]]
 TARGET_TAPS = [4 * TARGET[r][t][j] for r in range(2) for t in range(2) for j in range(3)]
 
+cases_dir = CASES_DIR
+
 READ_SPACING = 4
 
 
@@ -228,7 +230,7 @@ class Case:
     # output
     def write_files(self):
         self.model.finish()
-        folder = os.path.join(CASES_DIR, self.name)
+        folder = os.path.join(cases_dir, self.name)
         os.makedirs(folder, exist_ok=True)
         figures = self.model.figures()
         tagged = [window for window in self.model.windows if window.tagged]
@@ -511,9 +513,9 @@ def lane_reset(case, lanes):
     case.lead_in()
 
 
-def settle(case, aligned_at):
+def settle(case):
     """Samples until the set after a reset has streamed and the reads are out."""
-    end = aligned_at + npa.INIT_SETTLE + npa.STREAM_CYCLES + 4 * 80 + npa.RESET_QUIET
+    end = case.model.first_sample + npa.INIT_SETTLE + npa.STREAM_CYCLES + 4 * 80 + npa.RESET_QUIET
     case.samples(max(0, end - case.position))
     case.flush_reads()
     case.samples(npa.RESET_QUIET + 4)
@@ -522,7 +524,8 @@ def settle(case, aligned_at):
 def case_resets():
     case = Case("resets", seed=505)
 
-    # epoch 0: configured, then each lane reset in mid-traffic
+    # epoch 0: configured in the gap, so the default set takes DEFAULT_VAR,
+    # then each lane reset in mid-traffic
     case.idle(32)
     case.marker()
     case.write(npa.REG_STEP, 11)
@@ -538,18 +541,21 @@ def case_resets():
         case.queue_read(npa.REG_TAP_BASE + 2, earliest=case.position + 4)
         case.queue_read(hit_address(0, 9), earliest=case.position + 4)
         case.samples(300)
-    settle(case, 0)
+    settle(case)
 
-    # epoch 1: rst_n in mid-traffic, access right after the marker, every register
+    # epoch 1: rst_n in mid-traffic, access right after the marker, a
+    # DEFAULT_VAR write while the defaults are written, every register
     case.reset_mark()
     case.idle(case.rst_len + npa.RESET_MARKER_GAP)
     case.marker()
-    aligned = case.position
     case.read(npa.REG_ID)
     case.lead_in()
-    register_sweep(case, late=aligned + npa.INIT_SETTLE + 8)
+    first = case.position
+    register_sweep(case, late=first + npa.INIT_SETTLE + 8)
+    case.samples(20)
+    case.write(npa.REG_DEFAULT_VAR, 0x0180)
     case.samples(400)
-    settle(case, aligned)
+    settle(case)
 
     # epoch 2: rst_n together with lane resets
     case.write(npa.REG_TAP_BASE + 4, 0x155)
@@ -559,16 +565,17 @@ def case_resets():
     case.reset_mark()
     case.idle(case.rst_len + npa.RESET_MARKER_GAP)
     case.marker()
-    aligned = case.position
     case.write(npa.REG_LAMBDA, 5)
+    case.write(npa.REG_DEFAULT_VAR, 0x0340)
     case.read(npa.REG_TAP_BASE + 4)
     case.read(npa.REG_LAMBDA)
     case.lead_in()
+    first = case.position
     case.samples(200)
     lane_reset(case, 4)
-    register_sweep(case, late=aligned + npa.INIT_SETTLE + 8)
+    register_sweep(case, late=first + npa.INIT_SETTLE + 8)
     case.samples(200)
-    settle(case, aligned)
+    settle(case)
 
     # epoch 3: a reset while only idle words flow
     case.idle(20)
@@ -710,7 +717,12 @@ CASES = [case_workload, case_forwarding, case_align, case_reads, case_resets,
 
 
 def main():
-    os.makedirs(CASES_DIR, exist_ok=True)
+    global cases_dir
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        cases_dir = sys.argv[2]
+    elif len(sys.argv) != 1:
+        sys.exit("usage: gen_cases.py [--out FOLDER]")
+    os.makedirs(cases_dir, exist_ok=True)
     for build in CASES:
         case = build()
         summary = case.write_files()

@@ -83,7 +83,7 @@ FLAG_STATUS_DROPS = 8
 TAG_NONE = 0xFF
 
 # Timing bounds that the design leaves open. A set starts within
-# INIT_SETTLE positions of the alignment after a reset, and within
+# INIT_SETTLE positions of the first sample word after a reset, and within
 # SWAP_SETTLE cycles of the end of a solve.
 INIT_SETTLE = 640
 SWAP_SETTLE = 40
@@ -256,9 +256,8 @@ class Model:
         self.bit_hist = [[None, None], [None, None]]
         self.noise_hist = [[None, None], [None, None]]
 
-        default = [solver.default_coefs(DEFAULT_VAR_RESET) for _ in range(2)]
-        self.coefs = [[[list(r) for r in default] for _ in range(CONDITIONS)]
-                      for _ in range(2)]
+        self.coefs = None
+        self.first_sample = None
         self.active = 0
         self.sets_started = 0
 
@@ -272,13 +271,23 @@ class Model:
         self.read_positions = []
         self.may_drop_last = None
 
-        # default set streams once after the reset
+        # the store holds nothing of this epoch until the first sample word
         self.streams = []
-        self._start_set(earliest=-RESET_MARKER_GAP, latest=INIT_SETTLE)
-        self.counters["set"] = 1
-        self._uncertain(REG_SET_COUNT, -10 ** 9, INIT_SETTLE)
         for address in range(REG_COEF_BASE, REG_COEF_END + 1):
-            self._uncertain(address, -10 ** 9, INIT_SETTLE)
+            self._uncertain(address, -10 ** 9, 10 ** 18)
+
+    def _defaults(self, position):
+        # Both sets take DEFAULT_VAR as written before this word, and the
+        # active set streams once.
+        self.first_sample = position
+        default = [solver.default_coefs(self.default_var) for _ in range(2)]
+        self.coefs = [[[list(r) for r in default] for _ in range(CONDITIONS)]
+                      for _ in range(2)]
+        self._start_set(earliest=position, latest=position + INIT_SETTLE)
+        self.counters["set"] = 1
+        self._uncertain(REG_SET_COUNT, position, position + INIT_SETTLE)
+        for address in range(REG_COEF_BASE, REG_COEF_END + 1):
+            self.uncertain[address] = [(-10 ** 9, position + INIT_SETTLE)]
 
     def _open_window(self, length, phase, step, lam):
         window = Window(len(self.windows), self.window_index, length, phase,
@@ -525,6 +534,8 @@ class Model:
         if address == REG_HIST_VALID:
             return sum(1 << cond for cond in range(CONDITIONS) if self.hist_valid[cond])
         if REG_COEF_BASE <= address <= REG_COEF_END:
+            if self.coefs is None:
+                return 0
             word_address = (address >> 2) & 0x7F
             set_index = word_address >> 6
             cond = (word_address >> 2) & 15
@@ -553,6 +564,8 @@ class Model:
             noise.append(self.noise_hist[reader] + own)
 
         if sample:
+            if self.first_sample is None:
+                self._defaults(position)
             self._sample_word(position, bits, noise)
 
         for track in range(2):
@@ -734,15 +747,15 @@ class Model:
 
         # a run of reads that may be dropped, and the read after it, must have
         # distinct addresses, or the testbench cannot tell which were dropped
-        run = []
+        runs = [[]]
         for entry in self.responses:
-            run.append(entry)
-            if entry["flags"] & FLAG_MAY_DROP:
-                continue
+            runs[-1].append(entry)
+            if not entry["flags"] & FLAG_MAY_DROP:
+                runs.append([])
+        for run in runs:
             keys = [(item["epoch"], item["address"]) for item in run]
-            if len(run) > 1 and len(set(keys)) != len(keys):
+            if len(set(keys)) != len(keys):
                 raise ModelError("reads that may be dropped share an address")
-            run = []
 
     def figures(self):
         tagged = [window for window in self.windows if window.tagged]

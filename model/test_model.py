@@ -187,7 +187,8 @@ def test_dropped_reads_need_distinct_addresses():
     settle(model, rng, 80)
     try:
         model.finish(drain=40)
-    except npa.ModelError:
+    except npa.ModelError as error:
+        assert "share an address" in str(error), error
         return
     raise AssertionError("a burst of reads of one address was accepted")
 
@@ -360,7 +361,10 @@ def test_phase_at_close():
 
 
 def test_default_set_layout():
+    rng = random.Random(11)
     model = aligned()
+    model.push(random_word(rng, valid=0))
+    model.push(random_word(rng))
     epoch, words = model.sets[0]
     assert epoch == 0 and len(words) == npa.SET_WORDS
     assert words[0] == 0xA000
@@ -372,6 +376,40 @@ def test_default_set_layout():
         for reader in range(2):
             start = 1 + 16 * cond + 8 * reader
             assert words[start:start + 8] == expect
+
+
+def test_default_var_at_first_sample():
+    rng = random.Random(15)
+    variance_part = npa.coef_address(0, 3, 1, 1, 3)
+    model = aligned()
+    count_before = read(model, npa.REG_SET_COUNT)
+    coef_before = read(model, variance_part)
+    write(model, npa.REG_DEFAULT_VAR, 0x0240)
+    model.push(random_word(rng, valid=0))
+    assert model.sets == [], "a set before the first sample word"
+
+    model.push(random_word(rng))
+    first = model.first_sample
+    write(model, npa.REG_DEFAULT_VAR, 0x0333)
+    count_soon = read(model, npa.REG_SET_COUNT)
+    coef_soon = read(model, variance_part)
+    while model.pos <= first + npa.INIT_SETTLE:
+        model.push(random_word(rng))
+    count_late = read(model, npa.REG_SET_COUNT)
+    coef_late = read(model, variance_part)
+    settle(model, rng)
+
+    assert count_before["data"] == 0 and not count_before["flags"] & npa.FLAG_DONT_CARE
+    assert coef_before["flags"] & npa.FLAG_DONT_CARE
+    assert count_soon["flags"] & npa.FLAG_DONT_CARE and coef_soon["flags"] & npa.FLAG_DONT_CARE
+    assert count_late["data"] == 1 and not count_late["flags"] & npa.FLAG_DONT_CARE
+    assert coef_late["data"] == 0x0002 and not coef_late["flags"] & npa.FLAG_DONT_CARE
+    assert len(model.sets) == 1
+    words = model.sets[0][1]
+    for cond in range(npa.CONDITIONS):
+        for reader in range(2):
+            start = 1 + 16 * cond + 8 * reader
+            assert words[start:start + 8] == [0, 0, 0, 0, 0, 0, 0x4000, 0x0002]
 
 
 def test_solve_swaps_and_counts():

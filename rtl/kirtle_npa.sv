@@ -66,6 +66,7 @@ module kirtle_npa (
 
   logic [1:0]   word_phase;
   logic         word_last;
+  logic         first_sample;
   logic         win_close;
   logic [3:0]   close_step;
   logic [2:0]   close_lambda;
@@ -218,6 +219,7 @@ module kirtle_npa (
     .pend_lambda     (pend_lambda),
     .word_phase      (word_phase),
     .word_last       (word_last),
+    .first_sample    (first_sample),
     .win_close       (win_close),
     .close_step      (close_step),
     .close_lambda    (close_lambda),
@@ -312,6 +314,7 @@ module kirtle_npa (
     .close_region     (close_region),
     .close_lambda     (close_lambda),
     .default_var      (default_var),
+    .first_sample     (first_sample),
     .sv_cond          (sv_cond),
     .sv_hits          (sv_hits),
     .sv_ovf           (sv_ovf),

@@ -11,6 +11,7 @@ module npa_solver (
   input  logic         close_region,      // region of the window that closed
   input  logic [2:0]   close_lambda,      // blend shift of that window
   input  logic [15:0]  default_var,       // variance written after reset
+  input  logic         first_sample,      // first sample word after reset
   output logic [3:0]   sv_cond,           // condition whose hit count is read
   input  logic [15:0]  sv_hits,           // hit count of sv_cond, closed region
   input  logic         sv_ovf,            // overflow flag of sv_cond, closed region
@@ -126,7 +127,9 @@ module npa_solver (
   logic         access_write_q;
   logic [6:0]   access_addr_q;
   logic [63:0]  access_data_q;
+  logic         init_pending;
   logic         init_start;
+  logic [15:0]  init_var;
   logic         init_active;
   logic         init_done;
   logic [6:0]   init_addr;
@@ -406,17 +409,22 @@ module npa_solver (
   // ---------------------------------------------------------------------------
   // Defaults after reset
   // ---------------------------------------------------------------------------
+  // The writes wait for the first sample word, so that a DEFAULT_VAR write in
+  // the gap after the first marker is used. The variance is captured once, and
+  // a later write cannot mix two values into the sets.
+  assign init_start = first_sample & init_pending;
+
   always_ff @(posedge gclk) begin
     if (rst_a) begin
-      init_start  <= 1'b1;
-      init_active <= 1'b0;
-      init_done   <= 1'b0;
-      init_addr   <= 7'd0;
+      init_pending <= 1'b1;
+      init_active  <= 1'b0;
+      init_done    <= 1'b0;
+      init_addr    <= 7'd0;
     end else begin
-      init_start <= 1'b0;
-      init_done  <= init_active & (init_addr == 7'd127);
+      init_done <= init_active & (init_addr == 7'd127);
       if (init_start) begin
-        init_active <= 1'b1;
+        init_pending <= 1'b0;
+        init_active  <= 1'b1;
       end else if (init_active & (init_addr == 7'd127)) begin
         init_active <= 1'b0;
       end
@@ -426,7 +434,13 @@ module npa_solver (
     end
   end
 
-  assign init_busy = init_start | init_active | init_done;
+  always_ff @(posedge gclk) begin
+    if (init_start) begin
+      init_var <= default_var;
+    end
+  end
+
+  assign init_busy = init_pending | init_active | init_done;
 
   // ---------------------------------------------------------------------------
   // Coefficient store port
@@ -434,7 +448,7 @@ module npa_solver (
   assign sv_req   = init_active | access_q;
   assign sv_we    = init_active | access_write_q;
   assign sv_addr  = init_active ? init_addr : access_addr_q;
-  assign sv_wdata = init_active ? (init_addr[0] ? {8'd0, default_var, 40'd0} : 64'd0) : access_data_q;
+  assign sv_wdata = init_active ? (init_addr[0] ? {8'd0, init_var, 40'd0} : 64'd0) : access_data_q;
 
   // ---------------------------------------------------------------------------
   // Events and status

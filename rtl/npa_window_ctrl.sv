@@ -18,6 +18,7 @@ module npa_window_ctrl
 
   output logic [1:0]  word_phase,       // vector phase of word p
   output logic        word_last,        // word p is the window's last sample
+  output logic        first_sample,     // word p is the first sample after reset
   output logic        win_close,        // window close pulse, cycle t+4
   output logic [3:0]  close_step,       // step shift of the closed window
   output logic [2:0]  close_lambda,     // blend shift of the closed window
@@ -41,6 +42,23 @@ module npa_window_ctrl
       samples_left <= pend_window_len;
     end else if (sample) begin
       samples_left <= samples_left - 15'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // First sample after reset
+  // ---------------------------------------------------------------------------
+  // Only rst_a clears this flag. Lane resets and realignment leave it set, so
+  // the default sets are written once per block reset.
+  logic sample_seen;
+
+  assign first_sample = sample & ~sample_seen;
+
+  always_ff @(posedge aclk) begin
+    if (rst_a) begin
+      sample_seen <= 1'b0;
+    end else if (sample) begin
+      sample_seen <= 1'b1;
     end
   end
 

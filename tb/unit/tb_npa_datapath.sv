@@ -9,7 +9,8 @@ module tb_npa_datapath;
 
   import npa_pkg::*;
 
-  localparam int WINDOWS = 24;
+  localparam int WINDOWS    = 24;
+  localparam int LEAD_WORDS = 40;
 
   // ---------------------------------------------------------------------------
   // Clock and reset
@@ -44,6 +45,7 @@ module tb_npa_datapath;
   logic [15:0]  default_var;
   logic [1:0]   word_phase;
   logic         word_last;
+  logic         first_sample;
   logic         win_close;
   logic [3:0]   close_step;
   logic [2:0]   close_lambda;
@@ -128,6 +130,7 @@ module tb_npa_datapath;
     .pend_lambda     (pend_lambda),
     .word_phase      (word_phase),
     .word_last       (word_last),
+    .first_sample    (first_sample),
     .win_close       (win_close),
     .close_step      (close_step),
     .close_lambda    (close_lambda),
@@ -216,6 +219,9 @@ module tb_npa_datapath;
   int   ref_region;
   int   ref_left;
   int   ref_windows;
+  bit   ref_sample_seen;
+  int   first_sample_cycle;
+  int   first_sample_pulses;
 
   int   close_at;
   int   close_last;
@@ -414,6 +420,19 @@ module tb_npa_datapath;
         fail($sformatf("window_count %0d, expected %0d", window_count, ref_windows));
       end
 
+      // First sample pulse
+      checks++;
+      if (first_sample !== (st_kind == KIND_SAMPLE && !ref_sample_seen)) begin
+        fail($sformatf("first_sample %b, expected %b", first_sample, st_kind == KIND_SAMPLE && !ref_sample_seen));
+      end
+      if (first_sample === 1'b1) begin
+        first_sample_pulses++;
+        first_sample_cycle = cycle;
+      end
+      if (st_kind == KIND_SAMPLE) begin
+        ref_sample_seen = 1'b1;
+      end
+
       // Reference step for word p = cycle
       kind = st_kind;
       a0   = {st_bits[3:0], ref_history0};
@@ -591,6 +610,10 @@ module tb_npa_datapath;
         if (next_kind == KIND_PACKET && next_y0[31:16] == {OP_WRITE, REG_WINDOW_LEN} && ref_pend_len > 4200) begin
           next_y0[15:0] = 16'd4100;
         end
+        // No sample word in the lead, so that first_sample comes late
+        if (cycle < LEAD_WORDS && next_kind == KIND_SAMPLE) begin
+          next_kind = KIND_IDLE;
+        end
         if (next_kind == KIND_SAMPLE && ref_left == 1 && $urandom_range(0, 2) == 0) begin
           side_wr    <= 1'b1;
           side_index <= 4'($urandom_range(0, 11));
@@ -681,6 +704,9 @@ module tb_npa_datapath;
     ref_region       = 0;
     ref_left         = 4096;
     ref_windows      = 0;
+    ref_sample_seen  = 1'b0;
+    first_sample_cycle  = -1;
+    first_sample_pulses = 0;
     close_at         = -1;
     close_last       = -10;
     close_step_ref   = 8;
@@ -713,6 +739,9 @@ module tb_npa_datapath;
     if (closes_seen != WINDOWS) begin
       fail($sformatf("%0d closes seen, expected %0d", closes_seen, WINDOWS));
     end
+    if (first_sample_pulses != 1 || first_sample_cycle < LEAD_WORDS) begin
+      fail($sformatf("%0d first_sample pulses, last at cycle %0d", first_sample_pulses, first_sample_cycle));
+    end
     if (saturated_high == 0 || saturated_low == 0) begin
       fail("noise saturation not exercised");
     end
@@ -734,6 +763,7 @@ module tb_npa_datapath;
              checks, closes_seen, saturated_high, saturated_low, updated_over_write, restart_visible);
     $display("tb_npa_datapath: late writes kept at t+1..t+4: %0d %0d %0d %0d",
              cancelled_visible[1], cancelled_visible[2], cancelled_visible[3], cancelled_visible[4]);
+    $display("tb_npa_datapath: first_sample at cycle %0d", first_sample_cycle);
     if (errors != 0) begin
       $error("tb_npa_datapath: FAIL, %0d errors", errors);
     end else begin

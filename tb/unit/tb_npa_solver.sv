@@ -50,6 +50,8 @@ module tb_npa_solver;
   logic         aclk = 1'b0;
   logic         rst_a = 1'b1;
   logic         win_close = 1'b0;
+  logic         first_sample = 1'b0;
+  logic [15:0]  register_var = 16'h0000;
   logic         close_region = 1'b0;
   logic [2:0]   close_lambda = 3'd0;
   logic [3:0]   sv_cond;
@@ -95,7 +97,8 @@ module tb_npa_solver;
     .win_close        (win_close),
     .close_region     (close_region),
     .close_lambda     (close_lambda),
-    .default_var      (default_var),
+    .default_var      (register_var),
+    .first_sample     (first_sample),
     .sv_cond          (sv_cond),
     .sv_hits          (sv_hits),
     .sv_ovf           (sv_ovf),
@@ -279,8 +282,22 @@ module tb_npa_solver;
   // ---------------------------------------------------------------------------
   // Defaults after reset
   // ---------------------------------------------------------------------------
+  int cycle = 0;
+  int start_cycle = -1;
+
   always @(posedge aclk) begin
+    cycle <= cycle + 1;
+    if (!rst_a && init_writes < 128) begin
+      check(init_busy, "init_busy from reset to the last default write");
+    end
+    if (!rst_a && start_cycle < 0) begin
+      check(!sv_req && !steal_rd && !steal_wr_reserve && !steal_wr && !solve_done,
+            "solver active before first_sample");
+    end
     if (!rst_a && init_busy && sv_req) begin
+      if (init_writes == 0) begin
+        check(cycle == start_cycle + 1, "first default write in the cycle after first_sample");
+      end
       check(sv_we && sv_addr == 7'(init_writes), "default write order");
       check(sv_wdata == expected_set[sv_addr[6]][sv_addr[5:0]], "default word");
       init_writes++;
@@ -333,7 +350,7 @@ module tb_npa_solver;
       read_wait <= 1'b0;
     end else begin
       read_timer <= read_timer + 1;
-      if (!cr_req && !read_wait && read_timer % 29 == 0) begin
+      if (!cr_req && !read_wait && !init_busy && read_timer % 29 == 0) begin
         cr_req  <= 1'b1;
         cr_addr <= {active_set, 6'($urandom_range(63))};
       end
@@ -362,9 +379,37 @@ module tb_npa_solver;
   initial begin
     repeat (16) @(posedge aclk);
     rst_a <= 1'b0;
+
+    // Nothing is written before first_sample, and a close meanwhile is ignored
+    register_var = ~default_var;
+    repeat (40) @(posedge aclk);
+    @(negedge aclk);
+    win_close = 1'b1;
+    @(negedge aclk);
+    win_close = 1'b0;
+    repeat (400) @(posedge aclk);
+    check(init_busy && init_writes == 0 && streams == 0, "defaults held until first_sample");
+
+    // DEFAULT_VAR is taken in the pulse cycle and changed during the writes
+    @(negedge aclk);
+    first_sample = 1'b1;
+    register_var = default_var;
+    start_cycle  = cycle;
+    @(negedge aclk);
+    first_sample = 1'b0;
+    register_var = default_var ^ 16'h5A5A;
     repeat (1500) @(posedge aclk);
     check(init_writes == 128, "128 default writes");
+    check(!init_busy, "init_busy low after the defaults");
     check(streams == 1, "first stream after the defaults");
+
+    // A second pulse writes nothing
+    @(negedge aclk);
+    first_sample = 1'b1;
+    @(negedge aclk);
+    first_sample = 1'b0;
+    repeat (300) @(posedge aclk);
+    check(init_writes == 128 && !init_busy && streams == 1, "second first_sample ignored");
 
     for (int w = 0; w < window_count; w++) begin : windows_loop
       logic start_set;
