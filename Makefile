@@ -46,7 +46,7 @@ signoff-early: $(FLOW_PLACED_DEF)
 # ============================================================================
 
 CI_STEPS := model-test cases-check signoff-function synth place-def check-place \
-            check-floorplan equiv-scan signoff-early picture
+            check-floorplan place-netlist equiv-scan signoff-early picture
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
