@@ -170,7 +170,7 @@ equiv-layout: $(SCAN_NETLIST) $(LAYOUT_GOLDEN)
 # whose models come from the platform's RVT library files.
 SIM_TOP        ?= tb_$(TOP)
 SIM_FILES      ?= $(RTL_FILES) models/fakeregfile_64x64.sv models/fakeram7_128x64.sv \
-                  $(wildcard tb/*.sv)
+                  tb/tb_output_checks.sv tb/tb_kirtle_npa.sv
 SIM_CELLS      := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SIM_SEED       ?= 1
 SIM_ARGS       ?=
@@ -187,3 +187,62 @@ cell-models: $(CELL_MODELS)
 $(CELL_MODELS):
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_EXE) models $(foreach lib,$(CELL_LIBS),--lib $(lib)) -o $@
+
+# ============================================================================
+# Own checks: four-state run and scan shift
+# ============================================================================
+
+CHECKS_DIR         ?= $(BUILD)/checks
+MACRO_MODELS       := models/fakeregfile_64x64.sv models/fakeram7_128x64.sv
+
+.PHONY: four-state scan-shift
+
+# A run passes on exit 0 with BENCH PASS and no BENCH FAIL in its log.
+# $(1) log, with the simulator's exit code beside it in .status
+define bench_verdict
+	@grep -E '^(run|summary|chain|ERROR)|BENCH' $(1) | tail -40
+	@test "$$(cat $(1:.log=.status))" = 0 && grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) \
+	  || { echo "$(notdir $(basename $(1))): failed (exit $$(cat $(1:.log=.status))), see $(1)"; exit 1; }
+endef
+
+# ============================================================================
+# Four-state run
+# ============================================================================
+
+# FOUR_STATE_RTL_DIR names a folder with a copy of the RTL, to try the bench
+# on a changed design. The file list still comes from rtl/.
+FOUR_STATE_DIR     := $(CHECKS_DIR)/four_state
+FOUR_STATE_RTL_DIR ?= $(patsubst %/,%,$(dir $(RTL_LIST)))
+FOUR_STATE_FILES    = $(patsubst $(dir $(RTL_LIST))%,$(FOUR_STATE_RTL_DIR)/%,$(RTL_FILES))
+FOUR_STATE_LOG     := $(FOUR_STATE_DIR)/tb_four_state.log
+
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(SIM_EXE) sim $(FOUR_STATE_FILES) $(MACRO_MODELS) tb/tb_four_state.sv \
+	  $(foreach file,$(SIM_CELLS),-v $(file)) --top tb_four_state \
+	  --threads $(TOOLS_THREADS) > $(FOUR_STATE_LOG) 2>&1; echo $$? > $(FOUR_STATE_LOG:.log=.status)
+	$(call bench_verdict,$(FOUR_STATE_LOG))
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+# The layout netlist is read with delay-free models of the placed cells. The
+# kit's RVT models are a library for what those lack (the clock gates).
+# Taps and other cells without ports have no model and are left out.
+SCAN_SHIFT_DIR     := $(CHECKS_DIR)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(FLOW_SCAN_NETLIST)
+SCAN_CHAIN_LIST    ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_SHIFT_LOG     := $(SCAN_SHIFT_DIR)/tb_scan_shift.log
+
+scan-shift: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAIN_LIST) $(CELL_MODELS)
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	awk -f scripts/scan_chain_taps.awk $(SCAN_CHAIN_LIST) > $(SCAN_SHIFT_DIR)/scan_chain_taps.svh
+	grep -vE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$$' $(SCAN_SHIFT_NETLIST) \
+	  > $(SCAN_SHIFT_DIR)/netlist.v
+	$(SIM_EXE) sim +define+SCAN_CHAIN_TAPS='"$(SCAN_SHIFT_DIR)/scan_chain_taps.svh"' \
+	  $(SCAN_SHIFT_DIR)/netlist.v $(CELL_MODELS) \
+	  $(MACRO_MODELS) tb/tb_scan_shift.sv $(foreach file,$(SIM_CELLS),-v $(file)) -nospecify \
+	  --top tb_scan_shift --threads $(TOOLS_THREADS) > $(SCAN_SHIFT_LOG) 2>&1; \
+	  echo $$? > $(SCAN_SHIFT_LOG:.log=.status)
+	$(call bench_verdict,$(SCAN_SHIFT_LOG))
