@@ -14,6 +14,8 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+-include flow/route.mk
+include scripts/checks.mk
 
 # ============================================================================
 # Model and bench
@@ -46,7 +48,7 @@ signoff-early: $(FLOW_PLACED_DEF)
 # ============================================================================
 
 CI_STEPS := model-test cases-check signoff-function synth place-def check-place \
-            check-floorplan place-netlist equiv-scan signoff-early picture
+            check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -1,0 +1,70 @@
+# ============================================================================
+# checks.mk
+# Clock targets and layout figures of kirtle_npa
+# ============================================================================
+
+CHECKS_DIR     ?= $(BUILD)/checks
+
+# Layouts are read as DEF in the open tool, or as the router's own database
+# in the tool that wrote it.
+CHECK_LEFS     := $(wildcard $(ASAP7_DIR)/lef/asap7_tech_1x_*.lef) \
+                  $(foreach vt,L R SL,$(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
+                  $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+
+.PHONY: clock-report layout-figures
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+CLOCK_DIR      := $(CHECKS_DIR)/clock
+CLOCK_DEF      ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_SPEF     ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
+CLOCK_DB       ?=
+CLOCK_LIMITS   ?=
+CLOCK_EXE       = $(if $(CLOCK_DB),$(PNR_EXE),$(VIEW_EXE))
+CLOCK_RC       := $(ASAP7_DIR)/setRC.tcl
+
+# The figures are taken at the slow corner. The fast corner is read only for
+# a clock-path slew limit.
+CLOCK_SLOW_LIBS = $(SYNTH_LIBS)
+CLOCK_FAST_LIBS = $(subst _SS_nldm_,_FF_nldm_,$(CELL_LIBS)) $(MACRO_LIBS)
+CLOCK_SLEW_SDC  = $(shell grep -l -E 'set_max_transition.*-clock_path' $(SDC_FUNC) $(SDC_SHIFT))
+
+# $(1) mode, $(2) corner, $(3) constraints, $(4) Liberty files, $(5) 1 to
+# report the figures, 0 for the slew alone. Every run goes ahead, and the
+# last step fails on any run that failed.
+define clock_run
+	@CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC="$(3)" CLOCK_LIBS="$(strip $(4))" \
+	CLOCK_FIGURES=$(5) CLOCK_DEF="$(CLOCK_DEF)" CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_DB="$(CLOCK_DB)" \
+	CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_RC=$(CLOCK_RC) CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+	  $(CLOCK_EXE) -no_init -threads $(TOOLS_THREADS) -exit scripts/clock_report.tcl \
+	  > $(CLOCK_DIR)/$(1)_$(2).log 2>&1; echo $$? > $(CLOCK_DIR)/$(1)_$(2).status; \
+	  sed -n '/^Clock report/,$$p; /^clock_report:/p' $(CLOCK_DIR)/$(1)_$(2).log | uniq
+endef
+
+clock-report:
+	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/*.status
+	$(call clock_run,func,slow,$(SDC_FUNC),$(CLOCK_SLOW_LIBS),1)
+	$(if $(CLOCK_SLEW_SDC),$(call clock_run,shift,slow,$(SDC_SHIFT),$(CLOCK_SLOW_LIBS),0))
+	$(if $(CLOCK_SLEW_SDC),$(call clock_run,func,fast,$(SDC_FUNC),$(CLOCK_FAST_LIBS),0))
+	$(if $(CLOCK_SLEW_SDC),$(call clock_run,shift,fast,$(SDC_SHIFT),$(CLOCK_FAST_LIBS),0))
+	@if grep -qvx 0 $(CLOCK_DIR)/*.status; then echo "clock-report: FAIL"; exit 1; fi
+	@echo "clock-report: PASS"
+
+# ============================================================================
+# Layout figures
+# ============================================================================
+
+# The SLVT share is counted from the layout's own cell list, so that both
+# figures come from the same DEF.
+LAYOUT_DIR     := $(CHECKS_DIR)/layout
+LAYOUT_DEF     ?= $(FLOW_RESULTS)/6_final.def
+
+layout-figures:
+	@mkdir -p $(LAYOUT_DIR)
+	@LAYOUT_DEF="$(LAYOUT_DEF)" LAYOUT_LEFS="$(CHECK_LEFS)" LAYOUT_CELLS=$(LAYOUT_DIR)/cells.txt \
+	  $(VIEW_EXE) -no_init -threads $(TOOLS_THREADS) -exit scripts/layout_figures.tcl \
+	  > $(LAYOUT_DIR)/layout_figures.log 2>&1; status=$$?; \
+	  grep -E '^(layout_figures|  )' $(LAYOUT_DIR)/layout_figures.log; exit $$status
+	$(MAKE) --no-print-directory vt-share VT_NETLIST=$(LAYOUT_DIR)/cells.txt

@@ -1,0 +1,69 @@
+# ============================================================================
+# layout_figures.tcl
+# Utilization and cell list of a layout
+# ============================================================================
+
+if {![file readable $::env(LAYOUT_DEF)]} {
+  puts "layout_figures: cannot read the layout $::env(LAYOUT_DEF)"
+  exit 1
+}
+
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  puts "layout_figures: no design in $::env(LAYOUT_DEF)"
+  exit 1
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Areas
+# ============================================================================
+
+# Fillers and decaps fill the rows after placement and are not counted.
+set core      [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+set cell_area  0.0
+set macro_area 0.0
+set cells      0
+set macros     0
+set cell_list  [open $::env(LAYOUT_CELLS) w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  puts $cell_list $name
+  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* $name] \
+        || [string match DECAP* $name]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macros
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+close $cell_list
+
+if {$core_area <= 0 || $cells == 0} {
+  puts "layout_figures: no core or no cells in $::env(LAYOUT_DEF)"
+  exit 1
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+puts "layout_figures: [file tail $::env(LAYOUT_DEF)]"
+puts [format "  %-14s %10.1f um2  %s" "Core"   $core_area "[format %.1f [expr {[$core dx] / double($dbu)}]] x [format %.1f [expr {[$core dy] / double($dbu)}]] um"]
+puts [format "  %-14s %10.1f um2  %d instances" "Cells"  $cell_area $cells]
+puts [format "  %-14s %10.1f um2  %d instances" "Macros" $macro_area $macros]
+puts [format "  %-14s %10.1f %%" "Utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+exit 0
