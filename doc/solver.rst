@@ -146,15 +146,15 @@ The taps P = L21 * inv(L11) follow by back substitution, for r = 4 and 5:
 with one operation per term, in the order of m given. The coefficients of a
 reader are listed in the following table.
 
-=====  ===================  ===================
-Value  Reader 0 (r = 4)     Reader 1 (r = 5)
-=====  ===================  ===================
-v0     P[4][2], own lag 1   P[5][3], own lag 1
-v1     P[4][3], other lag 1 P[5][2], other lag 1
-v2     P[4][0], own lag 2   P[5][1], own lag 2
-v3     P[4][1], other lag 2 P[5][0], other lag 2
-v4     A[4][4], variance    A[5][5], variance
-=====  ===================  ===================
+=====  =====================  =====================
+Value  Reader 0 (r = 4)       Reader 1 (r = 5)
+=====  =====================  =====================
+v0     P[4][2], own lag 1     P[5][3], own lag 1
+v1     P[4][3], other lag 1   P[5][2], other lag 1
+v2     P[4][0], own lag 2     P[5][1], own lag 2
+v3     P[4][1], other lag 2   P[5][0], other lag 2
+v4     A[4][4], variance      A[5][5], variance
+=====  =====================  =====================
 
 The prediction of reader r is n_r[k] = v0 n_r[k-1] + v1 n_r'[k-1] +
 v2 n_r[k-2] + v3 n_r'[k-2], where r' is the other reader.
