@@ -26,6 +26,10 @@ cases_dir = CASES_DIR
 
 READ_SPACING = 4
 
+# usual idle words before the marker after a reset mark or a LANE_RESET write
+RESET_IDLE = 48
+LANE_RESET_IDLE = 72
+
 
 def tap_address(reader, track, lag):
     return npa.REG_TAP_BASE + reader * 6 + track * 3 + lag
@@ -503,9 +507,9 @@ def register_sweep(case, late):
             case.queue_read(npa.coef_address(set_index, cond, 0, 0, 0), earliest=late)
 
 
-def lane_reset(case, lanes):
+def lane_reset(case, lanes, idle=LANE_RESET_IDLE):
     case.write(npa.REG_LANE_RESET, lanes)
-    case.idle(npa.LANE_MARKER_GAP + 8)
+    case.idle(idle)
     case.marker()
     case.read(npa.REG_ID)
     case.read(npa.REG_LANE_RESET)
@@ -525,7 +529,8 @@ def case_resets():
     case = Case("resets", seed=505)
 
     # epoch 0: configured in the gap, so the default set takes DEFAULT_VAR,
-    # then each lane reset in mid-traffic
+    # then each lane reset in mid-traffic. A single lane's reset is followed
+    # by the earliest marker that it must use.
     case.idle(32)
     case.marker()
     case.write(npa.REG_STEP, 11)
@@ -535,8 +540,9 @@ def case_resets():
     case.set_taps([value + 3 for value in TARGET_TAPS])
     case.lead_in()
     case.samples(300)
-    for lanes in (1, 2, 4, 7):
-        lane_reset(case, lanes)
+    soonest = npa.LANE_MARKER_GAP - 1
+    for lanes, idle in ((1, soonest), (2, soonest), (4, soonest), (7, LANE_RESET_IDLE)):
+        lane_reset(case, lanes, idle)
         case.queue_read(npa.REG_DROP_COUNT, earliest=case.position + 4)
         case.queue_read(npa.REG_TAP_BASE + 2, earliest=case.position + 4)
         case.queue_read(hit_address(0, 9), earliest=case.position + 4)
@@ -546,7 +552,7 @@ def case_resets():
     # epoch 1: rst_n in mid-traffic, access right after the marker, a
     # DEFAULT_VAR write while the defaults are written, every register
     case.reset_mark()
-    case.idle(case.rst_len + npa.RESET_MARKER_GAP)
+    case.idle(case.rst_len + RESET_IDLE)
     case.marker()
     case.read(npa.REG_ID)
     case.lead_in()
@@ -563,7 +569,7 @@ def case_resets():
     case.write(npa.REG_LANE_RESET, 7)
     case.idle(3)
     case.reset_mark()
-    case.idle(case.rst_len + npa.RESET_MARKER_GAP)
+    case.idle(case.rst_len + RESET_IDLE)
     case.marker()
     case.write(npa.REG_LAMBDA, 5)
     case.write(npa.REG_DEFAULT_VAR, 0x0340)
@@ -577,10 +583,13 @@ def case_resets():
     case.samples(200)
     settle(case)
 
-    # epoch 3: a reset while only idle words flow
+    # epoch 3: a reset while only idle words flow. The marker in the last word
+    # captured in reset must not be used, and the one after it must.
     case.idle(20)
     case.reset_mark()
-    case.idle(case.rst_len + npa.RESET_MARKER_GAP + 5)
+    case.idle(case.rst_len - 1)
+    case.marker()
+    case.idle(npa.RESET_MARKER_GAP - 1)
     case.marker()
     case.read(npa.REG_STATUS)
     case.read(npa.REG_WINDOW_LEN)
@@ -679,7 +688,9 @@ def case_taps():
 
 def case_lead_in():
     case = Case("lead_in", seed=808)
-    taps = [value + offset for value, offset in zip(TARGET_TAPS, (6, -5, 4, -3, 2, -1) * 2)]
+    # g[1][1][1] at 30 has tap bit 5 low, where every other case holds it high
+    offsets = (6, -5, 4, -3, 2, -1, 6, -5, 4, -3, -10, -1)
+    taps = [value + offset for value, offset in zip(TARGET_TAPS, offsets)]
     case.start(taps=taps)
     model = case.model
     length = npa.WINDOW_LEN_RESET

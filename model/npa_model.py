@@ -90,8 +90,16 @@ SWAP_SETTLE = 40
 STREAM_CYCLES = 2 * SET_WORDS + 32
 RESPONSE_CYCLES = 4
 RESPONSE_LATENCY = 16
-RESET_MARKER_GAP = 48
-LANE_MARKER_GAP = 64
+
+# Earliest markers that are used, in RX words. A word up to RST_LEN words
+# after a reset mark is captured while every lane is still in reset, and one
+# from RST_LEN + RESET_MARKER_GAP on is used on every lane. A word reaches
+# the edge that samples it as a packet at most 8 cycles after its capture, so
+# a marker LANE_MARKER_GAP words after a LANE_RESET write is captured at
+# least 23 cycles after that edge, one more than the lane reset needs.
+RESET_MARKER_GAP = 4
+LANE_MARKER_GAP = 31
+
 RESET_QUIET = 64
 DRAIN_WORDS = 2000
 
@@ -344,8 +352,11 @@ class Model:
 
     def _hunt(self, word, raw):
         self.hunt_words += 1
+        gap = raw - self.hunt_start
+        in_reset = self.hunt_reason == "reset" and self.epoch > 0 and gap <= self.rst_len
         if word.is_full_marker():
-            gap = raw - self.hunt_start
+            if in_reset:
+                return
             if self.hunt_reason == "reset" and self.epoch > 0 and gap < self.rst_len + RESET_MARKER_GAP:
                 raise ModelError("word %d: marker too soon after a reset" % raw)
             if self.hunt_reason == "lane" and gap < LANE_MARKER_GAP:

@@ -119,6 +119,60 @@ def test_unknown_history_needs_lead_in():
 
 
 # -----------------------------------------------------------------------------
+# Resets and markers
+# -----------------------------------------------------------------------------
+def reset_until(model, gap):
+    """A reset mark, then idle words up to, not including, word gap after it."""
+    model.push(npa.RxWord(mark=1))
+    for _ in range(gap - 1):
+        model.push(npa.RxWord())
+
+
+def refused(model, word):
+    try:
+        model.push(word)
+    except npa.ModelError:
+        return True
+    return False
+
+
+def test_marker_captured_in_reset_is_ignored():
+    model = aligned()
+    reset_until(model, model.rst_len)
+    model.push(npa.marker_word())
+    assert not model.aligned
+    for _ in range(npa.RESET_MARKER_GAP - 1):
+        model.push(npa.RxWord())
+    model.push(npa.marker_word())
+    assert model.aligned and model.epoch == 1
+    response = read(model, npa.REG_ID)
+    settle(model, random.Random(5), count=2)
+    assert response["epoch"] == 1 and response["data"] == npa.ID_VALUE
+
+
+def test_marker_too_soon_after_reset():
+    for gap in range(1, npa.RESET_MARKER_GAP):
+        model = aligned()
+        reset_until(model, model.rst_len + gap)
+        assert refused(model, npa.marker_word()), "marker %d words after the reset" % gap
+
+
+def test_marker_gap_after_lane_reset():
+    for idle, used in ((npa.LANE_MARKER_GAP - 2, False), (npa.LANE_MARKER_GAP - 1, True)):
+        model = aligned()
+        settle(model, random.Random(4))
+        write(model, npa.REG_LANE_RESET, 2)
+        assert not model.aligned
+        for _ in range(idle):
+            model.push(npa.RxWord())
+        if used:
+            model.push(npa.marker_word())
+            assert model.aligned
+        else:
+            assert refused(model, npa.marker_word())
+
+
+# -----------------------------------------------------------------------------
 # Registers
 # -----------------------------------------------------------------------------
 def test_register_latency():

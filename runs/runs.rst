@@ -28,4 +28,4 @@ that the stage did not give the figure.
 ==========
 
 The records of the runs are the following files in this folder:
-``place-1.rst``.
+``synth-1.rst``, ``place-1.rst``.
