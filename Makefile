@@ -14,7 +14,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
--include flow/route.mk
+include flow/route.mk
 include scripts/checks.mk
 
 # ============================================================================

@@ -1,10 +1,13 @@
 include = "signoff/kirtle_npa.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/synth/kirtle_npa.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$layout/results/1_2_yosys.v"
+def = "$layout/kirtle_npa_routed.def"
+gds = "$layout/results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,130 @@
+# ============================================================================
+# cts.tcl
+# Clock gates and macro pins before the tree
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock wire estimate
+# ----------------------------------------------------------------------------
+# The platform prices clock wires at 51 ohm/um. The tree is routed on M4 and
+# M5, so it is estimated from M5 (19 ohm/um) to keep the builder from adding
+# levels that the wires do not need.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set aclk_net [$block findNet aclk]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The builder would put the nine macros on a tree of their own and clock them
+# well before the registers. Their clock pins come off aclk here and get
+# leaves of their own on the register tree once it stands.
+set ::macro_clock_pins {}
+
+foreach iterm [$aclk_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+  $iterm disconnect
+}
+
+utl::report "Macro clock pins taken off aclk: [llength $::macro_clock_pins]"
+if {[llength $::macro_clock_pins] != 17} {
+  utl::error FLW 901 "Expected 17 macro clock pins on aclk, found [llength $::macro_clock_pins]."
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+# Clock gates count as aclk sinks, so each must stand at the level of the
+# registers. One gate ahead of a whole subtree (the solver's drives 1,916
+# flops across the die) would be clocked some 170 ps early. Every gate is
+# copied instead, one copy for each local group of at most gate_group_size
+# flops, and the builder then balances the copies as leaves.
+set gate_group_size 24
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
+# Halve a group of pins across its longer side until each part is small enough
+proc split_by_place {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted {}
+  foreach entry [lsort -integer -index $axis $keyed] {
+    lappend sorted [lindex $entry 2]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_by_place [lrange $sorted $half end] $size]]
+}
+
+set gates {}
+foreach iterm [$aclk_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  }
+}
+
+set copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  $gate swapMaster $gate_master
+  set groups [split_by_place $sinks $gate_group_size]
+
+  set first 1
+  foreach group $groups {
+    if {$first} {
+      set cell $gate
+      set first 0
+    } else {
+      incr copies
+      set name "[$gate getName]_copy_$copies"
+      set cell [odb::dbInst_create $block $gate_master $name]
+      foreach pin {CLK ENA SE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "${name}_gclk"]
+      $copy_net setSigType CLOCK
+      [$cell findITerm GCLK] connect $copy_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $cell setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $cell setPlacementStatus PLACED
+  }
+  utl::report "[$gate getName]: [llength $sinks] flops in [llength $groups] groups"
+}
+
+global_connect
+detailed_placement
