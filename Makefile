@@ -10,7 +10,7 @@ NPROC      ?= 4
 export TOP BUILD NPROC
 
 .PHONY: all
-all: place
+all: gds route-def
 
 include tools/tools.mk
 include flow/flow.mk
@@ -21,7 +21,7 @@ include scripts/checks.mk
 # Model and bench
 # ============================================================================
 
-.PHONY: model-test cases-check signoff-function signoff-early signoff ci
+.PHONY: model-test cases-check signoff-function signoff-early signoff signoff-full scan-shift-routed ci
 
 model-test:
 	python3 model/test_model.py
@@ -39,6 +39,21 @@ CI_CHECKS      := lock,design,bench,mutants
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
+
+# Whole sign-off of the routed layout, then the project's own checks of the
+# targets that the command does not measure. Every step runs, and the target
+# fails on any step that failed.
+SIGNOFF_STEPS := gds route-def route-picture signoff-full clock-report layout-figures \
+                 four-state scan-shift-routed
+
+signoff:
+	scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+scan-shift-routed: $(FLOW_ROUTED_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FLOW_ROUTED_NETLIST)
 
 signoff-early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/early

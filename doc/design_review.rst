@@ -15,8 +15,10 @@ were given only the requirements and the plan. Each finding below was shown
 with a failing case. A second reading of the plan added the cases S1 to S6.
 The fix of each finding is part of the specification (Kirtle-NPA
 Specification), and the last column names the bench run, flow run or check
-that must show it. A run named here that has not been run yet is marked
-"planned", so that the table never claims more than has been done.
+that must show it. Every bench run named here passes in sign-off. The S2
+fix adds margin against synchronizer settling, which a simulation without
+delays cannot show, so its run shows only that alignment still works with
+the extra cycle.
 
 2. First review
 ===============
@@ -26,8 +28,8 @@ The following table lists the findings of the first review.
 +-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
 | ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
 +=====+========+=========================================+==========================================+=============================================+
-| R1  | high   | A skipped condition (no hits, overflow, | A skipped or pivot-faulted condition     | bench run ``skips``; four-state run after   |
-|     |        | pivot at or below zero) wrote nothing   | copies its four words from the active    | the first swap                              |
+| R1  | high   | A skipped condition (no hits, overflow, | A skipped or pivot-faulted condition     | bench run ``skips``; four-state run of the  |
+|     |        | pivot at or below zero) wrote nothing   | copies its four words from the active    | default set (no swap yet)                   |
 |     |        | to the shadow set, so stale words were  | set to the shadow set in its slot. The   |                                             |
 |     |        | streamed and the sets never swapped.    | swap waits for 16 conditions processed.  |                                             |
 |     |        |                                         | Both sets get defaults after reset.      |                                             |
@@ -67,7 +69,7 @@ The following table lists the findings of the first review.
 |     |        | width.                                  | of the band.                             |                                             |
 +-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
 | R10 | none   | TX outputs seemed to fail the -500 ps   | No change. The TX budget binds in        | sign-off ``output_hold/shift`` at FF        |
-|     |        | hold budget in ``shift``.               | ``func`` only.                           | (planned)                                   |
+|     |        | hold budget in ``shift``.               | ``func`` only.                           | (run full1)                                 |
 +-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
 
 3. Second reading
