@@ -35,7 +35,7 @@ cases-check:
 	diff -r -q -x README.rst -x solver $(BUILD)/cases tests/cases
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_CHECKS      := lock,design,bench,mutants
+CI_CHECKS      := lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
