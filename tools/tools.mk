@@ -231,8 +231,8 @@ four-state:
 # kit's RVT models are a library for what those lack (the clock gates).
 # Taps and other cells without ports have no model and are left out.
 SCAN_SHIFT_DIR     := $(CHECKS_DIR)/scan_shift
-SCAN_SHIFT_NETLIST ?= $(FLOW_SCAN_NETLIST)
-SCAN_CHAIN_LIST    ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_SHIFT_NETLIST ?= $(BUILD)/flow/$(TOP)_placed.v
+SCAN_CHAIN_LIST    ?= $(BUILD)/flow/scan_chains.txt
 SCAN_SHIFT_LOG     := $(SCAN_SHIFT_DIR)/tb_scan_shift.log
 
 scan-shift: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAIN_LIST) $(CELL_MODELS)
