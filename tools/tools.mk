@@ -242,7 +242,7 @@ scan-shift: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAIN_LIST) $(CELL_MODELS)
 	  > $(SCAN_SHIFT_DIR)/netlist.v
 	$(SIM_EXE) sim +define+SCAN_CHAIN_TAPS='"$(SCAN_SHIFT_DIR)/scan_chain_taps.svh"' \
 	  $(SCAN_SHIFT_DIR)/netlist.v $(CELL_MODELS) \
-	  $(MACRO_MODELS) tb/tb_scan_shift.sv $(foreach file,$(SIM_CELLS),-v $(file)) -nospecify \
+	  $(MACRO_MODELS) tb/tb_scan_shift.sv -v tb/tb_icg_models.sv $(foreach file,$(SIM_CELLS),-v $(file)) -nospecify \
 	  --top tb_scan_shift --threads $(TOOLS_THREADS) > $(SCAN_SHIFT_LOG) 2>&1; \
 	  echo $$? > $(SCAN_SHIFT_LOG:.log=.status)
 	$(call bench_verdict,$(SCAN_SHIFT_LOG))
