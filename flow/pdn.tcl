@@ -41,10 +41,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The macros' supply pins are horizontal M4 stripes. The core's M5 straps
-# pass over them and take them down by M4 to M5 vias, and the M6 straps
-# above join the rest of the grid.
+# The macros' supply pins are horizontal M4 stripes. A register file draws
+# about 11 mA, and the core's straps leave it only one or two M5 straps and
+# less than one M7 strap, which held most of the drop. Over every macro the
+# macro grid replaces the core's M5 to M7 with wider and denser straps.
+#
+# Its halo is narrower in y than the rows' halo, so that the core's M5 straps
+# still reach the rails in the row next to a macro.
 define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeram7_128x64} \
-  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+  -voltage_domains CORE -halo {1.08 0.54 1.08 0.54} -grid_over_boundary
+
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 4.18 -offset 0.5
+
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078

@@ -29,16 +29,20 @@ if {$unplaced > 0} {
 # Scan flops
 # ----------------------------------------------------------------------------
 # The RX lane fences hold exactly the flops of the three RCLK domains, so a
-# flop's fence names its clock domain in the functional mode.
-set domains {"" rx_lane_0 rx_lane_c rx_lane_1}
+# flop's fence names its clock domain in the functional mode. Every other
+# flop is on ACLK, which takes the last index.
+set domains {rx_lane_0 rx_lane_c rx_lane_1}
+set aclk    [llength $domains]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     set group  [$inst getGroup]
     set domain [lsearch -exact $domains [expr {$group eq "NULL" ? "" : [$group getName]}]]
-    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      [expr {max($domain, 0)}]]
+    if {$domain < 0} {
+      set domain $aclk
+    }
+    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $domain]
   }
 }
 set flop_count [llength $flops]
@@ -46,10 +50,12 @@ if {$flop_count < $chain_count} {
   utl::error FLW 951 "Only $flop_count scan flops for $chain_count chains."
 }
 
-# Synchronizer first stages may sit inside a chain but never end it, because
-# the last flop of a chain drives scan_out.
-proc first_stage {inst} {
-  return [regexp {(sync_stage1|reset_stage1)} [$inst getName]]
+# The last flop of a chain drives scan_out, which is timed on ACLK. It must
+# be an ACLK flop and never a synchronizer's first stage, which may still
+# sit inside a chain.
+proc chain_end {flop aclk} {
+  lassign $flop inst x y domain
+  return [expr {$domain == $aclk && ![regexp {(sync_stage1|reset_stage1)} [$inst getName]]}]
 }
 
 # ----------------------------------------------------------------------------
@@ -107,7 +113,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
   # A link between two clock domains is a crossing in the functional mode
   # and gets no hold repair there, so each domain's flops are kept together
-  # in their chain.
+  # in their chain. The sort is stable and puts the ACLK flops last, so the
+  # location order holds within each domain.
   set half  [expr {$length / 2}]
   set order [concat \
     [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
@@ -116,11 +123,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
   set last [expr {[llength $order] - 1}]
   set swap $last
-  while {$swap >= 0 && [first_stage [lindex $order $swap 0]]} {
+  while {$swap >= 0 && ![chain_end [lindex $order $swap] $aclk]} {
     incr swap -1
   }
   if {$swap < 0} {
-    utl::error FLW 953 "Chain $index holds only synchronizer first stages."
+    utl::error FLW 953 "Chain $index has no ACLK flop to end on."
   }
   if {$swap != $last} {
     set tail [lindex $order $last]
