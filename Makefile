@@ -15,6 +15,7 @@ all: gds route-def
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # ============================================================================

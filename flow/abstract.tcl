@@ -1,0 +1,7 @@
+# ============================================================================
+# abstract.tcl
+# LEF abstract of the routed block
+# ============================================================================
+
+read_db $::env(ABSTRACT_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
