@@ -23,9 +23,19 @@ that the stage did not give the figure.
 |                |         | placement | (with taps and  |        |        |        |          |     |           |
 |                |         |           | macros)         |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| route-1, full1 | 7852a8a | GDS,      | 41,979          | +24.9  | 0      | -24.2  | 0        | 0   | 6,508     |
+|                |         | sign-off  |                 |        |        | (shift)|          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| route-2, full2 | 1dddf20 | GDS,      | 42,146          | +32.4  | 0      | +6.5   | 0        | 0   | 6,521     |
+|                |         | sign-off  |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
 
 The records of the runs are the following files in this folder:
-``synth-1.rst``, ``place-1.rst``.
+``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``route-2.rst``. Area is
+that of cells and macros in the synthesis and placement rows, and of the
+standard cells alone, without fill, taps and decaps, in the sign-off rows.
+Run full1 judged a layout made by the stages of 7852a8a before their
+shift-mode repair was added, so its commit gives the scripts only in part.
