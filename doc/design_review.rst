@@ -108,3 +108,29 @@ plan and was fixed in the specification.
 |     |        | sample was altered by the close update  | close update and wins on a shared edge.  |                                             |
 |     |        | or lost.                                | Its correlator keeps no earlier product. |                                             |
 +-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+4. Changes found during design
+==============================
+
+The following table lists the changes to the plan that the design work
+called for. Each was worked through against the requirements and the plan
+in the same way as the findings above.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| D1  | medium | The default sets were written right     | The default sets are written at the      | bench run ``resets`` (non-default variance  |
+|     |        | after reset, before any packet could    | first sample word after reset, with      | in the default set, a late write not        |
+|     |        | arrive, so ``DEFAULT_VAR`` never took   | ``DEFAULT_VAR`` as it stands then.       | mixed in); solver unit bench                |
+|     |        | effect, and a write during them gave a  |                                          |                                             |
+|     |        | mixed set.                              |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| D2  | medium | A FIFO overflow counted at a level      | Overflow is counted above a level of     | RX front-end unit bench (fast lane clock)   |
+|     |        | above eight let overwritten words       | four, and markers are at least 16 words  |                                             |
+|     |        | through, because the level is seen up   | apart.                                   |                                             |
+|     |        | to three cycles late.                   |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| D3  | low    | Scan chains ended on RX lane flops, so  | Every chain ends on an ACLK flop.        | sign-off crossings (run full2); scan shift  |
+|     |        | ``scan_out`` was fed from an RCLK flop  |                                          |                                             |
+|     |        | in ``func``.                            |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+

@@ -146,7 +146,7 @@ which closes in one cycle. The vectors two to four ahead are forwarded from the
 sum register and two history registers by the C2 selection. A same-edge read and
 write on one address returns the old data. Other values of ``PA_COLS`` are
 rejected at elaboration, because 21 columns are needed for one vector per
-cycle and trial synthesis placed the block near its cell estimate at that
+cycle and trial synthesis placed the block below its cell estimate at that
 width.
 
 3.3 Window control
