@@ -75,7 +75,16 @@ The following table compares the sign-off figures of the two layouts.
 | Utilization                 | 57.3%                  | 57.3%                  |
 +-----------------------------+------------------------+------------------------+
 
-4. Notes
+4. Repeat from a clean checkout
+===============================
+
+``make signoff`` in a clean clone of commit e3e114f rebuilt the layout from the
+RTL in about two minutes and ran the whole sign-off command (1,014 s on four
+cores), which ended in SIGNOFF PASS with its figures within 2% of
+``runs/signoff.csv``. The clock report, layout figures, four-state run and
+scan shift of the routed netlist passed with the same figures as above.
+
+5. Notes
 ========
 
 The sign-off adds the specification's macro power (1.5 mW per register

@@ -18,7 +18,9 @@ RX lanes at the west edge. `doc/images/kirtle_npa_placed.png` shows the placed c
 The layout of commit 1dddf20 (run route-2) is **signed off**: the whole sign-off run full2 ended in
 SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and the
 project's own checks of the targets that the command does not measure passed on the same layout. The RTL is
-frozen at commit 645e734. `signoff/pending` is empty, so it is not present.
+frozen at commit 645e734. `signoff/pending` is empty, so it is not present. `make signoff` from a clean
+clone of commit e3e114f rebuilt the layout from the RTL and gave SIGNOFF PASS again, with the run's figures
+within the recorded ones and the same clock figures, in about 20 minutes.
 
 The following table compares the specification's targets with the measured figures. Sign-off figures come
 from run full2 and the own checks from the same routed layout (`make clock-report layout-figures four-state
