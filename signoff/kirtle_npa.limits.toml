@@ -69,3 +69,8 @@ max = 4000
 [[goal]]                            # one vector per cycle, less the skips the requirements allow
 figure = "bench_vector_shortfall"
 max = 0
+
+[[goal]]                            # outline, fixed at RTL freeze: 1.3:1 core at 54% starting utilization (141.4 x 108.7 um core, 2.16 um margins)
+figure = "die_area_um2"
+min = 16400
+max = 16550
