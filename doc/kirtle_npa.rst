@@ -317,6 +317,38 @@ above the east end of the band with its pin edge facing west across its own
 channel. West pins run north to south as lane 0, lane C and lane 1, each
 lane's RCLK pin in the middle of its data pins, all north of the band.
 
+7.1 Spare cells
+---------------
+
+The block carries spare cells for metal-only ECOs. They are placed after
+detailed placement, so the outline is sized from the functional netlist and
+the spares join no scan chain. They are not counted among the functional
+cells, and the threshold-voltage share is taken without them.
+
++-------------------+-------------------------------------------------------------+
+| Item              | Value                                                       |
++===================+=============================================================+
+| Groups            | 30, on a 6 x 5 grid over the rows north of the macro band   |
++-------------------+-------------------------------------------------------------+
+| Cells per group   | 14: one TIELO, two INVx1, two NAND2x1, two NOR2x1, AOI21x1, |
+|                   | OAI21x1, AOI22x1, OAI22x1, two BUFx2, one SDFHx1            |
++-------------------+-------------------------------------------------------------+
+| Cells in all      | 420, about 1% of the placed cells                           |
++-------------------+-------------------------------------------------------------+
+| Placement         | free sites within 4 rows and 20 um of the grid point,       |
+|                   | outside the lane fences and the TX region                   |
++-------------------+-------------------------------------------------------------+
+| Connections       | every input, the flop's clock included, tied low through    |
+|                   | the group's TIELO; outputs open                             |
++-------------------+-------------------------------------------------------------+
+| Names             | ``spare_<column>_<row>_<cell>``, tie net                    |
+|                   | ``spare_<column>_<row>_tie_lo``                             |
++-------------------+-------------------------------------------------------------+
+
+Grid points are the centres of equal parts of the rows north of the band,
+numbered from the south-west corner. The spares are marked do-not-touch, so
+timing repair neither sizes nor removes them.
+
 8. Power grid
 =============
 

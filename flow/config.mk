@@ -94,3 +94,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Resizing and detailed placement
 # ----------------------------------------------------------------------------
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# Spare groups of 14 cells on a 6 x 5 grid over the logic area, about 1% of
+# the placed cells, placed after detailed placement
+export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/spares.tcl
+export SPARE_GRID          = 6 5

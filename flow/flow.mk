@@ -87,7 +87,7 @@ $(FLOW_STAMPS)/global.hash: $(FLOW_STAMPS)/pdn.hash FORCE
 	$(call update_stamp,flow/scan_stitch.tcl,cat $<;,$(call config_section,Global placement))
 
 $(FLOW_STAMPS)/detail.hash: $(FLOW_STAMPS)/global.hash FORCE
-	$(call update_stamp,,cat $<;,$(call config_section,Resizing and detailed placement))
+	$(call update_stamp,flow/spares.tcl,cat $<;,$(call config_section,Resizing and detailed placement))
 
 FORCE:
 

@@ -28,20 +28,30 @@ set dbu [$block getDbUnitsPerMicron]
 set core      [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
+# Spare cells count toward utilization but not toward the functional cells,
+# and stay out of the cell list that gives the threshold shares.
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells      0
 set macros     0
+set spares     0
 set cell_list  [open $::env(LAYOUT_CELLS) w]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
-  puts $cell_list $name
   if {[$master getType] eq "CORE_SPACER" || [string match FILLER* $name] \
         || [string match DECAP* $name]} {
+    puts $cell_list $name
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+    continue
+  }
+  puts $cell_list $name
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     incr macros
@@ -65,5 +75,6 @@ puts "layout_figures: [file tail $::env(LAYOUT_DEF)]"
 puts [format "  %-14s %10.1f um2  %s" "Core"   $core_area "[format %.1f [expr {[$core dx] / double($dbu)}]] x [format %.1f [expr {[$core dy] / double($dbu)}]] um"]
 puts [format "  %-14s %10.1f um2  %d instances" "Cells"  $cell_area $cells]
 puts [format "  %-14s %10.1f um2  %d instances" "Macros" $macro_area $macros]
-puts [format "  %-14s %10.1f %%" "Utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "  %-14s %10.1f um2  %d instances" "Spare cells" $spare_area $spares]
+puts [format "  %-14s %10.1f %%" "Utilization" [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
 exit 0
