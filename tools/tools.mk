@@ -216,12 +216,27 @@ FOUR_STATE_RTL_DIR ?= $(patsubst %/,%,$(dir $(RTL_LIST)))
 FOUR_STATE_FILES    = $(patsubst $(dir $(RTL_LIST))%,$(FOUR_STATE_RTL_DIR)/%,$(RTL_FILES))
 FOUR_STATE_LOG     := $(FOUR_STATE_DIR)/tb_four_state.log
 
-four-state:
-	@mkdir -p $(FOUR_STATE_DIR)
+# A flop left out of a reset can hide behind X-optimism, where an unknown
+# condition takes the else branch. The bench therefore runs twice more with
+# every register of the design starting two-state, once all 0 and once all 1.
+FOUR_STATE_ZEROS   := $(FOUR_STATE_DIR)/tb_four_state_zeros.log
+FOUR_STATE_ONES    := $(FOUR_STATE_DIR)/tb_four_state_ones.log
+
+# $(1) log, $(2) further simulator options
+define four_state_run
 	$(SIM_EXE) sim $(FOUR_STATE_FILES) $(MACRO_MODELS) tb/tb_four_state.sv \
 	  $(foreach file,$(SIM_CELLS),-v $(file)) --top tb_four_state \
-	  --threads $(TOOLS_THREADS) > $(FOUR_STATE_LOG) 2>&1; echo $$? > $(FOUR_STATE_LOG:.log=.status)
+	  --threads $(TOOLS_THREADS) $(2) > $(1) 2>&1; echo $$? > $(1:.log=.status)
+endef
+
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(call four_state_run,$(FOUR_STATE_LOG),)
+	$(call four_state_run,$(FOUR_STATE_ZEROS),--two-state=0 --two-state-module $(TOP))
+	$(call four_state_run,$(FOUR_STATE_ONES),--two-state=1 --two-state-module $(TOP))
 	$(call bench_verdict,$(FOUR_STATE_LOG))
+	$(call bench_verdict,$(FOUR_STATE_ZEROS))
+	$(call bench_verdict,$(FOUR_STATE_ONES))
 
 # ============================================================================
 # Scan shift
