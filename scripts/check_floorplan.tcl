@@ -351,7 +351,11 @@ set lane_of {rx0_ 0 rclk0 0 rxc_ c rclkc c rx1_ 1 rclk1 1}
 set sequence {}
 foreach entry $west {
   lassign $entry name x y
-  set lane [dict get $lane_of [regsub {(data|tbit|valid|pkt).*} $name {}]]
+  set prefix [regsub {(data|tbit|valid|pkt).*} $name {}]
+  if {![dict exists $lane_of $prefix]} {
+    continue
+  }
+  set lane [dict get $lane_of $prefix]
   if {[lindex $sequence end] ne $lane} {
     lappend sequence $lane
   }

@@ -408,6 +408,15 @@ foreach row $results {
 }
 puts $rule
 
+foreach row $results {
+  lassign $row label value limit result
+  if {$value eq "-"} {
+    puts "clock_report: $label was not measured"
+  } elseif {$result eq "FAIL"} {
+    puts "clock_report: missed $label, $value ps against [format %.1f $limit] ps"
+  }
+}
+
 if {$failed > 0} {
   puts "clock_report: FAIL ($failed misses)"
   exit 1
