@@ -176,9 +176,13 @@ SIM_SEED       ?= 1
 SIM_ARGS       ?=
 CELL_MODELS    := $(SYNTH_DIR)/cell_models.v
 
+# The testbench's macros, as design.json gives them to the sign-off build
+SIM_DEFINES    ?= $(shell python3 -c 'import json; d = json.load(open("design.json"))["bench"].get("defines") or []; \
+                    print(*(d if isinstance(d, list) else [f"{k}={v}" for k, v in d.items()]))')
+
 sim:
-	$(SIM_EXE) sim $(SIM_FILES) $(foreach file,$(SIM_CELLS),-v $(file)) --top $(SIM_TOP) \
-	  --seed $(SIM_SEED) --threads $(TOOLS_THREADS) $(SIM_ARGS)
+	$(SIM_EXE) sim $(addprefix +define+,$(SIM_DEFINES)) $(SIM_FILES) $(foreach file,$(SIM_CELLS),-v $(file)) \
+	  --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(TOOLS_THREADS) $(SIM_ARGS)
 
 # Delay-free models of every standard cell of the three flavours, for
 # simulations of a netlist. Clock gates get none and need a model of their own.
