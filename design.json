@@ -66,6 +66,9 @@
       "tb/tb_kirtle_npa.sv"
     ],
     "inc": [],
+    "defines": [
+      "NPA_SYNC_SETTLE"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -76,7 +79,7 @@
       "+test=align +seed=3",
       "+test=align +seed=4",
       "+test=reads +seed=5",
-      "+test=reads +seed=6",
+      "+test=bad_packets +seed=6",
       "+test=resets +seed=7",
       "+test=resets +seed=8",
       "+test=skips +seed=9",

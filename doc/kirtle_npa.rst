@@ -357,3 +357,54 @@ whose supply pins are M4 stripes, and on M7. A mesh of M8 and M9 carries the
 current, with the block's supply pins on M9. Signals use M1 to M7 only. The
 static drop limit is 2.5% of the supply per rail, with 1.5 mW per covariance
 macro and 1.0 mW for the coefficient macro.
+
+9. Verification
+===============
+
+9.1 Synchronizer settling
+-------------------------
+
+A simulation without delays passes every change through a two-flop
+synchronizer in exactly two cycles, so it cannot show the margin that the
+aligner's spare cycle (section 2.2 of Kirtle-NPA Interface) provides. The
+testbench is therefore built with the macro ``NPA_SYNC_SETTLE``, under which
+the first stage of every synchronizer, the reset synchronizers included,
+takes a changed bit one destination cycle late in 16 of 4,096 changes. Each
+change of each bit is drawn once, from a hash of the run's seed, and the
+plusarg ``+settle_late=N`` sets another rate (0 turns the model off).
+Synthesis and the equivalence reference do not define the macro, so the
+netlist is the same with and without it.
+
+The rate is kept low on purpose. A read side that hunts for the marker loads
+every word as soon as it is seen, so a late capture before the marker gives
+that lane a spare word of its own, and a high rate would hide an aligner
+without the spare cycle. At this rate the runs ``align`` and ``resets`` fail
+without the spare cycle for every seed tried.
+
+9.2 Start guard of the coefficient store
+----------------------------------------
+
+``stream_owed`` holds back a set start until ``stream_busy`` has been seen
+high. It never decides a start. ``stream_busy`` rises in the second cycle
+after a start, through ``stream_start`` and the framer's ``set_pending``, so
+the guard is high with ``stream_busy`` low only in the first cycle, and in
+that cycle both pending flags have just been cleared.
+
+A mutant that inverts the guard's flop makes it toggle while no set streams,
+so that a start is taken up to one cycle late. The outputs then differ only
+in the following two ways:
+
+* The header and its set can leave one word time later. Kirtle-NPA Interface,
+  section 5, allows a set to start anywhere within 40 cycles, and
+  ``SET_COUNT`` has no fixed latency, so no check may pin this cycle.
+* A solve that completes in the cycle in which the late start is taken is
+  lost, where the design swaps the sets once more after the set that has
+  just started. The start must then come from an earlier solve that waited
+  for the previous set, so that set must stream through two whole windows.
+  Only register reads at the full allowed rate, which take every TX slot,
+  hold a set that long, and its last data word must land in one exact
+  cycle.
+
+No run of the testbench reaches the second case, and the first is within
+the specification, so this mutant survives and is a known weakness of the
+verification.

@@ -201,10 +201,24 @@ module npa_cov_control (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  a_one_steal : assert property (@(posedge aclk) disable iff (rst_a !== 1'b0) !(steal_rd && steal_wr_reserve));
+`ifndef SYNTHESIS
+  // From a random start rst_a can be low before any reset has acted, and the
+  // solver may then show a steal. The checks start one edge after the first
+  // reset edge, because they sample the values from before each edge.
+  logic reset_edge_seen = 1'b0;
+  logic reset_acted     = 1'b0;
 
-  a_write_slot : assert property (@(posedge aclk) disable iff (rst_a !== 1'b0) steal_wr |-> reserve_stage[4]);
+  always @(posedge aclk) begin
+    if (rst_a === 1'b1)
+      reset_edge_seen <= 1'b1;
+    reset_acted <= reset_edge_seen;
+  end
 
-  a_close_region : assert property (@(posedge aclk) disable iff (rst_a !== 1'b0) win_close |-> (vec_region != close_region));
+  a_one_steal : assert property (@(posedge aclk) disable iff (rst_a !== 1'b0 || !reset_acted) !(steal_rd && steal_wr_reserve));
+
+  a_write_slot : assert property (@(posedge aclk) disable iff (rst_a !== 1'b0 || !reset_acted) steal_wr |-> reserve_stage[4]);
+
+  a_close_region : assert property (@(posedge aclk) disable iff (rst_a !== 1'b0 || !reset_acted) win_close |-> (vec_region != close_region));
+`endif
 
 endmodule

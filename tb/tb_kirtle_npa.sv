@@ -100,6 +100,7 @@ module tb_kirtle_npa;
   int          high_ps   = 454;
   int          low_ps    = 455;
   int          phase_ps [3];
+  int unsigned settle_late = 16;
 
   logic [31:0] meta       [META_LINES];
   logic [79:0] rx_words   [RX_MAX];
@@ -167,7 +168,13 @@ module tb_kirtle_npa;
     void'($value$plusargs("case_dir=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("settle_late=%d", settle_late));
     case_dir = {case_root, "/", test_name, "/"};
+
+    if (test_name == "bad_packets") begin
+      make_bad_packets();
+      return;
+    end
 
     for (int i = 0; i < META_LINES; i++)
       meta[i] = 32'h0;
@@ -198,6 +205,69 @@ module tb_kirtle_npa;
       $readmemh({case_dir, "resp.hex"}, responses, 0, n_resp - 1);
     if (n_win > 0 && n_win <= WIN_MAX)
       $readmemh({case_dir, "figures.hex"}, windows, 0, n_win - 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Built-in case: bad packets
+  // ---------------------------------------------------------------------------
+  // BAD_PKT_COUNT is read after 0x5555 and after 0xAAAA packets with unknown
+  // opcodes, so that each of its bits is read both as 0 and as 1, and again
+  // once it has wrapped. The packets name STEP, which must keep its reset
+  // value. A sample word then starts the default set, without which the run
+  // cannot pass.
+  localparam logic [11:0] REG_STEP          = 12'h006;
+  localparam logic [11:0] REG_BAD_PKT_COUNT = 12'h027;
+  localparam logic [15:0] STEP_RESET        = 16'h0008;
+  localparam logic [15:0] DEFAULT_VAR_RESET = 16'h0100;
+  localparam logic [31:0] MARKER_WORD       = 32'h5AC3_3CA5;
+  localparam int          BAD_COUNTS [3]    = '{'h5555, 'hAAAA, 'h1_0005};
+
+  task automatic add_word(input logic [79:0] word);
+    rx_words[n_rx] = word;
+    n_rx++;
+  endtask
+
+  task automatic add_packet(input logic [3:0] opcode, input logic [11:0] address, input logic [15:0] data);
+    add_word({6'b0, 1'b1, 1'b0, 8'h00, 32'h0, opcode, address, data});
+  endtask
+
+  task automatic add_read(input logic [11:0] address, input logic [15:0] data);
+    add_packet(4'h2, address, 16'h0000);
+    responses[n_resp] = {NO_TAG, 4'h0, 4'h0, 4'h2, address, data};
+    n_resp++;
+    repeat (8) add_word('0);
+  endtask
+
+  task automatic make_bad_packets();
+    logic [127:0] pair;
+    int           sent;
+    n_rx    = 0;
+    n_resp  = 0;
+    n_win   = 0;
+    rst_len = 16;
+
+    // Marker, then bad packets with every unknown opcode in turn
+    repeat (32) add_word('0);
+    add_word({6'b0, 1'b1, 1'b1, 8'h00, MARKER_WORD, MARKER_WORD});
+    add_read(REG_BAD_PKT_COUNT, 16'h0000);
+    sent = 0;
+    foreach (BAD_COUNTS[i]) begin
+      while (sent < BAD_COUNTS[i]) begin
+        add_packet((sent % 14 == 0) ? 4'h0 : 4'(sent % 14 + 2), REG_STEP, 16'(sent) ^ 16'h5A5A);
+        sent++;
+      end
+      add_read(REG_BAD_PKT_COUNT, 16'(sent));
+    end
+    add_read(REG_STEP, STEP_RESET);
+
+    // One sample word, and the default set that it starts
+    add_word({6'b0, 1'b0, 1'b1, 72'h0});
+    pair = {8'h00, DEFAULT_VAR_RESET, 8'h00, 96'h0};
+    set_lines[0] = {4'h0, 16'hA000};
+    for (int word = 1; word < SET_WORDS; word++)
+      set_lines[word] = {4'h0, pair[64 * ((word - 1) / 4 % 2) + 16 * ((word - 1) % 4) +: 16]};
+    n_setw = SET_WORDS;
+    n_sets = 1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -577,6 +647,15 @@ module tb_kirtle_npa;
       phase_ps[lane] = phase_of(seed, lane);
     $display("run: test %s seed %0d, period %0d ps, lane phases %0d %0d %0d ps, %0d RX words, %0d sets, %0d responses",
              test_name, seed, period_ps, phase_ps[0], phase_ps[1], phase_ps[2], n_rx, n_sets, n_resp);
+
+    // Synchronizer settling, late captures per 4096 changes
+`ifdef NPA_SYNC_SETTLE
+    npa_sync_settle::seed         = seed;
+    npa_sync_settle::late_in_4096 = settle_late;
+    $display("run: synchronizers settle late in %0d of 4096 changes", settle_late);
+`else
+    $display("run: synchronizers without settling model");
+`endif
 
     fork
       run_aclk();

@@ -24,10 +24,11 @@ module tb_output_checks (
   // Reset phase tracking
   // ---------------------------------------------------------------------------
   // The outputs are judged only from ENTRY_CYCLES after rst_n falls, because
-  // the reset synchronizer and the output flops take three ACLK edges to act.
-  // Checks after reset start ARM_CYCLES after rst_n rises for the same reason.
+  // the reset synchronizer and the output flops take three ACLK edges to act,
+  // and four when the synchronizer settles late. Checks after reset start
+  // ARM_CYCLES after rst_n rises for the same reason.
   localparam int ENTRY_CYCLES = 4;
-  localparam int ARM_CYCLES   = 4;
+  localparam int ARM_CYCLES   = 5;
 
   int   cycles_low  = 0;
   int   cycles_high = 0;
@@ -95,6 +96,35 @@ module tb_output_checks (
   always @(posedge aclk)
     if (armed && tclk === 1'b1)
       fall_edges <= fall_edges + 1;
+
+  // ---------------------------------------------------------------------------
+  // Reset entry
+  // ---------------------------------------------------------------------------
+  // The synchronizer samples rst_n on the first ACLK edge after it falls and
+  // passes it on at the second, so tclk still toggles on both edges. A reset
+  // that stops it sooner was asserted without a clock edge. Only a reset of
+  // a running block is judged, since the first one starts from power-up.
+  localparam int SYNC_EDGES = 2;
+
+  bit   was_running = 1'b0;
+  bit   entry_edge  = 1'b0;
+  logic tclk_before = 1'b0;
+
+  always @(posedge aclk) begin
+    if (rst_n === 1'b1)
+      was_running = cycles_high >= ARM_CYCLES;
+    entry_edge  = was_running && rst_n !== 1'b1 && cycles_low < SYNC_EDGES;
+    tclk_before = tclk;
+  end
+
+  always @(negedge aclk)
+    if (entry_edge)
+      assert (tclk !== tclk_before)
+      else begin
+        failures++;
+        $error("tclk stopped at ACLK edge %0d after rst_n fell, before the reset synchronizer passed it on",
+               cycles_low);
+      end
 
   // ---------------------------------------------------------------------------
   // Levels in reset and known outputs
