@@ -16,9 +16,8 @@ with a failing case. A second reading of the plan added the cases S1 to S6.
 The fix of each finding is part of the specification (Kirtle-NPA
 Specification), and the last column names the bench run, flow run or check
 that must show it. Every bench run named here passes in sign-off. The S2
-fix adds margin against synchronizer settling, which a simulation without
-delays cannot show, so its run shows only that alignment still works with
-the extra cycle.
+fix adds margin against synchronizer settling, which the bench shows with a
+settling model of the synchronizers (Kirtle-NPA Specification, section 9.1).
 
 2. First review
 ===============
@@ -86,9 +85,9 @@ plan and was fixed in the specification.
 |     |        | With taps 10, 30, 10 the noise was off  | samples and bits that precede the sector |                                             |
 |     |        | by 80 and saturated.                    | in the last idle word before it.         |                                             |
 +-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
-| S2  | medium | Lockstep reading started with no spare  | The aligner waits one more ACLK cycle    | bench run ``align`` with RCLK phases near   |
-|     |        | word, so a later RCLK drift of 20 ps    | after the marker is at the head of all   | the ACLK edge                               |
-|     |        | gave a false underflow.                 | three FIFOs.                             |                                             |
+| S2  | medium | Lockstep reading started with no spare  | The aligner waits one more ACLK cycle    | bench runs ``align`` and ``resets`` with    |
+|     |        | word, so a later RCLK drift of 20 ps    | after the marker is at the head of all   | random RCLK phases and the synchronizer     |
+|     |        | gave a false underflow.                 | three FIFOs.                             | settling model                              |
 +-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
 | S3  | medium | After a lost alignment nothing could    | The equalizer sends a marker at the      | bench run ``resets`` (realignment after a   |
 |     |        | request the marker that restarts the    | start of every gap, ahead of packets.    | lane reset and after a broken marker)       |
@@ -134,3 +133,67 @@ in the same way as the findings above.
 |     |        | ``scan_out`` was fed from an RCLK flop  |                                          |                                             |
 |     |        | in ``func``.                            |                                          |                                             |
 +-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+5. Planted faults
+=================
+
+Each fix above that a check can see is tried with a fault that undoes it in
+a copy of the project. The sign-off fault check applies each patch of
+``tests/faults/`` and requires the named check, bench run or test to pass
+without it and to fail with it. Faults marked release rebuild the layout in
+the copy and run only in a release sign-off, in two to five minutes each. The following table
+gives the fault of each finding and what catches it.
+
++-----+-------------------------------------+--------------------------------------------------------------+
+| ID  | Planted fault                       | Caught by                                                    |
++=====+=====================================+==============================================================+
+| R1  | ``r1_skip_writes_nothing``          | bench run ``skips``, seed 9                                  |
++-----+-------------------------------------+--------------------------------------------------------------+
+| R2  | ``r2_launch_every_edge``            | TX launch assertion, every bench run                         |
++-----+-------------------------------------+--------------------------------------------------------------+
+| R3  | ``r3_pop_both_phases``              | bench run ``reads``, seed 5                                  |
++-----+-------------------------------------+--------------------------------------------------------------+
+| R4  | ``r4_queue_overrun``                | bench run ``reads``, seed 5                                  |
++-----+-------------------------------------+--------------------------------------------------------------+
+| R5  | ``r5_marker_as_sample``             | bench run ``align``, seed 3                                  |
++-----+-------------------------------------+--------------------------------------------------------------+
+| R6  | ``r6_gate_closed_in_reset``         | bench run ``resets``, seed 7; four-state run                 |
++-----+-------------------------------------+--------------------------------------------------------------+
+| R7  | ``r7_lane_reset_sticky``            | bench run ``resets``, seed 7                                 |
+|     +-------------------------------------+--------------------------------------------------------------+
+|     | ``r7_no_read_hold``                 | RX front-end unit bench. The bench cases send only idle      |
+|     |                                     | words between a lane reset and its marker, so the top-level  |
+|     |                                     | bench cannot see the missing hold.                           |
++-----+-------------------------------------+--------------------------------------------------------------+
+| R8  | ``r8_short_slot``                   | bench run ``workload``, seed 1 (``SOLVE_CYCLES`` and sets)   |
++-----+-------------------------------------+--------------------------------------------------------------+
+| R9  | ``r9_rx_pins_beside_band`` (release)| floorplan check script. The macro half of the fix cannot be  |
+|     |                                     | undone, because the four pairs and the coefficient macro do  |
+|     |                                     | not fit in one band, so that layout cannot be built.         |
++-----+-------------------------------------+--------------------------------------------------------------+
+| R10 | none                                | Nothing was changed, so there is no fix to undo.             |
++-----+-------------------------------------+--------------------------------------------------------------+
+| S1  | ``s1_idle_keeps_history``           | bench run ``lead_in``, seed 11                               |
+|     +-------------------------------------+--------------------------------------------------------------+
+|     | ``s1_model_idle_keeps_history``     | model unit tests                                             |
++-----+-------------------------------------+--------------------------------------------------------------+
+| S2  | ``s2_no_spare_cycle``               | bench run ``align``, seed 3, with the settling model         |
++-----+-------------------------------------+--------------------------------------------------------------+
+| S3  | ``s3_no_realign``                   | bench run ``resets``, seed 7                                 |
++-----+-------------------------------------+--------------------------------------------------------------+
+| S4  | ``s4_async_reset_assert``           | bench run ``resets``, seed 7 (``tclk`` must toggle on the    |
+|     |                                     | two ACLK edges after ``rst_n`` falls)                        |
++-----+-------------------------------------+--------------------------------------------------------------+
+| S5  | ``s5_no_gap_before_header``         | TX unit bench. No bench case launches a response just before |
+|     |                                     | a header, so the top-level TX checker cannot see it.         |
++-----+-------------------------------------+--------------------------------------------------------------+
+| S6  | ``s6_close_overrides_write``        | bench run ``taps``, seed 10                                  |
+|     +-------------------------------------+--------------------------------------------------------------+
+|     | ``s6_model_close_overrides_write``  | model unit tests                                             |
++-----+-------------------------------------+--------------------------------------------------------------+
+| D1  | ``d1_defaults_at_reset``            | bench run ``resets``, seed 7; solver unit bench              |
++-----+-------------------------------------+--------------------------------------------------------------+
+| D2  | ``d2_overflow_above_eight``         | RX front-end unit bench                                      |
++-----+-------------------------------------+--------------------------------------------------------------+
+| D3  | ``d3_chain_ends_on_lane`` (release) | sign-off crossings on the rebuilt layout                     |
++-----+-------------------------------------+--------------------------------------------------------------+

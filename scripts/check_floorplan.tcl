@@ -395,10 +395,14 @@ expect_middle $east tclk
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-set scan_flops {}
+# Spare flops stand outside the chains, with every input tied low.
+set scan_flops  {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    dict set spare_flops [$inst getName] 1
+  } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 1
   } elseif {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"
             && ![string match ICG* $master]} {
@@ -489,6 +493,9 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 dict for {name count} $listed {
   if {$count > 1} {
     fail "$name is listed in $count chains"
+  }
+  if {[dict exists $spare_flops $name]} {
+    fail "spare flop $name is listed in a chain"
   }
 }
 if {[dict size $listed] != [dict size $scan_flops]} {

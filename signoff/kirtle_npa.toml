@@ -98,3 +98,138 @@ needs = ["build/flow/kirtle_npa_placed.v"]
 patch = "tests/faults/fourstate_unreset_flop.patch"
 command = "make four-state"
 says = "tb_four_state_ones: failed"
+
+# ============================================================================
+# Review-row faults
+# ============================================================================
+
+# Each patch undoes the fix of one row of the design review record.
+
+[[fault]]
+name = "r1_skip_writes_nothing"
+patch = "tests/faults/r1_skip_writes_nothing.patch"
+fails = "bench:run/test=skips,seed=9"
+
+[[fault]]
+name = "r2_launch_every_edge"
+patch = "tests/faults/r2_launch_every_edge.patch"
+fails = "bench"
+
+[[fault]]
+name = "r3_pop_both_phases"
+patch = "tests/faults/r3_pop_both_phases.patch"
+fails = "bench:run/test=reads,seed=5"
+
+[[fault]]
+name = "r4_queue_overrun"
+patch = "tests/faults/r4_queue_overrun.patch"
+fails = "bench:run/test=reads,seed=5"
+
+[[fault]]
+name = "r5_marker_as_sample"
+patch = "tests/faults/r5_marker_as_sample.patch"
+fails = "bench:run/test=align,seed=3"
+
+[[fault]]
+name = "r6_gate_closed_in_reset"
+patch = "tests/faults/r6_gate_closed_in_reset.patch"
+fails = "bench:run/test=resets,seed=7"
+
+[[fault]]
+name = "r6_gate_closed_in_reset_four_state"
+patch = "tests/faults/r6_gate_closed_in_reset.patch"
+command = "make four-state"
+says = "tb_four_state: failed"
+
+[[fault]]
+name = "r7_lane_reset_sticky"
+patch = "tests/faults/r7_lane_reset_sticky.patch"
+fails = "bench:run/test=resets,seed=7"
+
+[[fault]]
+name = "r7_no_read_hold"
+patch = "tests/faults/r7_no_read_hold.patch"
+command = "make sim SIM_TOP=tb_npa_rx_frontend SIM_FILES='$(RTL_FILES) $(MACRO_MODELS) tb/unit/tb_npa_rx_frontend.sv'"
+says = "expected kind"
+
+[[fault]]
+name = "r8_short_slot"
+patch = "tests/faults/r8_short_slot.patch"
+fails = "bench:run/test=workload,seed=1"
+
+# rebuilds the placement, about two minutes
+[[fault]]
+name = "r9_rx_pins_beside_band"
+patch = "tests/faults/r9_rx_pins_beside_band.patch"
+build = "make place-def"
+command = "make check-floorplan"
+says = "lies beside the macro band"
+release = true
+
+[[fault]]
+name = "s2_no_spare_cycle"
+patch = "tests/faults/s2_no_spare_cycle.patch"
+fails = "bench:run/test=align,seed=3"
+
+[[fault]]
+name = "s1_idle_keeps_history"
+patch = "tests/faults/s1_idle_keeps_history.patch"
+fails = "bench:run/test=lead_in,seed=11"
+
+[[fault]]
+name = "s1_model_idle_keeps_history"
+patch = "tests/faults/s1_model_idle_keeps_history.patch"
+command = "python3 model/test_model.py"
+says = "FAIL test_close_update_and_restart"
+
+[[fault]]
+name = "s3_no_realign"
+patch = "tests/faults/s3_no_realign.patch"
+fails = "bench:run/test=resets,seed=7"
+
+[[fault]]
+name = "s4_async_reset_assert"
+patch = "tests/faults/s4_async_reset_assert.patch"
+fails = "bench:run/test=resets,seed=7"
+
+[[fault]]
+name = "s5_no_gap_before_header"
+patch = "tests/faults/s5_no_gap_before_header.patch"
+command = "make sim SIM_TOP=tb_npa_regs_tx SIM_FILES='$(RTL_FILES) $(MACRO_MODELS) tb/unit/tb_npa_regs_tx.sv'"
+says = "header without an idle word before it"
+
+[[fault]]
+name = "s6_close_overrides_write"
+patch = "tests/faults/s6_close_overrides_write.patch"
+fails = "bench:run/test=taps,seed=10"
+
+[[fault]]
+name = "s6_model_close_overrides_write"
+patch = "tests/faults/s6_model_close_overrides_write.patch"
+command = "python3 model/test_model.py"
+says = "FAIL test_tap_write_cancels_close_update"
+
+[[fault]]
+name = "d1_defaults_at_reset"
+patch = "tests/faults/d1_defaults_at_reset.patch"
+fails = "bench:run/test=resets,seed=7"
+
+[[fault]]
+name = "d1_defaults_at_reset_solver"
+patch = "tests/faults/d1_defaults_at_reset.patch"
+command = "make sim SIM_TOP=tb_npa_solver SIM_FILES='$(RTL_FILES) $(MACRO_MODELS) tb/unit/tb_npa_solver.sv'"
+says = "tb_npa_solver FAILED"
+
+[[fault]]
+name = "d2_overflow_above_eight"
+patch = "tests/faults/d2_overflow_above_eight.patch"
+command = "make sim SIM_TOP=tb_npa_rx_frontend SIM_FILES='$(RTL_FILES) $(MACRO_MODELS) tb/unit/tb_npa_rx_frontend.sv'"
+says = "expected kind"
+
+# rebuilds the routed layout, about four minutes with the check
+[[fault]]
+name = "d3_chain_ends_on_lane"
+patch = "tests/faults/d3_chain_ends_on_lane.patch"
+build = "make route-def ROUTE_CORES=4"
+fails = "crossings"
+release = true
