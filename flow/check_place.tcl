@@ -74,11 +74,31 @@ foreach entry $unmatched {
 # are unconstrained by design and pass: the tclk port, which is the source
 # of the forwarded clock, and the first flop of a reset synchronizer, whose
 # only input is the asynchronous rst_n (bounded by set_max_delay alone).
+# Spare flops with a tied clock are unclocked by design.
 set report_file [file join $::env(REPORTS_DIR) check_setup.rpt]
 check_setup -verbose -unconstrained_endpoints -no_clock > $report_file
 set report [open $report_file]
 set lines  [split [read $report] "\n"]
 close $report
+
+# Spare flops have their clock pin tied low on purpose and count as
+# unclocked. One passes only if a TIELO cell drives that pin.
+proc tied_low {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set forwarded {}
 foreach clock [all_clocks] {
@@ -99,6 +119,10 @@ foreach line $lines {
     continue
   }
   if {[string match unclocked* $listing]} {
+    if {[string match spare_*/CLK $endpoint] && [tied_low $endpoint]} {
+      puts "  passed: $endpoint is a spare flop with its clock tied low"
+      continue
+    }
     fail "unclocked register $endpoint"
     continue
   }
