@@ -44,8 +44,8 @@ signoff-function:
 # Whole sign-off of the routed layout, then the project's own checks of the
 # targets that the command does not measure. Every step runs, and the target
 # fails on any step that failed.
-SIGNOFF_STEPS := gds route-def route-picture signoff-full clock-report layout-figures \
-                 four-state scan-shift-routed
+SIGNOFF_STEPS := gds route-def route-picture handoff check-handoff signoff-full clock-report \
+                 layout-figures four-state scan-shift-routed
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)

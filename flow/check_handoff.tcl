@@ -11,6 +11,8 @@ set rtl_file    $::env(CHECK_RTL)
 set def_file    $::env(CHECK_DEF)
 set design_file $::env(CHECK_DESIGN)
 set corners     $::env(CHECK_CORNERS)
+set sdc_folder  $::env(CHECK_SDC_DIR)
+set sdc_runs    $::env(CHECK_SDC_RUNS)
 
 set misses 0
 
@@ -141,7 +143,7 @@ proc compare_ports {view pins} {
 # Files
 # ============================================================================
 
-foreach name [list $top.gds $top.v $top.spef ${top}_func.sdc ${top}_shift.sdc] {
+foreach name [list $top.gds $top.v $top.spef ${top}_func.sdc ${top}_shift.sdc ${top}_context.sdc] {
     set path [file join $folder $name]
     if {![file exists $path] || [file size $path] == 0} {
         miss "no view $path"
@@ -159,6 +161,34 @@ if {![file exists $pins_file]} {
         }
     }
     puts "pin order: [compare_ports "pin order" $order_pins] signal ports match the RTL"
+}
+
+# Scan chains: one for each scan_in and scan_out bit of the RTL
+set scan_file [file join $folder ${top}_scan.txt]
+if {![file exists $scan_file]} {
+    miss "no scan chain description $scan_file"
+} else {
+    set chains 0
+    foreach line [split [read_text $scan_file] "\n"] {
+        if {![regexp {^\s+(\d+)\s+(scan_in\[\d+\])\s+(scan_out\[\d+\])\s+(\d+)$} $line -> chain \
+                  scan_in scan_out length]} continue
+        foreach port [list $scan_in $scan_out] {
+            if {![dict exists $rtl_ports $port]} {
+                miss "scan chain $chain names $port, which the RTL lacks"
+            }
+        }
+        set flops [regexp -all -line "^\\s+$chain\\s+\\d+\\s+\\S+$" [read_text $scan_file]]
+        if {$flops != $length} {
+            miss "scan chain $chain lists $flops flops, its length is $length"
+        }
+        incr chains
+    }
+    set expected [llength [lsearch -all [dict keys $rtl_ports] {scan_in\[*}]]
+    if {$chains != $expected || !$chains} {
+        miss "scan chain description gives $chains chains, the RTL has $expected scan inputs"
+    } else {
+        puts "scan chains: $chains, one for each scan input"
+    }
 }
 
 # ============================================================================
@@ -310,6 +340,87 @@ foreach corner $corners {
         miss "clock-to-output $corner $delay($corner) is not below $previous $delay($previous)"
     }
     set previous $corner
+}
+
+# ============================================================================
+# Mode constraints
+# ============================================================================
+
+# Each hand-off SDC must stand alone: read in an empty interpreter where every
+# command is accepted, it may name no variable and read no other file
+foreach mode {func shift} {
+    set path [file join $folder ${top}_$mode.sdc]
+    if {![file exists $path]} continue
+    set reader [interp create -safe]
+    foreach command {source read_sdc include} {
+        $reader eval [list proc $command {args} "error \"reads another file with $command\""]
+    }
+    $reader eval {proc unknown {args} { return object }}
+    if {[catch {$reader eval [read_text $path]} message]} {
+        miss "$mode SDC does not stand alone: $message"
+    }
+    interp delete $reader
+}
+
+# The hand-off SDCs must time the routed block as the project's own SDCs do.
+# Port budgets count from one reference register there, picked at the
+# typical corner, so a port path may move by the gap between that register
+# and the one picked at each corner (2 ps at most).
+set sdc_tolerance 2.0
+
+proc read_slacks {path} {
+    set slacks [dict create]
+    foreach line [split [string trimright [read_text $path] "\n"] "\n"] {
+        if {![regexp {^(max|min) (\S+)\t(-?[0-9.]+)$} $line -> side pin slack]} {
+            error "unread line in $path: $line"
+        }
+        dict set slacks "$side $pin" $slack
+    }
+    return $slacks
+}
+
+foreach run $sdc_runs {
+    set files {}
+    foreach kind {source handoff} {
+        lappend files [file join $sdc_folder ${run}_$kind.tsv]
+    }
+    lassign $files source_file handoff_file
+    if {![file exists $source_file] || ![file exists $handoff_file]} {
+        miss "$run: no endpoint slacks in $sdc_folder"
+        continue
+    }
+    if {[catch {list [read_slacks $source_file] [read_slacks $handoff_file]} found]} {
+        miss "$run: $found"
+        continue
+    }
+    lassign $found source handoff
+    set moved 0
+    set worst 0.0
+    dict for {key slack} $source {
+        if {![dict exists $handoff $key]} {
+            miss "$run: $key is timed by the project's SDC only"
+            continue
+        }
+        set gap [expr {abs([dict get $handoff $key] - $slack)}]
+        set worst [expr {max($worst, $gap)}]
+        if {$gap > $sdc_tolerance} {
+            incr moved
+            if {$moved <= 10} {
+                miss [format "%s: %s has %.3f ps under the hand-off SDC, %.3f ps under the project's" \
+                          $run $key [dict get $handoff $key] $slack]
+            }
+        }
+    }
+    dict for {key slack} $handoff {
+        if {![dict exists $source $key]} {
+            miss "$run: $key is timed by the hand-off SDC only"
+        }
+    }
+    if {$moved > 10} {
+        miss "$run: [expr {$moved - 10}] more endpoints moved"
+    }
+    puts [format "SDC %s: %d endpoints, slack within %.3f ps of the project's SDC" $run \
+              [dict size $source] $worst]
 }
 
 if {$misses} {

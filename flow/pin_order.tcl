@@ -3,11 +3,11 @@
 # Signal pins of a DEF in order along each edge
 # ============================================================================
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh pin_order.tcl DEF"
+if {[llength $argv] != 2} {
+    puts stderr "usage: tclsh pin_order.tcl DEF PIN_ORDER"
     exit 2
 }
-set def_file [lindex $argv 0]
+lassign $argv def_file order_file
 
 # ============================================================================
 # Read the PINS section
@@ -91,15 +91,21 @@ foreach statement [split $text ";"] {
 # Report
 # ============================================================================
 
-# West and east edges run from south to north, south and north edges from
-# west to east.
-puts "# Pin order of [file tail $def_file], positions in um"
-puts [format "# %-6s %5s  %-16s %-10s %-6s %10s %10s" edge index port direction layer x y]
+set out [open $order_file w]
+puts $out "# [string repeat = 76]"
+puts $out "# [file tail $order_file]"
+puts $out "# Signal pins of the routed block by edge"
+puts $out "# [string repeat = 76]"
+puts $out "# Written by make handoff from the routed DEF. West and east edges run from"
+puts $out "# south to north, north and south edges from west to east. Each position is"
+puts $out "# the centre of the pin shape, in um."
+puts $out [format "# %-6s %5s  %-16s %-10s %-6s %10s %10s" edge index port direction layer x y]
 foreach edge {west north east south} {
     set index 0
     foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
         lassign $pin side along name direction layer x y
-        puts [format "  %-6s %5d  %-16s %-10s %-6s %10.3f %10.3f" \
-                  $edge [incr index] $name $direction $layer $x $y]
+        puts $out [format "  %-6s %5d  %-16s %-10s %-6s %10.3f %10.3f" \
+                       $edge [incr index] $name $direction $layer $x $y]
     }
 }
+close $out

@@ -52,6 +52,46 @@ stage = "layout"
 reason = "scan flops and chains are added after the floorplan; functional mode holds scan_en at 0"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa.lef"
+built = "build/handoff/kirtle_npa.lef"
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa_slow.lib"
+built = "build/handoff/kirtle_npa_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa_typical.lib"
+built = "build/handoff/kirtle_npa_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa_fast.lib"
+built = "build/handoff/kirtle_npa_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa_pins.txt"
+built = "build/handoff/kirtle_npa_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa_scan.txt"
+built = "build/handoff/kirtle_npa_scan.txt"
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa_func.sdc"
+built = "build/handoff/kirtle_npa_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa_shift.sdc"
+built = "build/handoff/kirtle_npa_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa_context.sdc"
+built = "build/handoff/kirtle_npa_context.sdc"
+
+# ============================================================================
 # Own-check faults
 # ============================================================================
 
@@ -233,3 +273,23 @@ patch = "tests/faults/d3_chain_ends_on_lane.patch"
 build = "make route-def ROUTE_CORES=4"
 fails = "crossings"
 release = true
+
+# ============================================================================
+# Hand-off faults
+# ============================================================================
+
+[[fault]]
+name = "handoff_short_latency"
+build = "tclsh tests/faults/handoff_short_latency.tcl build/handoff"
+command = "make check-handoff"
+says = "aclk latency: model optimistic"
+needs = ["build/handoff/kirtle_npa.gds", "build/handoff/kirtle_npa.v",
+         "build/handoff/kirtle_npa.spef", "build/flow/kirtle_npa_routed.def"]
+
+[[fault]]
+name = "handoff_missing_pin"
+build = "tclsh tests/faults/handoff_missing_pin.tcl build/handoff"
+command = "make check-handoff"
+says = "fast Liberty lacks port rxc_pkt"
+needs = ["build/handoff/kirtle_npa.gds", "build/handoff/kirtle_npa.v",
+         "build/handoff/kirtle_npa.spef", "build/flow/kirtle_npa_routed.def"]
