@@ -7,12 +7,80 @@
 Kirtle-NPA Integration Notes
 =================================
 
-1. Equalizer
+1. Block
+========
+
+``kirtle_npa`` is a hardened block of 145.638 um by 113.130 um in ASAP7. It
+takes the equalizer's samples and bits on three forwarded-clock RX lanes at
+the west edge and sends predictor sets and register responses to the
+detector on a forwarded-clock TX interface at the east edge. ``aclk`` runs
+at 1.1 GHz (909 ps) and every RCLK at the same frequency from the same PLL.
+
+The hand-off views are listed in the following table. ``make handoff``
+writes them into ``build/handoff/`` from the routed layout. The views in the
+first group are committed in ``handoff/``, and the sign-off compares them
+with freshly built ones. GDS, netlist and SPEF are products of
+``make handoff`` only.
+
+=============================  ==================================================  ==================
+File                           Content                                             Corner
+=============================  ==================================================  ==================
+``kirtle_npa.lef``             LEF abstract (``CLASS BLOCK``)                      all
+``kirtle_npa_slow.lib``        Liberty timing model with clock latencies           SS, 0.63 V, 100 C
+``kirtle_npa_typical.lib``     Liberty timing model with clock latencies           TT, 0.70 V, 25 C
+``kirtle_npa_fast.lib``        Liberty timing model with clock latencies           FF, 0.77 V, 0 C
+``kirtle_npa_context.sdc``     Constraints of the instance in a chip top           all
+``kirtle_npa_func.sdc``        Functional mode constraints of the routed block     all
+``kirtle_npa_shift.sdc``       Scan shift mode constraints of the routed block     all
+``kirtle_npa_pins.txt``        Pin order with edge, layer and position (um)        all
+``kirtle_npa_scan.txt``        Scan chains: ports, lengths and flop order          all
+``kirtle_npa.gds``             Layout of the block, cells merged                   all
+``kirtle_npa.v``               Routed netlist, scan chains stitched                all
+``kirtle_npa.spef``            Extracted parasitics of the routed block            all
+=============================  ==================================================  ==================
+
+The mode SDCs are written by the timer from the routed block after the clock
+tree and repairs, with propagated clocks and every port budget resolved to a
+figure. They read no other file and need no variable. The timer drops the
+comments of the source constraints, so the reasons for each exception stand
+in ``constraints/`` of the block. The fakeregfile and fakeram macros are
+empty cells in the GDS, and the chip GDS must take their layouts from the
+memory provider.
+
+2. Clocks
+=========
+
+Four clocks enter the block and one leaves it. ``tclk`` is ``aclk`` divided
+by two, driven from a divider flop through a buffer next to its pin, and the
+TX data is launched by ``aclk`` flops on the ``aclk`` edge on which ``tclk``
+falls, so it is centred on the ``tclk`` rise.
+
+The clock latencies of the timing models are given in the following table,
+in ps, as the first entry of each clock tree table (no input slew, rising
+edge). They come from the layout of run route-3.
+
+==========  =============  =============  =============
+Clock       SS min / max   TT min / max   FF min / max
+==========  =============  =============  =============
+``aclk``    136 / 174      102 / 129      83 / 103
+``rclk0``   93 / 107       69 / 80        56 / 66
+``rclkc``   95 / 105       70 / 78        57 / 63
+``rclk1``   94 / 107       70 / 81        56 / 66
+==========  =============  =============  =============
+
+The block's ``aclk`` insertion is at most 350 ps, so the equalizer, the block
+and the detector can be balanced to the same PLL tap. The SRAM macros have a
+typical view only, which the block's SDC derates by 10%, so the SS and FF
+models are estimates for every path that touches a macro. No path between
+a block pin and a macro exists, so the boundary figures do not depend on it.
+
+3. Equalizer
 ============
 
-The equalizer forwards one RCLK per lane, centre-aligned with its data, at the
-``aclk`` frequency and from the same PLL. Its words must keep the following
-rules, because the block relies on them.
+The equalizer forwards one RCLK per lane, centre-aligned with its data. Data
+must change 410 ps to 500 ps after the RCLK edge of its lane at the block
+pins. Its words must keep the following rules, because the block relies on
+them.
 
 1. A marker (``rxc_valid`` and ``rxc_pkt`` high, both reader lanes carrying
    ``32'h5AC3_3CA5``) is sent after reset, after a lane reset, and at the
@@ -28,7 +96,7 @@ rules, because the block relies on them.
    after reset and before the first sector, because the default sets are
    written when the first sample word arrives.
 
-2. Detector
+4. Detector
 ===========
 
 The detector samples ``tx_data``, ``tx_valid`` and ``tx_resp`` on the rising
@@ -38,92 +106,162 @@ starts with the first valid word with ``tx_resp`` low after a ``tclk`` rise with
 ``tx_resp`` high, can appear inside a set and are not counted in it. A set that
 ends early, because of a block reset, must be discarded.
 
-3. Chip
-=======
+5. Closing the interfaces at the top
+====================================
 
-``rst_n`` must be held low for at least 16 ``aclk`` cycles with all four clocks
-running. ``scan_mode`` is static and 0 in functional operation. The equalizer,
-the block and the detector are balanced to the same PLL tap: the block's
-``aclk`` insertion is at most 350 ps.
+5.1 Context constraints
+-----------------------
 
-3.1 Hand-off views
+A top that instantiates the block by its Liberty model reads
+``kirtle_npa_context.sdc`` after its own clocks. The file constrains the
+instance as the following table shows, each exception with its reason in
+the file.
+
+==============================  ================================================================
+Item                            Constraint
+==============================  ================================================================
+Mode                            ``scan_mode`` and ``scan_en`` held at 0
+TX clock                        ``tclk`` generated on the instance pin, ``aclk`` divided by 2
+RX lanes 0, C and 1             data 410 ps to 500 ps after the lane's RCLK at the instance pins
+TX outputs                      700 ps setup and 500 ps hold against ``tclk`` at its pin
+TX hold                         multicycle of one ``aclk`` cycle through the TX pins
+``rst_n``                       at most one ``aclk`` period, no hold check
+Derates                         1.0 on the instance, whose model already carries them
+==============================  ================================================================
+
+The following commands read the model and the context constraints. The
+instance name is required, and the clock names only where the top's differ
+from the block's.
+
+.. code-block:: tcl
+
+   read_liberty kirtle_npa_slow.lib
+   # the top's netlist, link_design and clocks
+   set kirtle_npa_instance u_npa
+   set kirtle_npa_clocks {aclk top_aclk rclk0 eq_rclk0 rclkc eq_rclkc rclk1 eq_rclk1 tclk npa_tclk}
+   read_sdc kirtle_npa_context.sdc
+
+The RX windows make the timer skip the model's own checks at those pins,
+which the window covers. Each block input should be driven by a buffer of
+drive 4 or more: a drive-1 flop on the lumped pin load of the model read
+27 ps away from the routed wire. The top must not derate the instance.
+
+5.2 Model accuracy
 ------------------
 
-The views are made from the routed layout by ``make handoff`` into
-``build/handoff/`` and are listed in the following table. Each is rebuilt when
-the routed results or its constraints change, and ``make check-handoff`` checks
-them against the RTL and the routed DEF.
+``make check-handoff`` times a small top at SS and FF in ``func``: the block,
+kit flops as the equalizer's launch registers on each lane's RCLK and as the
+detector's capture registers on ``tclk``, and every clock from one source. It
+runs once with the model and the context constraints and once with the
+routed netlist, its SPEF and the mode SDC, and fails where a slack is
+negative or where the model is optimistic by more than 9 ps. The results on
+the layout of run route-3 are given in the following table, in ps.
 
-==========================  ===============================================  ==================
-File                        Content                                          Corner
-==========================  ===============================================  ==================
-``kirtle_npa.gds``          Layout of the block, cells merged                all
-``kirtle_npa.lef``          LEF abstract (``CLASS BLOCK``)                   all
-``kirtle_npa_slow.lib``     Liberty timing model with clock latencies        SS, 0.63 V, 100 C
-``kirtle_npa_typical.lib``  Liberty timing model with clock latencies        TT, 0.70 V, 25 C
-``kirtle_npa_fast.lib``     Liberty timing model with clock latencies        FF, 0.77 V, 0 C
-``kirtle_npa.v``            Routed netlist, scan chains stitched             all
-``kirtle_npa.spef``         Extracted parasitics of the routed block         all
-``kirtle_npa_func.sdc``     Functional mode constraints                      all
-``kirtle_npa_shift.sdc``    Scan shift mode constraints                      all
-``kirtle_npa_pins.txt``     Pin order with edge, layer and position (um)     all
-==========================  ===============================================  ==================
+===================  ==========  ==========  ==========  ==========
+Interface            SS model    SS routed   FF model    FF routed
+===================  ==========  ==========  ==========  ==========
+RX lane 0 setup      362.8       368.1       418.7       421.5
+RX lane 0 hold       384.5       383.7       397.4       397.8
+RX lane C setup      379.6       385.4       425.6       428.3
+RX lane C hold       393.1       388.7       396.9       396.3
+RX lane 1 setup      366.8       371.4       421.0       423.3
+RX lane 1 hold       386.8       385.0       398.6       397.3
+TX setup             831.8       829.9       844.5       844.4
+TX hold              811.8       811.0       860.1       858.1
+``aclk`` latency     150.9       150.0       234.0       234.2
+===================  ==========  ==========  ==========  ==========
 
-The fakeregfile and fakeram macros are empty cells in the GDS, and the chip
-GDS must take their layouts from the memory provider.
+The ``aclk`` latency row is the slack against the 350 ps insertion target.
+The model stays within 5.9 ps of the routed block on every row. The error
+comes from the lumped pin loads of the model and its table interpolation.
+The tolerance of 9 ps is half of 2% of the ``aclk`` period (18.2 ps), the
+amount by which sign-off lets a repeated run's slack move, so a passing
+model can hide no more than half that bar at the top.
 
-3.2 Abstract and pins
----------------------
+6. Reset
+========
 
-The block is 145.638 um by 113.130 um. The abstract blocks every layer from M1
-to M9 over the whole block, so no top-level wiring may cross it. Its 116 signal
-pins are placed as given in the following table.
+``rst_n`` is asynchronous and active low. It must be held low for at least
+16 ``aclk`` cycles with ``aclk`` and all three RCLKs running. Both assertion
+and release are synchronized in every clock domain, so the top needs no
+reset synchronizer of its own for the block. A set on TX that a reset cuts
+short must be discarded by the detector (section 4).
 
-=======  =====  ==========================================================
+7. Test
+=======
+
+In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, every lane is switched
+to ``aclk`` inside the block, and every flop shifts on the rising edge of
+``aclk`` at up to 200 MHz. ``scan_mode`` is static: it is 0 in functional
+operation and must not change while the clocks run. The chains are listed
+in the following table. Each flop passes its bit on inverted, so a bit
+leaves ``scan_out`` inverted once per flop of its chain, and
+``kirtle_npa_scan.txt`` gives the order of every flop.
+
+=======  ===============  ================  ===========
+Chain    Input            Output            Length
+=======  ===============  ================  ===========
+0 to 4   ``scan_in[n]``   ``scan_out[n]``   1,006
+5 to 7   ``scan_in[n]``   ``scan_out[n]``   1,005
+=======  ===============  ================  ===========
+
+The scan outputs are driven from ``aclk`` flops in every mode.
+
+8. Power
+========
+
+``VDD`` (0.7 V) and ``VSS`` are pins on the M8 and M9 straps of the block's
+mesh. The requirement allows a static drop of 2.5% per rail over the whole
+supply path. The block's own drop, from its M9 pins to the cells, is given
+in the following table for run full3, fed over all 21 pin shapes of each
+rail.
+
+==========  ================  ==================
+Rail        Block drop        Left for the top
+==========  ================  ==================
+``VDD``     1.52%, 10.7 mV    0.98%, 6.8 mV
+``VSS``     1.62%, 11.4 mV    0.88%, 6.1 mV
+==========  ================  ==================
+
+The analysis loads each register file with its Liberty power plus the
+requirement's 1.5 mW, so the block figures are conservative. With the
+macros at exactly the requirement's figures, the drop is 1.23% and 1.41%.
+
+9. Abstract and pins
+====================
+
+The abstract blocks every layer from M1 to M9 over the whole block, so no
+top-level wiring may cross it. The 116 signal pins are placed as given in
+the following table, all on the block's edge and reached from outside the
+block on their own layer.
+
+=======  =====  ===========================================================
 Edge     Layer  Ports
-=======  =====  ==========================================================
-West     M4     ``rclk0``, ``rclkc``, ``rclk1`` and their lane data
-East     M4     ``tclk``, ``tx_data``, ``tx_valid``, ``tx_resp``
-North    M5     ``aclk``, ``rst_n``, ``scan_mode``, ``scan_en``, scan ports
-=======  =====  ==========================================================
+=======  =====  ===========================================================
+West     M4     ``rclk0``, ``rclkc``, ``rclk1`` and their lane data (77)
+East     M4     ``tclk``, ``tx_data``, ``tx_valid``, ``tx_resp`` (19)
+North    M5     ``aclk``, ``rst_n``, ``scan_mode``, ``scan_en``, scan ports (20)
+=======  =====  ===========================================================
 
-``VDD`` and ``VSS`` are pins on the M8 and M9 straps. In the pin order file,
-the west and east edges run from south to north and the north and south edges
-from west to east. Each position is the centre of the pin shape.
+In the pin order file the west and east edges run from south to north and
+the north edge from west to east. Each position is the centre of the pin
+shape. Each lane's RCLK pin sits in the middle of its data pins.
 
-3.3 Timing models
------------------
+10. Spare cells
+===============
 
-Each model is written in a session with only its own corner loaded, because
-with several corners loaded the fast model takes the slow clock-to-output. The
-models are written from a copy of ``kirtle_npa_func.sdc`` without its
-``set_driving_cell`` line, so that every arc starts at the port and the top
-adds the delay of its own driver. ``scan_mode`` and ``scan_en`` are held at 0.
-The SRAM macros have a typical view only and carry the SDC's 10% derate at
-every corner.
+The block holds 420 spare cells for metal-only ECOs, in 30 groups on a 6 by
+5 grid over the logic area (Kirtle-NPA Specification, section 7.1). Each
+group has a TIELO, two INVx1, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1,
+AOI22x1, OAI22x1, two BUFx2 and one SDFHx1. Their inputs are tied low
+through the group's TIELO and their outputs are open. They are named
+``spare_<column>_<row>_<cell>``.
 
-The clock latencies of the models are given in the following table, as the
-first entry of each clock tree table (no input slew), in ps.
+11. Estimates
+=============
 
-==========  ===========  ===========  ===========
-Clock       Slow         Typical      Fast
-            min / max    min / max    min / max
-==========  ===========  ===========  ===========
-``aclk``    138 / 175    103 / 130    83 / 104
-``rclk0``   94 / 107     70 / 80      56 / 66
-``rclkc``   93 / 103     69 / 76      56 / 61
-``rclk1``   96 / 109     72 / 82      58 / 66
-==========  ===========  ===========  ===========
-
-The largest clock-to-output of an output is 341 ps at the slow corner, 236 ps
-at the typical and 176 ps at the fast, with no input slew and the smallest
-load.
-
-Path exceptions with ``-through`` or ``-to`` are left out of the models. The
-top must therefore apply the TX hold multicycle of ``kirtle_npa_func.sdc`` to
-the TX ports itself, or the hold check at the detector is one ``aclk`` cycle
-too strict.
-
-The mode SDCs are the block's own. They source sign-off's helper for the port
-budgets, and they time the clocks as propagated only when ``::clock_tree_built``
-is set to 1 before they are read, which the routed block needs.
+The following figures rest on the macros' typical-only views and are
+estimates: every SS and FF path that touches a register file or the
+coefficient macro, the SS and FF timing models for such paths, and the power
+and drop of the macros, which are taken from their Liberty power and the
+requirement's figures.
