@@ -405,6 +405,21 @@ in the following two ways:
   hold a set that long, and its last data word must land in one exact
   cycle.
 
-No run of the testbench reaches the second case, and the first is within
-the specification, so this mutant survives and is a known weakness of the
-verification.
+The run ``reads`` reaches the second case in a phase that follows its case
+file. The phase has four epochs. Each starts with two probe reads, whose
+launch edges place the stream positions against ``tclk``. Reads at the full
+rate of Kirtle-NPA Interface, section 3, then hold the default set on TX
+through two window closes. The second window closes one word later in each
+epoch than in the one before, so over the four epochs the second solve ends
+from one cycle before to two cycles after the edge that launches the held
+set's last data word. Samples and bits are zero, so every set is the default
+set and only the number of sets can differ. The testbench expects a third set
+in exactly the epochs in which the solve ends after that edge. The mutant
+loses the solve that ends one cycle after it, so that set is missing and the
+run fails.
+
+The specification does not fix when a solve ends against a read's response,
+so the testbench takes this latency from the RTL. The solve ends 3,783 cycles
+after the cycle in which a read at the position of the window's last sample
+word would have its response ready. A change of the solver schedule or of the
+response path needs a new value in the testbench.
