@@ -50,8 +50,12 @@ SIGNOFF_STEPS := gds route-def route-picture handoff check-handoff signoff-full 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
+# A release run: every check, the release faults included, and nothing may
+# stand open. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) --release -j 4 $(SIGNOFF_FLAGS)
 
 scan-shift-routed: $(FLOW_ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FLOW_ROUTED_NETLIST)
