@@ -7,6 +7,8 @@
 Kirtle-NPA Specification
 ==============================
 
+:Revision: 1.0
+
 1. Design
 =========
 
@@ -20,7 +22,8 @@ condition for a cross-track noise predictor. The predictor sets and register
 responses stream to the detector on TX.
 
 The block is one flat level, ``kirtle_npa``, in ASAP7 at 1.1 GHz (909 ps), with
-about 50,000 cells and nine SRAM macros. Ports, packets, registers and TX frames
+about 50,000 cells planned (37,132 logic cells synthesized) and nine SRAM
+macros. Ports, packets, registers and TX frames
 are given in Kirtle-NPA Interface. The solver's formats and schedule are given
 in Kirtle-NPA Solver.
 

@@ -1,17 +1,17 @@
 name,figure,value
 kirtle_npa,bench_solve_cycles,3782
 kirtle_npa,bench_vector_shortfall,0
-kirtle_npa,cell_area_um2,6521.12
+kirtle_npa,cell_area_um2,6558.97
 kirtle_npa,core_area_um2,15376.8
 kirtle_npa,die_area_um2,16476
 kirtle_npa,excepted_endpoints,226
 kirtle_npa,exceptions,13
-kirtle_npa,hold_slack_ns,0.006474
+kirtle_npa,hold_slack_ns,0.007699
 kirtle_npa,max_delays_ns,0.909
 kirtle_npa,multicycles,1
 kirtle_npa,period_ns,0.909
-kirtle_npa,power_mw,87.9267
-kirtle_npa,setup_slack_ns,0.032404
+kirtle_npa,power_mw,87.7969
+kirtle_npa,setup_slack_ns,0.02301
 kirtle_npa,synth_cells,37143
 kirtle_npa,timed_endpoints,42082
-kirtle_npa,wire_length_um,263071
+kirtle_npa,wire_length_um,263196
