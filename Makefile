@@ -42,10 +42,12 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 
 # Whole sign-off of the routed layout, then the project's own checks of the
-# targets that the command does not measure. Every step runs, and the target
+# targets that the command does not measure. The placed DEF and netlist are
+# built first, because the planted faults of the floorplan, placement and
+# scan shift checks damage copies of them. Every step runs, and the target
 # fails on any step that failed.
-SIGNOFF_STEPS := gds route-def route-picture handoff check-handoff signoff-full clock-report \
-                 layout-figures four-state scan-shift-routed
+SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
+                 signoff-full clock-report layout-figures four-state scan-shift-routed
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
