@@ -172,7 +172,7 @@ TX hold              811.8       811.0       860.1       858.1
 ===================  ==========  ==========  ==========  ==========
 
 The ``aclk`` latency row is the slack against the 350 ps insertion target.
-The model stays within 5.9 ps of the routed block on every row. The error
+The model stays within 5.8 ps of the routed block on every row. The error
 comes from the lumped pin loads of the model and its table interpolation.
 The tolerance of 9 ps is half of 2% of the ``aclk`` period (18.2 ps), the
 amount by which sign-off lets a repeated run's slack move, so a passing

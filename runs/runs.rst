@@ -32,13 +32,16 @@ that the stage did not give the figure.
 | route-3, full3 | 11f4581 | GDS,      | 42,539          | +23.0  | 0      | +7.7   | 0        | 0   | 6,559     |
 |                |         | sign-off  | (420 spares)    |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel1, rel3     | 78b0141,| release   | 42,539          | +23.0  | 0      | +7.7   | 0        | 0   | 6,559     |
+|                | bbae371 | sign-off  | (420 spares)    |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
 
 The records of the runs are the following files in this folder:
 ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``route-2.rst``,
-``route-3.rst``. Area is
+``route-3.rst`` and ``release-1.rst``. Area is
 that of cells and macros in the synthesis and placement rows, and of the
 standard cells alone, without fill, taps and decaps, in the sign-off rows.
 Run full1 judged a layout made by the stages of 7852a8a before their

@@ -1,0 +1,90 @@
+.. ============================================================================
+.. release-1.rst
+.. Release sign-off runs of release 1.0
+.. ============================================================================
+
+==============================
+Release 1.0 sign-off runs
+==============================
+
+1. Runs
+=======
+
+Release 1.0 is the layout of run route-3. ``make signoff`` builds it from the
+RTL, builds and checks the hand-off views, runs the sign-off command with
+``--release`` (every check, the three release faults included, nothing
+open, figures compared with ``runs/signoff.csv``) and then the project's own
+checks. The runs are given in the following table.
+
++-------+---------+------------------+------------+----------------------------------------+
+| Run   | Commit  | Where            | Duration   | Verdict                                |
++=======+=========+==================+============+========================================+
+| rel1  | 78b0141 | working tree,    | 36 min 48 s| SIGNOFF PASS, 31 passed (frozen,       |
+|       |         | layout built     | (sign-off  | antenna, levels N/A); own checks pass  |
+|       |         | before           | 1,961 s)   |                                        |
++-------+---------+------------------+------------+----------------------------------------+
+| rel2  | 2137b71 | clean clone      | 36 min 41 s| SIGNOFF FAIL: faults 27 of 31; own     |
+|       |         |                  | (sign-off  | checks pass                            |
+|       |         |                  | 1,814 s)   |                                        |
++-------+---------+------------------+------------+----------------------------------------+
+| rel3  | bbae371 | clean clone      | 39 min 54 s| SIGNOFF PASS, 31 passed (lock,         |
+|       |         |                  | (sign-off  | frozen, antenna, levels N/A); own      |
+|       |         |                  | 2,017 s)   | checks pass                            |
++-------+---------+------------------+------------+----------------------------------------+
+
+Run rel2 failed four faults with "the command fails without the fault".
+The floorplan, placement and scan-shift faults damage copies of the placed
+DEF and netlist, which ``make signoff`` did not build; in the working tree
+of rel1 they were left from CI. ``make signoff`` now builds them first
+(commit bbae371), and rel3 repeated the release from a clean clone of that
+commit. The lock check is not applicable in a clone outside the project's
+folder, where the locked copy cannot be reached; it passed in rel1.
+
+2. Figures
+==========
+
+The following table compares the figures of the release runs with
+``runs/signoff.csv``, which run full3 wrote.
+
++---------------------------+-------------+-------------+-------------+
+| Figure                    | Recorded    | rel1        | rel3        |
++===========================+=============+=============+=============+
+| Setup slack               | +23.0 ps    | +23.0 ps    | +23.0 ps    |
++---------------------------+-------------+-------------+-------------+
+| Hold slack                | +7.7 ps     | +7.7 ps     | +7.7 ps     |
++---------------------------+-------------+-------------+-------------+
+| Power, TT workload        | 87.80 mW    | 87.80 mW    | 87.80 mW    |
++---------------------------+-------------+-------------+-------------+
+| Cell area                 | 6,558.97 um2| 6,558.97 um2| 6,558.97 um2|
++---------------------------+-------------+-------------+-------------+
+| Die area                  | 16,476 um2  | 16,476 um2  | 16,476 um2  |
++---------------------------+-------------+-------------+-------------+
+| Wire length               | 263,196 um  | 263,196 um  | 263,196 um  |
++---------------------------+-------------+-------------+-------------+
+| Synthesized cells         | 37,143      | 37,143      | 37,143      |
++---------------------------+-------------+-------------+-------------+
+| Timed endpoints           | 42,082      | 42,082      | 42,082      |
++---------------------------+-------------+-------------+-------------+
+| Solve cycles, shortfall   | 3,782, 0    | 3,782, 0    | 3,782, 0    |
++---------------------------+-------------+-------------+-------------+
+| Exceptions, multicycles   | 13, 1       | 13, 1       | 13, 1       |
++---------------------------+-------------+-------------+-------------+
+
+Every figure of both runs equals the record, so the layout rebuilt from a
+clean clone is the one that full3 judged. The sign-off's record check
+passed 18 of 18 items in both runs, and its faults check 31 of 31. rel3's
+own checks gave the same clock report verdict, SLVT share (6.1% of 42,119
+cells) and utilization (57.6%) as rel1.
+
+The own checks of rel1 gave the figures of the README (clock report,
+four-state runs and the scan shift of all eight chains of the routed
+netlist), and in both runs the boundary comparison of the hand-off model
+stayed within 5.8 ps.
+
+3. Not checked
+==============
+
+The sign-off DRC read 36 of the 180 windows of the die. The RTL check rests
+80 compare points of the product array on random cycles. The macros'
+typical-only views make every SS and FF figure that touches a macro an
+estimate.

@@ -17,8 +17,12 @@ RX lanes at the west edge. `doc/images/kirtle_npa_placed.png` shows the placed c
 
 **Release 1.0.** The layout built by the flow of commit 11f4581 (run route-3, with 420 spare cells) is
 **signed off**: the whole sign-off run full3 on that commit ended in SIGNOFF PASS (30 checks passed; frozen,
-antenna, levels and record not applicable) and wrote `runs/signoff.csv`, and the release run rel1 (`make signoff`,
-which runs the sign-off command with `--release`) on commit 78b0141 judged the same layout. The RTL is frozen;
+antenna, levels and record not applicable) and wrote `runs/signoff.csv`. The release run rel1 (`make signoff`,
+which runs the sign-off command with `--release`) on commit 78b0141 ended in SIGNOFF PASS with 31 checks passed,
+all 31 planted faults caught and every figure equal to the record, and the own checks passed. `make signoff`
+from a clean clone of commit bbae371 (run rel3, 40 minutes) rebuilt the same layout from the RTL and repeated
+the release with the same figures; an earlier clean-clone run (rel2) had failed four faults for want of the
+placed DEF and netlist, which `make signoff` now builds. `runs/release-1.rst` records the three runs. The RTL is frozen;
 since commit 645e734 only simulation-only code (the synchronizer settling model and the assertions' reset
 guard) changed, and the synthesized netlist is byte-identical. `signoff/pending` is empty, so it is not present.
 The run records are in `runs/` (`runs/runs.rst`, run route-3 in `runs/route-3.rst`).
@@ -49,10 +53,10 @@ scan-shift-routed check-handoff`), all at commit 11f4581.
 | Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, grid to M9 | full3 routing check |
 | RTL line and branch coverage | 90% | 99.3%, 99.3% | full3 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | full3 |
-| Planted faults caught | all | 28 of 28 in full3; 3 more in a release | full3, rel1 |
+| Planted faults caught | all | 31 of 31 (28 in full3, 3 more in a release) | rel1, rel3 |
 | No unknown control output after reset | none | none (from X, all 0 and all 1) | four-state run |
 | Scan shift through all eight chains | pass | pass, 1,005 to 1,006 flops a chain | scan shift, routed netlist |
-| Hand-off model against the routed block | within 9 ps | within 5.9 ps at SS and FF | boundary timing |
+| Hand-off model against the routed block | within 9 ps | within 5.8 ps at SS and FF | boundary timing |
 
 The power of the workload at TT is 87.8 mW, of which the macros draw 64.5 mW: the sign-off adds the
 specification's 1.5 mW per register file and 1.0 mW for the coefficient macro to the macros' own Liberty
