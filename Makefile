@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ============================================================================
 # Model and bench
@@ -44,10 +45,16 @@ signoff-function:
 # Whole sign-off of the routed layout, then the project's own checks of the
 # targets that the command does not measure. The placed DEF and netlist are
 # built first, because the planted faults of the floorplan, placement and
-# scan shift checks damage copies of them. Every step runs, and the target
-# fails on any step that failed.
+# scan shift checks damage copies of them. ECO 1 follows on the routed
+# database of release 1.0, with its own release run and the own checks of
+# its layout. Every step runs, and the target fails on any step that failed.
+ECO_SIGNOFF_STEPS := eco-src eco-synth eco-gds eco-def eco-netlist eco-picture eco-handoff \
+                     eco-check-handoff eco-signoff-full eco-check-floorplan eco-clock-report \
+                     eco-layout-figures eco-four-state eco-scan-shift eco-paths
+
 SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
-                 signoff-full clock-report layout-figures four-state scan-shift-routed
+                 signoff-full clock-report layout-figures four-state scan-shift-routed \
+                 $(ECO_SIGNOFF_STEPS)
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -58,6 +65,9 @@ SIGNOFF_FLAGS ?=
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) --release -j 4 $(SIGNOFF_FLAGS)
+
+eco-signoff-full:
+	signoff run $(ECO_CONFIG) --release -j 4 $(SIGNOFF_FLAGS)
 
 scan-shift-routed: $(FLOW_ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FLOW_ROUTED_NETLIST)
@@ -70,7 +80,8 @@ signoff-early: $(FLOW_PLACED_DEF)
 # ============================================================================
 
 CI_STEPS := model-test cases-check signoff-function synth place-def check-place \
-            check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture
+            check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture \
+            eco-model-test eco-cases-check eco-function eco-four-state
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
