@@ -266,7 +266,7 @@ foreach {name lane} {rx_lane_0 0 rx_lane_c c rx_lane_1 1} {
     if {$in_group && ![inside $inst $box]} {
       fail "[$inst getName] lies outside its fence $name"
     }
-    if {$in_group || ![inside $inst $box] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+    if {$in_group || ![inside $inst $box] || [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
       continue
     }
     set own 0
@@ -395,13 +395,28 @@ expect_middle $east tclk
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Spare flops stand outside the chains, with every input tied low.
+# A free spare flop stands outside the chains, with every input tied low.
+# A spare flop that an ECO has taken into use must be in a chain.
+proc tied_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL"
+        || ![string match spare_*_tie_lo [[$iterm getNet] getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set scan_flops  {}
 set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
-    dict set spare_flops [$inst getName] 1
+    if {[tied_spare $inst]} {
+      dict set spare_flops [$inst getName] 1
+    } else {
+      dict set scan_flops [$inst getName] 1
+    }
   } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 1
   } elseif {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"
@@ -496,6 +511,11 @@ dict for {name count} $listed {
   }
   if {[dict exists $spare_flops $name]} {
     fail "spare flop $name is listed in a chain"
+  }
+}
+dict for {name count} $scan_flops {
+  if {![dict exists $listed [string map {\\[ [ \\] ]} $name]]} {
+    fail "$name is in use but in no chain"
   }
 }
 if {[dict size $listed] != [dict size $scan_flops]} {

@@ -36,6 +36,7 @@ set spare_area 0.0
 set cells      0
 set macros     0
 set spares     0
+set spares_used 0
 set cell_list  [open $::env(LAYOUT_CELLS) w]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -49,6 +50,15 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     set spare_area [expr {$spare_area + $area}]
     incr spares
+
+    # A spare is in use once an input has left its group's tie net.
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && ![string match spare_*_tie_lo [[$iterm getNet] getName]]} {
+        incr spares_used
+        break
+      }
+    }
     continue
   }
   puts $cell_list $name
@@ -75,6 +85,6 @@ puts "layout_figures: [file tail $::env(LAYOUT_DEF)]"
 puts [format "  %-14s %10.1f um2  %s" "Core"   $core_area "[format %.1f [expr {[$core dx] / double($dbu)}]] x [format %.1f [expr {[$core dy] / double($dbu)}]] um"]
 puts [format "  %-14s %10.1f um2  %d instances" "Cells"  $cell_area $cells]
 puts [format "  %-14s %10.1f um2  %d instances" "Macros" $macro_area $macros]
-puts [format "  %-14s %10.1f um2  %d instances" "Spare cells" $spare_area $spares]
+puts [format "  %-14s %10.1f um2  %d instances, %d in use" "Spare cells" $spare_area $spares $spares_used]
 puts [format "  %-14s %10.1f %%" "Utilization" [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
 exit 0
