@@ -145,8 +145,10 @@ eco-check-floorplan: $(ECO_ROUTED_DEF) $(ECO_DB)
 	  $(ECO_ORFS) OPENROAD_EXE=$(VIEW_PATH) SCAN_CHAINS_FILE=$(abspath $(ECO_CHAINS)) \
 	  run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
 
+# The inner make takes the netlist as it stands, so that a damaged copy of
+# it (a planted fault) is shifted and not rebuilt.
 eco-scan-shift: $(ECO_NETLIST) $(ECO_DB)
-	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO_NETLIST) \
+	$(MAKE) --no-print-directory scan-shift -o $(ECO_NETLIST) SCAN_SHIFT_NETLIST=$(ECO_NETLIST) \
 	  SCAN_CHAIN_LIST=$(ECO_CHAINS) CHECKS_DIR=$(ECO_DIR)/checks
 
 eco-clock-report: $(ECO_FINAL_DB)

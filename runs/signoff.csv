@@ -15,3 +15,19 @@ kirtle_npa,setup_slack_ns,0.02301
 kirtle_npa,synth_cells,37143
 kirtle_npa,timed_endpoints,42082
 kirtle_npa,wire_length_um,263196
+kirtle_npa_eco1,bench_solve_cycles,3782
+kirtle_npa_eco1,bench_vector_shortfall,0
+kirtle_npa_eco1,cell_area_um2,6558.97
+kirtle_npa_eco1,core_area_um2,15376.8
+kirtle_npa_eco1,die_area_um2,16476
+kirtle_npa_eco1,excepted_endpoints,226
+kirtle_npa_eco1,exceptions,13
+kirtle_npa_eco1,hold_slack_ns,0.007701
+kirtle_npa_eco1,max_delays_ns,0.909
+kirtle_npa_eco1,multicycles,1
+kirtle_npa_eco1,period_ns,0.909
+kirtle_npa_eco1,power_mw,87.7989
+kirtle_npa_eco1,setup_slack_ns,0.023027
+kirtle_npa_eco1,synth_cells,37751
+kirtle_npa_eco1,timed_endpoints,42087
+kirtle_npa_eco1,wire_length_um,263458

@@ -1,0 +1,173 @@
+include = "signoff/kirtle_npa.limits.toml"
+design = "eco/design.json"
+name = "kirtle_npa_eco1"
+
+[vars]
+layout = "build/eco/flow"
+
+[files]
+synth = "build/eco/synth/kirtle_npa.v"
+def = "$layout/kirtle_npa_routed.def"
+gds = "$layout/results/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kirtle_npa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kirtle_npa_shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_frontend.u_lane_0.wptr_gray", "u_rx_frontend.u_lane_c.wptr_gray", "u_rx_frontend.u_lane_1.wptr_gray"]
+reason = "Gray write pointer of each RX lane FIFO, into a two-flop synchronizer on ACLK"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_frontend.u_lane_reset.g_lane[*].pulse_q"]
+reason = "lane reset pulse from ACLK, into the lane's two-flop reset synchronizer on its RCLK"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_frontend.u_lane_0.storage", "u_rx_frontend.u_lane_c.storage", "u_rx_frontend.u_lane_1.storage"]
+reason = "FIFO words, read on ACLK only after their write pointer has passed the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "block reset pin, asynchronous, into the two-flop reset synchronizer of each clock domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan; functional mode holds scan_en at 0"
+
+# ============================================================================
+# Frozen layout of release 1.0
+# ============================================================================
+# ECO 1 changes signal wires and vias on M1 to M7 only. The netlist, the
+# logic and the clock tree are not kept: the spares take new connections,
+# the tap update and read data loads move to the new gates, one chain link
+# goes through the new flop, and the flop is a new sink of an ACLK leaf.
+[frozen]
+start = "build/flow/kirtle_npa_routed.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The abstract and the pin order are compared with those of release 1.0,
+# which ECO 1 must leave as they are.
+[[rebuilt]]
+committed = "handoff/kirtle_npa.lef"
+built = "build/eco/handoff/kirtle_npa.lef"
+
+[[rebuilt]]
+committed = "handoff/kirtle_npa_pins.txt"
+built = "build/eco/handoff/kirtle_npa_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/eco1/kirtle_npa_slow.lib"
+built = "build/eco/handoff/kirtle_npa_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/kirtle_npa_typical.lib"
+built = "build/eco/handoff/kirtle_npa_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/kirtle_npa_fast.lib"
+built = "build/eco/handoff/kirtle_npa_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/kirtle_npa_scan.txt"
+built = "build/eco/handoff/kirtle_npa_scan.txt"
+
+[[rebuilt]]
+committed = "handoff/eco1/kirtle_npa_func.sdc"
+built = "build/eco/handoff/kirtle_npa_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco1/kirtle_npa_shift.sdc"
+built = "build/eco/handoff/kirtle_npa_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco1/kirtle_npa_context.sdc"
+built = "build/eco/handoff/kirtle_npa_context.sdc"
+
+# ============================================================================
+# Faults of the ECO connections
+# ============================================================================
+# Each build moves one pin of the ECO layout to a wrong net, one for every
+# class of connection that the ECO stage makes.
+
+[[fault]]
+name = "eco_load_mux"
+build = "python3 tests/faults/eco_rewire.py load_mux"
+fails = "equiv"
+needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+
+[[fault]]
+name = "eco_reset_term"
+build = "python3 tests/faults/eco_rewire.py reset_term"
+fails = "equiv"
+needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+
+[[fault]]
+name = "eco_clock_gated_leaf"
+build = "python3 tests/faults/eco_rewire.py clock_gated"
+fails = "equiv"
+needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+
+[[fault]]
+name = "eco_update_gate"
+build = "python3 tests/faults/eco_rewire.py update_gate"
+fails = "equiv"
+needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+
+[[fault]]
+name = "eco_readback_select"
+build = "python3 tests/faults/eco_rewire.py readback_select"
+fails = "equiv"
+needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+
+[[fault]]
+name = "eco_scan_link"
+build = "python3 tests/faults/eco_rewire.py scan_link"
+command = "make eco-scan-shift -o build/eco/flow/kirtle_npa_routed.v -o build/eco/flow/results/6_1_fill.odb"
+says = "wrong bits at scan_out"
+needs = ["build/eco/flow/kirtle_npa_routed.v", "build/eco/flow/scan_chains.txt", "build/eco/flow/eco1_nets.tcl"]
+
+# ============================================================================
+# Review-row faults of ECO 1
+# ============================================================================
+[[fault]]
+name = "eco_readback_no_select"
+build = "python3 tests/faults/eco_readback_rtl.py"
+fails = "bench:run/test=hold,seed=13,case_dir=cases"
