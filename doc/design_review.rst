@@ -15,9 +15,15 @@ were given only the requirements and the plan. Each finding below was shown
 with a failing case. A second reading of the plan added the cases S1 to S6.
 The fix of each finding is part of the specification (Kirtle-NPA
 Specification), and the last column names the bench run, flow run or check
-that must show it. Every bench run named here passes in sign-off. The S2
-fix adds margin against synchronizer settling, which the bench shows with a
-settling model of the synchronizers (Kirtle-NPA Specification, section 9.1).
+that must show it. Every bench run named in sections 2 to 5 passes in the
+sign-off of release 1.0. The S2 fix adds margin against synchronizer
+settling, which the bench shows with a settling model of the synchronizers
+(Kirtle-NPA Specification, section 9.1).
+
+ECO 1, which makes release 1.1, was reviewed in the same way after release
+1.0 (section 6). Its fixes are part of Kirtle-NPA Specification, section 10,
+and of Kirtle-NPA Interface, revision 1.1. Its runs, checks and planted faults
+belong to the sign-off of ECO 1.
 
 2. First review
 ===============
@@ -197,3 +203,56 @@ gives the fault of each finding and what catches it.
 +-----+-------------------------------------+--------------------------------------------------------------+
 | D3  | ``d3_chain_ends_on_lane`` (release) | sign-off crossings on the rebuilt layout                     |
 +-----+-------------------------------------+--------------------------------------------------------------+
+
+6. ECO 1 review
+===============
+
+The plan's section on ECO 1 was given, with the requirements and the released
+block, to one reader who had no part in it and who worked through ordinary
+operation, limits, mode changes and budgets. Each finding was checked against
+the RTL and the spare-cell script. The following table lists the findings.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| E1  | medium | Copies of ``HOLD`` loaded at            | One flop only (E3), clocked by the       | equivalence of the ECO netlist against the  |
+|     |        | ``word_last`` were to take their clock  | ungated ``aclk`` and never from behind   | patched RTL; bench runs ``hold`` and        |
+|     |        | from the nearest ACLK leaf. Behind the  | the gate of the register bank, the       | ``hold_positions`` on the ECO netlist       |
+|     |        | solver's gate (closed at a window's     | solver or the TX framer.                 | (``gatesim``); planted fault                |
+|     |        | last word, because the solve ended long |                                          | ``eco_clock_gated_leaf``                    |
+|     |        | before) or the register bank's gate     |                                          |                                             |
+|     |        | (open only on packet writes), they      |                                          |                                             |
+|     |        | never loaded, and ``HOLD`` never acted. |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| E2  | medium | The read-back OR had no address term.   | ``HOLD`` is ORed into read data bit 4    | bench run ``hold`` (reads of every register |
+|     |        | After ``STEP`` = 0x0018 a read of       | only under the ``STEP`` read select, a   | with ``HOLD`` set); planted faults          |
+|     |        | ``WINDOW_LEN`` returned 0x1010, and     | net that synthesis kept and the ECO      | ``eco_readback_no_select`` (RTL) and        |
+|     |        | every other register gained bit 4.      | reuses.                                  | ``eco_readback_select`` (layout)            |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| E3  | medium | As a close field, ``HOLD`` written      | ``HOLD`` takes effect at once, as        | bench runs ``hold`` and ``hold_positions``  |
+|     |        | after a window's ``TAP`` writes left    | ``TAP`` does, and one flop gates every   |                                             |
+|     |        | that window's close update to land on   | close update while it is 1. The host     |                                             |
+|     |        | the loaded taps, so a loaded target     | writes ``HOLD`` first. The interface     |                                             |
+|     |        | moved at the first close.               | gives the write positions that decide a  |                                             |
+|     |        |                                         | close.                                   |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| E4  | low    | The spares and their tie nets are       | The ECO lifts the mark on what it uses   | the ECO stage itself; the ECO               |
+|     |        | marked do-not-touch, so the first       | and sets it again. The frozen table      | configuration's ``frozen`` check            |
+|     |        | disconnect failed. A frozen start in    | starts from the routed DEF of release    |                                             |
+|     |        | the router's own database could not be  | 1.0 and keeps ports, placement, base     |                                             |
+|     |        | read by the sign-off's tools.           | layers, pins, pin order and outline with |                                             |
+|     |        |                                         | M8 and M9, with reasons for the netlist, |                                             |
+|     |        |                                         | logic and clock tree.                    |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| E5  | low    | Outside every chain the new flop could  | The flop joins a chain of 1,005 flops    | scan shift run of the ECO netlist through   |
+|     |        | be neither set nor observed by scan     | between two neighbouring flops by metal  | all eight chains; planted fault             |
+|     |        | test. A stuck-at-1 at its output froze  | only (scan enable, scan input and scan   | ``eco_scan_link``                           |
+|     |        | all twelve taps, and no pattern found   | output), which keeps the chains within   |                                             |
+|     |        | it.                                     | one flop.                                |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+The reader checked the following and found them sound: the correlator
+restart and the late tap writes, the synchronous reset through the data
+input, the spare counts, the load of a 90 um ECO net with twelve pins against
+the limits of the x1 cells, the place of the update gate off the worst path
+(``step[1]`` to ``tap[2][3]``) and the room in the ``aclk`` skew for new sinks.

@@ -16,8 +16,9 @@ the west edge and sends predictor sets and register responses to the
 detector on a forwarded-clock TX interface at the east edge. ``aclk`` runs
 at 1.1 GHz (909 ps) and every RCLK at the same frequency from the same PLL.
 
-The hand-off views are listed in the following table. ``make handoff``
-writes them into ``build/handoff/`` from the routed layout. The views in the
+These notes cover release 1.0 and release 1.1, which is release 1.0 with
+ECO 1 (section 12). The hand-off views are listed in the following table.
+``make handoff`` writes them into ``build/handoff/`` from the routed layout. The views in the
 first group are committed in ``handoff/``, and the sign-off compares them
 with freshly built ones. GDS, netlist and SPEF are products of
 ``make handoff`` only.
@@ -205,6 +206,8 @@ Chain    Input            Output            Length
 5 to 7   ``scan_in[n]``   ``scan_out[n]``   1,005
 =======  ===============  ================  ===========
 
+In release 1.1 chain 5 holds 1,006 flops (section 12).
+
 The scan outputs are driven from ``aclk`` flops in every mode.
 
 8. Power
@@ -255,7 +258,8 @@ The block holds 420 spare cells for metal-only ECOs, in 30 groups on a 6 by
 group has a TIELO, two INVx1, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1,
 AOI22x1, OAI22x1, two BUFx2 and one SDFHx1. Their inputs are tied low
 through the group's TIELO and their outputs are open. They are named
-``spare_<column>_<row>_<cell>``.
+``spare_<column>_<row>_<cell>``. Release 1.1 uses eight of them (section 12),
+and 412 remain free.
 
 11. Estimates
 =============
@@ -265,3 +269,39 @@ estimates: every SS and FF path that touches a register file or the
 coefficient macro, the SS and FF timing models for such paths, and the power
 and drop of the macros, which are taken from their Liberty power and the
 requirement's figures.
+
+12. Release 1.1
+===============
+
+Release 1.1 adds ``HOLD``, bit 4 of ``STEP``, which keeps the twelve target
+taps fixed while it is 1 (Kirtle-NPA Interface, revision 1.1). A host that
+loads a target writes ``HOLD`` first and then the taps. With ``HOLD`` at 0 the
+block behaves cycle for cycle as release 1.0, so no equalizer or detector
+change is needed.
+
+The change is metal-only. The outline, pins, abstract and pin order are
+those of release 1.0, and ``kirtle_npa.lef`` and ``kirtle_npa_pins.txt`` serve
+both releases unchanged. The sign-off of ECO 1 rebuilds both from the ECO
+layout and compares them with the committed files. The views that changed
+are committed in ``handoff/eco1/``, and ``make eco-handoff`` writes the full
+set into ``build/eco/handoff/``. They are listed in the following table.
+
+==================================  ============================================
+File                                Change for a chip top
+==================================  ============================================
+``kirtle_npa_slow.lib``,            Timing models of the ECO layout, one
+``kirtle_npa_typical.lib``,         session a corner, as for release 1.0.
+``kirtle_npa_fast.lib``
+``kirtle_npa_func.sdc``,            Written again from the ECO layout, with the
+``kirtle_npa_shift.sdc``,           same exceptions.
+``kirtle_npa_context.sdc``
+``kirtle_npa_scan.txt``             Chain 5 holds 1,006 flops; the ``HOLD`` flop
+                                    ``spare_3_4_flop`` is its flop 35.
+``kirtle_npa.gds``, ``.v``,         The ECO layout, netlist and parasitics.
+``.spef``
+==================================  ============================================
+
+Scan patterns of chain 5 must be made again for the longer chain. The
+boundary timing of the ECO models against the routed ECO layout lies within
+the tolerance of section 5.2 at SS and FF.
+

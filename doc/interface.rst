@@ -7,6 +7,18 @@
 Kirtle-NPA Interface
 ===============================
 
+:Revision: 1.1
+
+The revisions of this document are as follows.
+
++----------+-------------------------------------------------------------+
+| Revision | Change                                                      |
++==========+=============================================================+
+| 1.0      | release 1.0                                                 |
++----------+-------------------------------------------------------------+
+| 1.1      | ECO 1, hold of the target adaptation (``HOLD`` in ``STEP``) |
++----------+-------------------------------------------------------------+
+
 1. Ports
 ========
 
@@ -205,7 +217,8 @@ read sign-extended. The following table lists them.
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
 | ``0x005``       | ``LAMBDA``          | RW, close   | 3       | [2:0] history blend shift                                 |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
-| ``0x006``       | ``STEP``            | RW, close   | 8       | [3:0] target adaptation step shift                        |
+| ``0x006``       | ``STEP``            | RW, close,  | 8       | [3:0] target adaptation step shift, [4] ``HOLD``, 1 skips |
+|                 |                     | [4] at once |         | every close update of the taps (ECO 1)                    |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
 | ``0x007``       | ``PHASE``           | RW, close   | 0       | [1:0] sample of the word that forms the vector            |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
@@ -250,11 +263,23 @@ vector or count. At a close after the last sample t, ``WINDOW_COUNT`` steps
 and the new region's counters and flags clear at t+5. ``SOLVE_CYCLES`` reads
 3,782 after every solve, and ``SKIP_COUNT``, ``PIVOT_COUNT``, ``HIST_VALID`` and
 ``STATUS[5]`` change inside the condition's slot. Where a status clear and a
-status event meet on one edge, the event wins. Resets set no sticky bit. A field marked "close" holds the written value
-until the next window close. At each close the active copy is loaded from it,
-and the window that then starts uses that copy throughout: its length, its
-sample phase, the step of its own tap update at its close, and the lambda of
-its own solve. Reads return the written value.
+status event meet on one edge, the event wins. Resets set no sticky bit.
+
+A field marked "close" holds the written value until the next window close.
+At each close the active copy is loaded from it, and the window that then
+starts uses that copy throughout: its length, its sample phase, the step of
+its own tap update at its close, and the lambda of its own solve. Reads return
+the written value. Bit 4 of ``STEP`` (``HOLD``, ECO 1) is not a close field.
+It takes effect at once, as ``TAP`` does, and has no active copy.
+
+While ``HOLD`` is 1, every close update of the twelve taps is skipped and all
+twelve taps keep their values. The correlators restart at every close as
+before. A ``TAP`` write while ``HOLD`` is 1 takes effect, and no close moves
+the tap while ``HOLD`` stays 1. A host that loads a target must therefore
+write ``HOLD`` first and then the taps. Reads of ``STEP`` return bits 4:0, and
+no other register shows ``HOLD``. With ``HOLD`` at 0 the block is cycle for
+cycle that of release 1.0. Section 6 gives the write positions that decide a
+close (ECO 1).
 
 5. TX frames
 ============
@@ -319,10 +344,17 @@ Where requests meet on one address or resource, the outcome is as follows.
 +------------------------------------------+-------------------------------------------------------------------+
 | Tap write against the close update       | A write at t+1 to t+4 after the window's last sample t keeps its  |
 |                                          | value, and its correlator holds only later products. A write at   |
-|                                          | t or earlier gets the close update on top.                        |
+|                                          | t or earlier gets the close update on top, unless ``HOLD`` skips  |
+|                                          | that update (ECO 1).                                              |
 +------------------------------------------+-------------------------------------------------------------------+
-| Register write against the window close  | A write at t or earlier takes effect at that close, a later one   |
-|                                          | at the next.                                                      |
+| Write of a close field against the       | A write at t or earlier takes effect at that close, a later one   |
+| window close (ECO 1)                     | at the next.                                                      |
++------------------------------------------+-------------------------------------------------------------------+
+| ``HOLD`` write against the close update  | For a window whose last sample is at t, the taps take the close   |
+| (ECO 1)                                  | update on the edge that ends cycle t+4. A ``HOLD`` write at t+3   |
+|                                          | or earlier decides that close (1 skips the update, 0 lets it      |
+|                                          | take place). A write at t+4 or later takes effect from the next   |
+|                                          | close.                                                            |
 +------------------------------------------+-------------------------------------------------------------------+
 | Response against a set on TX             | The response is inserted between two set words, with ``tx_valid`` |
 |                                          | kept high.                                                        |
@@ -343,6 +375,9 @@ lane's ACLK read side in reset for 8 more cycles, and returns the aligner to
 alignment. Every lane is flushed for those 24 cycles. A marker captured more
 than 21 ACLK cycles after the edge that samples the write is used, and one
 captured earlier is not. After ``rst_n``, the first word captured more than two
-cycles after ``rst_n`` rises is used. Samples and packets resume at the next marker. Note that a reset of
-lane C or lane 0 takes away the packet path until that marker, so the
-equalizer must send one after it.
+cycles after ``rst_n`` rises is used. Samples and packets resume at the next
+marker. Note that a reset of lane C or lane 0 takes away the packet path
+until that marker, so the equalizer must send one after it.
+
+``rst_n`` clears ``HOLD``, and a lane reset leaves it as it is, so a held
+target stays held through a lane reset (ECO 1).

@@ -7,7 +7,17 @@
 Kirtle-NPA Specification
 ==============================
 
-:Revision: 1.0
+:Revision: 1.1
+
+The revisions of this specification are as follows.
+
++----------+------------------------------------------------------+
+| Revision | Change                                               |
++==========+======================================================+
+| 1.0      | release 1.0                                          |
++----------+------------------------------------------------------+
+| 1.1      | ECO 1, hold of the target adaptation (section 10)    |
++----------+------------------------------------------------------+
 
 1. Design
 =========
@@ -42,7 +52,7 @@ The units and their clocks are listed in the following table.
 +---------------------------+----------+------------------------------------------------------------+
 | Noise generator           | aclk     | eight noise samples per word, target subtraction           |
 +---------------------------+----------+------------------------------------------------------------+
-| Target adaptation         | aclk     | 12 correlators, tap update at each close                   |
+| Target adaptation         | aclk     | 12 correlators, tap update at each close unless held       |
 +---------------------------+----------+------------------------------------------------------------+
 | Covariance accumulator    | aclk     | vector former, 21-column product array, row pipeline       |
 +---------------------------+----------+------------------------------------------------------------+
@@ -91,6 +101,15 @@ A tap written by a packet at p takes the new value at the end of cycle p, and
 its correlator is cleared at the end of cycle p+3, so that it holds only
 products of later words. A write at t+1 to t+4 cancels that tap's close
 update. On a shared edge the write wins.
+
+Bit 4 of ``STEP``, ``HOLD``, holds the target (revision 1.1). It takes effect
+at the end of the cycle of its write and has no active copy. While it is 1, no
+tap takes the close update, and every correlator still restarts at the close.
+A ``HOLD`` write at t+3 or earlier therefore decides the update at the end of
+cycle t+4, and a write at t+4 or later acts from the next close. A tap written while
+``HOLD`` is 1 keeps the written value through every close until ``HOLD`` is
+cleared. A target loaded through ``TAP`` in this way stays fixed while the
+noise predictors go on adapting.
 
 2.4 Covariance vector
 ---------------------
@@ -350,7 +369,9 @@ cells, and the threshold-voltage share is taken without them.
 
 Grid points are the centres of equal parts of the rows north of the band,
 numbered from the south-west corner. The spares are marked do-not-touch, so
-timing repair neither sizes nor removes them.
+timing repair neither sizes nor removes them. ECO 1 connects some of them
+(section 10). The inputs that it uses leave the tie net, and the spare flop
+that it uses joins a scan chain.
 
 8. Power grid
 =============
@@ -426,3 +447,118 @@ so the testbench takes this latency from the RTL. The solve ends 3,783 cycles
 after the cycle in which a read at the position of the window's last sample
 word would have its response ready. A change of the solver schedule or of the
 response path needs a new value in the testbench.
+
+10. ECO 1
+=========
+
+Release 1.1 is release 1.0 with ECO 1, which adds the hold of the target
+adaptation. ECO 1 is a metal-only change on the routed layout of release 1.0
+and is built from the spare cells of section 7.1.
+
+10.1 Function
+-------------
+
+``STEP`` gains bit 4, ``HOLD``. Unlike the step shift in bits 3:0, it takes
+effect at once, as ``TAP`` does. While it is 1, every close update of the
+twelve taps is skipped (section 2.3). The correlators restart at every close
+as before. ``HOLD`` resets to 0 on ``rst_n`` and keeps its value through a lane
+reset. Reads of ``STEP`` return bits 4:0. Kirtle-NPA Interface gives the
+register in section 4, the write positions around a close in section 6 and
+the resets in section 7. With ``HOLD`` at 0 the block is cycle for cycle that
+of release 1.0.
+
+10.2 Logic
+----------
+
+One flop holds ``HOLD``. It is clocked by the ungated ``aclk``, from a leaf
+that is not behind the clock gate of the register bank, the solver or the TX
+framer. The solver's and the framer's gates open only while those units are
+busy, and a flop behind them would miss writes. The register bank's gate
+opens on every ``STEP`` write and would also serve. The free clock was taken
+because it needs no enable term, and the patched RTL states it.
+
+The flop loads packet data bit 4 on a ``STEP`` write and otherwise keeps its
+value. The spare flop has no reset pin, so the synchronous reset of the
+``aclk`` domain (``rst_a``) is placed in its data input. The next value is
+
+   HOLD' = ~rst_a & (write_step ? data[4] : HOLD)
+
+where ``write_step`` is the decoded ``STEP`` write.
+
+The update of every tap is gated by ``win_close & ~HOLD``. The correlator
+restart stays on ``win_close`` alone. Read data bit 4 ORs in ``HOLD`` only
+under the ``STEP`` read select, a net that synthesis kept and that the ECO
+reuses. Every other register therefore reads as in release 1.0.
+
+Each cell is taken from the spare group nearest to the nets that it joins.
+The following table lists the cells that ECO 1 uses, from run eco1-2. The
+flop joins chain 5 between its flops 34 and 35.
+
++---------------------------+----------------------+-----------------+---------------------------------------+
+| Function                  | Cell                 | Spare group     | Nets                                  |
++===========================+======================+=================+=======================================+
+| ``HOLD`` flop             | SDFHx1               | 3_4             | load, ``clknet_leaf_92_aclk``,        |
+|                           |                      |                 | ``scan_en``, chain 5                  |
++---------------------------+----------------------+-----------------+---------------------------------------+
+| Load mux                  | AOI22x1              | 2_4             | ``STEP`` write and its inverse,       |
+|                           |                      |                 | packet data bit 4, ``HOLD``           |
++---------------------------+----------------------+-----------------+---------------------------------------+
+| Reset term                | NOR2x1               | 2_4             | load mux, ``rst_a``                   |
++---------------------------+----------------------+-----------------+---------------------------------------+
+| ``HOLD`` inverter         | INVx1                | 2_4             | flop output                           |
++---------------------------+----------------------+-----------------+---------------------------------------+
+| Update gate               | NOR2x1               | 2_4             | inverted ``win_close``, ``HOLD``      |
++---------------------------+----------------------+-----------------+---------------------------------------+
+| Update buffers            | 2 BUFx2              | 1_4, 2_4        | nine and ten tap update pins          |
++---------------------------+----------------------+-----------------+---------------------------------------+
+| Read-back                 | OAI21x1              | 4_3             | ``STEP`` read select, read data bit 4 |
++---------------------------+----------------------+-----------------+---------------------------------------+
+
+The update gate drives two buffers, one for each half of the tap row,
+because a NOR2x1 alone over the 19 update pins broke the slew limit at SS
+by 1.6 ps.
+
+10.3 Layout
+-----------
+
+The base layers are exactly those of release 1.0. No cell is added, removed,
+moved or resized, and the taps, the fill and the M8 and M9 grid are left as
+they are. Only signal wires and vias on M1 to M7 change.
+
+The ECO works on the routed database of release 1.0. The spares and their
+tie nets are marked do-not-touch (section 7.1), so the mark is lifted on the
+cells and tie nets that the ECO uses and set again afterwards. Each input that
+the ECO uses is taken off its tie net before it is connected. The flop's clock
+pin joins an ungated ``aclk`` leaf net (section 10.2). The touched nets are
+routed again incrementally, by global and then detailed routing of those nets
+only, and the database, DEF, GDS, netlist and parasitics are written again.
+
+The ``HOLD`` flop joins a scan chain by metal only, so that its logic stays
+testable. Its scan enable goes to the nearest ``scan_en`` net, and it is
+inserted between two neighbouring flops of one of the chains that hold 1,005
+flops, which keeps the eight chains within one flop of each other (section 6).
+The scan chain description and the scan shift run take in the new flop, and
+the floorplan check's rule that keeps spare flops out of the chains exempts
+the flop that ECO 1 uses.
+
+10.4 Verification and sign-off
+------------------------------
+
+The changes to the RTL, the model, the testbench and the cases are patches
+that the build applies to a copy. The frozen sources are unchanged, so
+release 1.0 still builds and signs off from them.
+
+ECO 1 has its own sign-off configuration with the same locked limits. Its
+frozen table starts from the routed DEF of release 1.0, because the sign-off's
+tools cannot read the router's own database. It keeps the ports, placement,
+base layers, pins, pin order and outline, with the M8 and M9 layers. It gives
+the reason for each item that it cannot keep, namely the netlist, the logic and
+the clock tree, which gain the new connections and the flop's clock sink.
+Its goals are zero added, removed, moved and resized cells.
+
+The sign-off's equivalence check proves the ECO netlist against the
+synthesis of the patched RTL, and its RTL check matches the netlist to the
+patched RTL register by register. The bench runs
+``hold`` and ``hold_positions`` cover the function on the RTL and the ECO
+netlist, and every class of connection that the ECO makes has a planted fault.
+Kirtle-NPA Design Review Record, section 6, names the runs and faults.
