@@ -131,13 +131,17 @@ read-back gate and still has 67 ps. In shift mode the same link holds
   (``test=hold,seed=13,case_dir=cases``); the bench itself failed with 64
   errors. ``eco_scan_link`` damaged the netlist, but the inner make of
   ``eco-scan-shift`` rebuilt it in the copy, so the shift passed. Both were
-  corrected and the faults run again (section 6).
+  corrected, and a run of the fault check alone (eco1_faults, 259 s) caught
+  all seven.
 - eqcheck did not decide the ECO netlist: against the patched RTL, with the
   synthesis stages of either synthesis as guide, and against the patched
   synthesis, it ended INCONCLUSIVE (no relation between registers found),
-  after 12 to 13 minutes each. The same run on the routed netlist of
-  release 1.0 is recorded in section 6. The ECO netlist rests on the
-  sign-off's ``equiv`` and ``rtl`` checks.
+  after 12 to 13 minutes each. The same check of the routed netlist of
+  release 1.0 against its own RTL ended the same way (2,169 registers
+  without partner), so the checker does not pair routed netlists, with or
+  without the ECO. ``tools/eqcheck/eco1_routed_excerpt.txt`` keeps the
+  verdicts. ``make eco-equiv`` stays, and fails. The ECO netlist rests on
+  the sign-off's ``equiv`` and ``rtl`` checks.
 - A slip while setting up ``make eco-equiv`` rebuilt the release layout
   from the patched synthesis; it was rebuilt from the release synthesis at
   once, its components came out identical to those of the ECO's start, and
@@ -145,3 +149,33 @@ read-back gate and still has 67 ps. In shift mode the same link holds
 - The mutants drew only two mutants in the new logic (both caught), and the
   new runs replaced the second align, resets and skips runs of release 1.0.
 - The four-state run covers the hold flop at the RTL only.
+
+6. Repeat and release runs
+==========================
+
+With the two fault set-ups fixed (commit d19d0f2), the whole run eco1_full3
+of the ECO configuration (commit c3c5d21, 1,392 s, ``--record``) ended in
+SIGNOFF PASS with 31 checks passed (antenna, levels and record not
+applicable), seven faults of seven caught, and every figure equal to that of
+eco1_full2.
+
+``make signoff`` from a clean clone of commit 99beae7 (run rel11, 3,768 s on
+this machine) rebuilt release 1.0 from the RTL and ECO 1 from its patches and
+the released database, and ran both configurations as release runs. The
+lines of its step list and the two verdicts follow.
+
+::
+
+   signoff-full         PASS  1802 s
+   eco-signoff-full     PASS  1242 s
+   eco-check-floorplan  PASS     9 s
+   eco-clock-report     PASS    50 s
+   eco-scan-shift       PASS     2 s
+   SIGNOFF PASS kirtle_npa: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS kirtle_npa_eco1: 31 passed; not applicable: lock, antenna, levels
+
+Release 1.0 caught 31 of 31 faults and the ECO 7 of 7, and both records
+matched 18 of 18 figures. The lock check is not applicable in a clone
+outside the project folder; it passed in eco1_full3. Every other step of the
+list passed, the own checks of both layouts included.
+

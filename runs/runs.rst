@@ -35,13 +35,27 @@ that the stage did not give the figure.
 | rel1, rel3     | 78b0141,| release   | 42,539          | +23.0  | 0      | +7.7   | 0        | 0   | 6,559     |
 |                | bbae371 | sign-off  | (420 spares)    |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| eco1-1, e1     | -       | ECO,      | 42,539          | +23.1  | 0      | +7.7   | 0        | 0   | 6,559     |
+|                |         | sign-off  | (6 spares used) |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| eco1-2,        | d19d0f2,| ECO,      | 42,539          | +23.0  | 0      | +7.7   | 0        | 0   | 6,559     |
+| eco1_full2,    | c3c5d21 | sign-off  | (8 spares used) |        |        |        |          |     |           |
+| eco1_full3     |         |           |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel11          | 99beae7 | release   | 42,539          | +23.0  | 0      | +7.7   | 0        | 0   | 6,559     |
+|                |         | sign-off, |                 |        |        |        |          |     |           |
+|                |         | 1.0 and   |                 |        |        |        |          |     |           |
+|                |         | ECO 1     |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
 
 The records of the runs are the following files in this folder:
 ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``route-2.rst``,
-``route-3.rst`` and ``release-1.rst``. Area is
+``route-3.rst``, ``release-1.rst`` and ``eco-1.rst``. Run eco1-1 was
+made by the ECO stage before its update buffers were added and was never
+committed; its sign-off run e1 failed on slew (``eco-1.rst``). Area is
 that of cells and macros in the synthesis and placement rows, and of the
 standard cells alone, without fill, taps and decaps, in the sign-off rows.
 Run full1 judged a layout made by the stages of 7852a8a before their

@@ -11,67 +11,82 @@ east edge.
 
 The picture shows the routed block of run route-3 (signal wires, without cells or the supply mesh): the eight
 covariance macros in the south band with their pin channels, the coefficient macro at the east edge, and the
-RX lanes at the west edge. `doc/images/kirtle_npa_placed.png` shows the placed cells and fences of run route-3.
+RX lanes at the west edge. `doc/images/kirtle_npa_placed.png` shows the placed cells and fences of run route-3,
+and `doc/images/kirtle_npa_eco1.png` (written by `make eco-picture`) the nets and spare cells of ECO 1 on the
+layout of run eco1-2.
 
 ## Status
 
-**Release 1.0.** The layout built by the flow of commit 11f4581 (run route-3, with 420 spare cells) is
-**signed off**: the whole sign-off run full3 on that commit ended in SIGNOFF PASS (30 checks passed; frozen,
-antenna, levels and record not applicable) and wrote `runs/signoff.csv`. The release run rel1 (`make signoff`,
-which runs the sign-off command with `--release`) on commit 78b0141 ended in SIGNOFF PASS with 31 checks passed,
-all 31 planted faults caught and every figure equal to the record, and the own checks passed. `make signoff`
-from a clean clone of commit bbae371 (run rel3, 40 minutes) rebuilt the same layout from the RTL and repeated
-the release with the same figures; an earlier clean-clone run (rel2) had failed four faults for want of the
-placed DEF and netlist, which `make signoff` now builds. `runs/release-1.rst` records the three runs. The RTL is frozen;
-since commit 645e734 only simulation-only code (the synchronizer settling model and the assertions' reset
-guard) changed, and the synthesized netlist is byte-identical. `signoff/pending` is empty, so it is not present.
-The run records are in `runs/` (`runs/runs.rst`, run route-3 in `runs/route-3.rst`).
+**Release 1.1** is release 1.0 with ECO 1, the hold of the target adaptation (`STEP` bit 4, `HOLD`; Kirtle-NPA
+Interface, revision 1.1, and Kirtle-NPA Specification, section 10). ECO 1 is a metal-only change on the routed
+database of release 1.0, made from eight of its 420 spare cells by the scripted stage `make eco-layout`
+(`flow/eco1.tcl`, with the nets found by `scripts/eco1_nets.py`): no cell was added, removed, moved or resized,
+and only signal wires on M1 to M7 changed. The RTL, model, bench and case changes are patches in `eco/`,
+applied by make to a copy, so the frozen sources of release 1.0 are unchanged. The ECO layout is **signed
+off** with its own configuration `signoff/kirtle_npa_eco1.toml` (same locked limits, a frozen table from the
+routed DEF of release 1.0): the whole run eco1_full2 with `--record` passed every check but two planted faults
+whose set-up was wrong; both were fixed, and the repeat eco1_full3 on commit c3c5d21 ended in SIGNOFF PASS (31
+checks passed; antenna, levels and record not applicable) and renewed the record. `make signoff` from a clean
+clone of commit 99beae7 (run rel11, 63 minutes) rebuilt release 1.0 and the ECO from the committed files and
+ran both configurations as release runs: release 1.0 SIGNOFF PASS (30 passed, 31 of 31 faults, record 18 of
+18), ECO 1 SIGNOFF PASS (31 passed, 7 of 7 faults, record 18 of 18), and every own check of both layouts
+passed. In a clone outside the project folder the lock check is not applicable. `runs/eco-1.rst` records the
+ECO runs.
 
-The following table compares the specification's targets with the measured figures. Sign-off figures come
-from run full3 and the own checks from the same routed layout (`make clock-report layout-figures four-state
-scan-shift-routed check-handoff`), all at commit 11f4581.
+**Release 1.0** (layout of run route-3, flow of commit 11f4581) stays signed off: run full3 wrote its record,
+release runs rel1 and rel3 passed, and `make signoff` still builds and signs it off first. `signoff/pending`
+is empty, so it is not present.
+
+The following table compares the specification's targets with the measured figures of the ECO layout.
+Sign-off figures come from runs eco1_full2 and eco1_full3 (equal figures; the ECO stage of commit eb20941, the configuration of d19d0f2), repeated by rel11 at commit 99beae7, the own checks
+from the same layout (`make eco-clock-report eco-layout-figures eco-four-state eco-scan-shift
+eco-check-handoff`). Figures of paths that touch the SRAM macros, and the macros' power and drop, rest on their
+typical-only timing views and are estimates (Kirtle-NPA Integration Notes, section 11).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS | full3 |
-| Setup slack, worst mode and corner | 0 ps or more | +23.0 ps (func, SS); shift +790 ps | full3 |
-| Hold slack, worst mode and corner | 0 ps or more | +7.7 ps (func and shift, FF) | full3 |
-| Die area, goal of the frozen outline | 16,400 to 16,550 um2 | 16,476 um2 | full3 |
-| Vector rate, shortfall | 0 | 0 | full3, bench workload run |
-| Solve after a window close | 4,000 cycles | 3,782 cycles | full3, bench workload run |
+| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS | eco1_full3, rel11 |
+| Cells added, removed, moved, resized (frozen goals) | 0, 0, 0, 0 | 0, 0, 0, 0 (24 nets rerouted) | eco1_full2 |
+| Frozen ports, placement, base layers, pins, pin order, outline, M8 and M9 | unchanged | unchanged, 8 of 8 items | eco1_full2 |
+| Setup slack, worst mode and corner | 0 ps or more | +23.0 ps (func, SS); shift +790 ps | eco1_full2 |
+| Hold slack, worst mode and corner | 0 ps or more | +7.7 ps (func and shift, FF) | eco1_full2 |
+| New paths: hold flop, update gate, read-back, chain link | 0 ps or more | setup +67.6 ps, hold +29.7 ps worst (flow parasitics) | `make eco-paths` |
+| Die area, goal of the frozen outline | 16,400 to 16,550 um2 | 16,476 um2 | eco1_full2 |
+| Vector rate, shortfall | 0 | 0 | eco1_full2, bench workload run |
+| Solve after a window close | 4,000 cycles | 3,782 cycles | eco1_full2, bench workload run |
 | ACLK insertion, skew (flops and macros) | 350 ps, 80 ps | 205.9 ps, 30.9 ps | clock report, SS with OCV |
 | TCLK insertion to its pin; divider arrival | 420 ps; 260 ps | 331.0 ps; 176.4 ps | clock report |
 | RCLK insertion, lanes 0, C, 1 | 200 ps | 126.3, 126.8, 127.2 ps | clock report |
 | RX lane skew, lanes 0, C, 1 | 35 ps | 18.2, 7.4, 11.7 ps | clock report |
 | RX skew over all lanes | 60 ps | 24.4 ps | clock report |
 | TX pin spread against `tclk` | 50 ps | 26.5 ps | clock report |
-| Static IR drop per rail | 2.5% | 1.52% VDD, 1.62% VSS | full3 |
+| Static IR drop per rail | 2.5% | 1.62% VSS (estimate) | eco1_full2 |
 | SLVT share | 35% | 6.1% of 42,119 functional cells | layout figures |
 | Aspect ratio, starting utilization | 1.3:1, 54% | 1.30:1 core, 54% (57.6% after routing) | flow, layout figures |
-| Cells | about 50,000 | 37,132 logic cells, 42,539 placed (420 of them spares) | full3 |
-| Spare cells | about 1% or less | 420 in 30 groups on a 6 x 5 grid (1.0%) | flow, layout figures |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, grid to M9 | full3 routing check |
-| RTL line and branch coverage | 90% | 99.3%, 99.3% | full3 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | full3 |
-| Planted faults caught | all | 31 of 31 (28 in full3, 3 more in a release) | rel1, rel3 |
-| No unknown control output after reset | none | none (from X, all 0 and all 1) | four-state run |
-| Scan shift through all eight chains | pass | pass, 1,005 to 1,006 flops a chain | scan shift, routed netlist |
+| Cells | about 50,000 | 37,740 logic cells, 42,539 placed (420 of them spares, 8 in use) | eco1_full2, layout figures |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, grid to M9 | eco1_full2 routing check |
+| RTL line and branch coverage | 90% | 99.0%, 98.8% (patched RTL) | eco1_full2 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (patched RTL) | eco1_full2 |
+| Planted faults caught | all | 7 of 7 | eco1_faults, eco1_full3, rel11 |
+| No unknown control output after reset | none | none (from X, all 0 and all 1, patched RTL) | four-state run |
+| Scan shift through all eight chains | pass | pass, chains 0 to 5 of 1,006 flops, 6 and 7 of 1,005 | scan shift, ECO netlist |
 | Hand-off model against the routed block | within 9 ps | within 5.8 ps at SS and FF | boundary timing |
+| LEF and pin order against release 1.0 | equal | equal | eco1_full2 rebuilt check |
 
-The power of the workload at TT is 87.8 mW, of which the macros draw 64.5 mW: the sign-off adds the
+The power of the workload at TT is 87.8 mW (an estimate, as is the drop), of which the macros draw 64.5 mW: the sign-off adds the
 specification's 1.5 mW per register file and 1.0 mW for the coefficient macro to the macros' own Liberty
 power. With the macros at exactly the specification's figures the same drop analysis gives 1.23% and 1.41%.
 
 ### Closed in this release
 
-- The outline goal of the frozen netlist (die area) is met, with the spares added after the floorplan.
-- Every review row that a check can see has a planted fault, and so has each of the project's own checks;
-  the review record (section 5) lists them. R10 changed nothing and has none.
-- The aligner's spare cycle is shown by a synchronizer settling model in the bench; runs `align` and
-  `resets` fail without it.
-- Both control mutants that survived full2 are caught (run `bad_packets`, and a directed phase of run `reads`).
-- The steal assertions no longer fire from a random start state before reset.
-- Hand-off views that a top can close against are committed in `handoff/` and compared at every sign-off.
+- `HOLD` as the issue of ECO 1 asks: an at-once bit that skips every tap close update, with the correlators
+  restarting as before, read back only under the `STEP` select and cleared by `rst_n` alone. Bench runs
+  `hold`, `hold_positions` (writes at t-1 and t+1 to t+4 around closes) and `hold_resets` check it against the
+  patched model, on the RTL and on both netlists (gate-level runs of the sign-off).
+- The ECO as a scripted, repeatable stage: the same release database gave a byte-identical ECO DEF twice.
+- A planted fault for every class of connection that the ECO makes, and rows E1 to E5 of the ECO review in the
+  review record (section 6) with their runs and faults.
+- Hand-off views of the ECO layout in `handoff/eco1/`, with LEF and pin order shown equal to release 1.0's.
 
 ### Open points
 
@@ -92,6 +107,19 @@ power. With the macros at exactly the specification's figures the same drop anal
   run.
 - The sign-off DRC samples 36 of 180 windows; 80 compare points of the product array in the RTL check rest
   on random cycles rather than a proof.
+- eqcheck leaves routed netlists undecided (INCONCLUSIVE, about 2,170 registers without partner), the
+  release's own routed netlist as well as the ECO's; `make eco-equiv` fails so. The ECO netlist rests on the
+  sign-off's equivalence (against the patched synthesis) and RTL checks; `tools/eqcheck/eco1_routed_excerpt.txt`
+  keeps the verdicts.
+- The mutant draw put only two of 50 mutants into the new logic (both caught). A restart wrongly gated by
+  `HOLD` is caught by run `hold` alone, and only because its held window runs at step 4; a one-cycle-late
+  `HOLD` load is caught by `hold_positions` alone. Writes at t-2 and earlier, lane resets near a close and a
+  `HOLD` write beside a marker are not tried.
+- The ECO runs replace the second `align`, `resets` and `skips` runs of release 1.0, since a bench holds twelve
+  runs; those now run at one lane phase each in the ECO configuration.
+- The queue's old bit-4 inverter is left with its input only, as an unloaded cell.
+- The four-state run covers the `HOLD` flop at the RTL only; the scan shift run covers its chain link on the
+  ECO netlist.
 
 ## Layout of the repository
 
@@ -109,6 +137,8 @@ power. With the macros at exactly the specification's figures the same drop anal
 | `doc/` | specification, interface, solver, integration notes, review record |
 | `runs/` | run table and run records |
 | `handoff/` | committed hand-off views: LEF abstract, timing models, hand-off and context SDCs, pin order, scan chains |
+| `eco/` | ECO 1: patches of RTL, model, cases and bench runs, its design file and make include |
+| `handoff/eco1/` | hand-off views of the ECO 1 layout that differ from release 1.0's |
 | `tests/faults/` | planted faults that the sign-off's fault check applies |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -117,8 +147,10 @@ power. With the macros at exactly the specification's figures the same drop anal
 The test command is `bash .ci/run`, which runs `make ci`: the model's tests, the check that the committed
 cases are regenerated exactly, the sign-off command on the lock, design, bench, coverage and mutants, synthesis,
 the flow through placement with its checks, the floorplan check, equivalence of the placed scan netlist
-with the RTL, the scan shift and four-state simulations, the early sign-off run on the placed layout, and a
-picture. It took about five minutes on eight threads in a clean clone.
+with the RTL, the scan shift and four-state simulations, the early sign-off run on the placed layout, a
+picture, and for ECO 1 the patched model's tests, the patched cases check, the sign-off command's lock, design,
+bench, coverage and mutants on the patched RTL, and its four-state run. It took about seven minutes on eight
+threads in a clean clone.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed with their
 versions in `tools/README.rst`. Build results go to `build/`.
@@ -128,6 +160,10 @@ whole sign-off command as a release run (every check and planted fault, nothing 
 project's own checks: the clock targets (`scripts/clock_report.tcl`), utilization and SLVT share, the
 four-state run and the scan shift of the routed netlist. `SIGNOFF_FLAGS=--record` cannot go with a
 release run; the record is renewed by a run of its own (`signoff run signoff/kirtle_npa.toml --record`).
+It then builds ECO 1 on the routed database of release 1.0 (`make eco-src eco-synth eco-gds eco-def
+eco-netlist eco-picture`), its hand-off views and their checks, runs the ECO configuration as a release run,
+and the own checks of the ECO layout: floorplan check, clock targets, layout figures, four-state run, scan
+shift of the ECO netlist and the timing of the ECO's paths (`make eco-paths`).
 
 `make handoff` builds the hand-off views into `build/handoff/`: GDS, LEF abstract, slow, typical and fast
 timing models, routed netlist, SPEF, hand-off and context SDCs, pin order and scan chain description.
