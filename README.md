@@ -79,7 +79,7 @@ power. With the macros at exactly the specification's figures the same drop anal
 
 ### Closed in this release
 
-- `HOLD` as the issue of ECO 1 asks: an at-once bit that skips every tap close update, with the correlators
+- `HOLD` as specified for ECO 1: an at-once bit that skips every tap close update, with the correlators
   restarting as before, read back only under the `STEP` select and cleared by `rst_n` alone. Bench runs
   `hold`, `hold_positions` (writes at t-1 and t+1 to t+4 around closes) and `hold_resets` check it against the
   patched model, on the RTL and on both netlists (gate-level runs of the sign-off).
