@@ -18,6 +18,7 @@ include flow/route.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include eco/eco.mk
+include grade1200/grade.mk
 
 # ============================================================================
 # Model and bench

@@ -92,6 +92,17 @@ if {$core_width < $band_width_min} {
 set core_width  [snap_up $core_width $site_width]
 set core_height [snap_up [expr {$core_width * $aspect}] $row_height]
 
+# A drop-in layout (a speed grade) takes the core of the release that it
+# replaces, given as width and height, whatever its own cell area.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  if {abs([snap_up $core_width $site_width] - $core_width) > 1e-6
+      || abs([snap_up $core_height $row_height] - $core_height) > 1e-6
+      || $core_width < $band_width_min} {
+    utl::error FLW 910 "CORE_SIZE $::env(CORE_SIZE) is off the site grid or narrower than the macro band."
+  }
+}
+
 # The margin (2.16 um) is a whole number of rows and of M4 tracks, so that
 # macros on the core's edges keep their pins on track.
 set core_lx $margin

@@ -10,7 +10,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_DIR     ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD)/synth/$(TOP).v)
 FLOW_SDC     ?= constraints/$(TOP)_func.sdc
-FLOW_CONFIG  := flow/config.mk
+FLOW_CONFIG  ?= flow/config.mk
+
+# A layout's settings file may include the project's and change some of its
+# settings. Both are then read, in that order, into the stage stamps.
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
 
 # The placer and router come from PNR_EXE, set with the synthesis tools.
 # Pictures and checks read DEF in the open tool, which also stands in for
@@ -63,7 +67,7 @@ picture:       $(FLOW_PICTURE)
 # content, never when they are merely touched, and every later stage follows.
 config_section = awk -v want='$(1)' \
   'ruled && /^\# /{section = substr($$0, 3)} {ruled = /^\# -+$$/} section == want' \
-  $(FLOW_CONFIG)
+  $(FLOW_CONFIG_FILES)
 
 define update_stamp
 	@mkdir -p $(FLOW_STAMPS)
@@ -159,3 +163,25 @@ check-floorplan: $(CHECK_DEF)
 	  RUN_LOG_NAME_STEM=check_floorplan
 
 flow-ci: check-place check-floorplan
+
+# ----------------------------------------------------------------------------
+# Paths by unit
+# ----------------------------------------------------------------------------
+# Setup paths at the slow corner by unit, from the placed database by
+# default, for the run records. PATHS_PARASITICS=global_routing and
+# PATHS_TREE_BUILT=1 time a later database.
+PATHS_DB          ?= $(FLOW_RESULTS)/3_place.odb
+PATHS_STEM        ?= placed_paths
+PATHS_PARASITICS  ?= placement
+PATHS_TREE_BUILT  ?= 0
+
+.PHONY: placed-paths
+
+placed-paths: $(PATHS_DB)
+	PATHS_ODB=$(abspath $(PATHS_DB)) PATHS_SDC=$(abspath $(FLOW_SDC)) \
+	PATHS_PARASITICS=$(PATHS_PARASITICS) PATHS_TREE_BUILT=$(PATHS_TREE_BUILT) \
+	  $(ORFS_PNR) run RUN_SCRIPT=$(abspath flow/placed_paths.tcl) RUN_LOG_NAME_STEM=$(PATHS_STEM) \
+	  > /dev/null 2>&1; status=$$?; \
+	  sed -n '/^placed_paths:/,$$p' $(FLOW_LOGS)/$(PATHS_STEM).log > $(FLOW_REPORTS)/$(PATHS_STEM).txt; \
+	  cat $(FLOW_REPORTS)/$(PATHS_STEM).txt; \
+	  test $$status = 0 && grep -q '^placed_paths: done' $(FLOW_REPORTS)/$(PATHS_STEM).txt

@@ -7,6 +7,11 @@ HANDOFF_DIR            ?= $(BUILD)/handoff
 HANDOFF_WORK           ?= $(HANDOFF_DIR)/work
 HANDOFF_COMMIT_DIR     ?= handoff
 
+# Folder of the mode constraints that the views are written from, and the
+# design file that names the clock ports
+HANDOFF_CONSTRAINTS    ?= constraints
+HANDOFF_DESIGN         ?= design.json
+
 # ----------------------------------------------------------------------------
 # Routed results
 # ----------------------------------------------------------------------------
@@ -97,7 +102,7 @@ $(HANDOFF_SPEF): $(HANDOFF_SOURCE_SPEF)
 HANDOFF_TITLE_func     := Functional mode constraints of the routed block
 HANDOFF_TITLE_shift    := Scan shift mode constraints of the routed block
 
-$(HANDOFF_SDC): $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(HANDOFF_SOURCE_ODB) \
+$(HANDOFF_SDC): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_CONSTRAINTS)/$(TOP)_%.sdc $(HANDOFF_SOURCE_ODB) \
                                              $(HANDOFF_SOURCE_SPEF) flow/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	HANDOFF_SDC_LIBS="$(strip $(call corner_libs,$(HANDOFF_SDC_CORNER)))" \
@@ -168,6 +173,12 @@ BOUNDARY_CORNERS       := SS FF
 BOUNDARY_MODEL_SS      := slow
 BOUNDARY_MODEL_FF      := fast
 BOUNDARY_LOG           = $(BOUNDARY_DIR)/boundary.log
+# The top's clock period and setup uncertainty are the block's, and the
+# tolerance scales with the period (9 ps at 909 ps, derived in the
+# integration notes).
+BOUNDARY_PERIOD        ?= 909.0
+BOUNDARY_UNCERTAINTY   ?= 27.3
+BOUNDARY_TOLERANCE     ?= 9.0
 BOUNDARY_RUNS          = $(foreach corner,$(BOUNDARY_CORNERS), \
                            $(BOUNDARY_DIR)/model_$(corner).tsv $(BOUNDARY_DIR)/netlist_$(corner).tsv)
 
@@ -175,13 +186,15 @@ BOUNDARY_RUNS          = $(foreach corner,$(BOUNDARY_CORNERS), \
 boundary-timing:
 	@rm -rf $(BOUNDARY_DIR) && mkdir -p $(BOUNDARY_DIR)
 	-@$(MAKE) --no-print-directory -k -j2 $(BOUNDARY_RUNS)
-	@tclsh scripts/boundary_report.tcl $(BOUNDARY_DIR) $(BOUNDARY_CORNERS) > $(BOUNDARY_LOG) 2>&1; \
+	@BOUNDARY_TOLERANCE=$(BOUNDARY_TOLERANCE) \
+	  tclsh scripts/boundary_report.tcl $(BOUNDARY_DIR) $(BOUNDARY_CORNERS) > $(BOUNDARY_LOG) 2>&1; \
 	  status=$$?; cat $(BOUNDARY_LOG); exit $$status
 
 $(BOUNDARY_DIR)/%.tsv:
 	@echo "boundary timing: $*"
 	@BOUNDARY_VIEW=$(word 1,$(subst _, ,$*)) BOUNDARY_CORNER=$(word 2,$(subst _, ,$*)) \
 	BOUNDARY_WORK=$(BOUNDARY_DIR) \
+	BOUNDARY_PERIOD=$(BOUNDARY_PERIOD) BOUNDARY_UNCERTAINTY=$(BOUNDARY_UNCERTAINTY) \
 	BOUNDARY_LIBS="$(strip $(call corner_libs,$(word 2,$(subst _, ,$*))))" \
 	BOUNDARY_MODEL=$(HANDOFF_DIR)/$(TOP)_$(BOUNDARY_MODEL_$(word 2,$(subst _, ,$*))).lib \
 	BOUNDARY_CONTEXT_SDC=$(HANDOFF_CONTEXT) \
@@ -205,7 +218,7 @@ CHECK_SDC_SLACKS       = $(foreach run,$(CHECK_SDC_RUNS), \
                            $(CHECK_SDC_DIR)/$(run)_source.tsv $(CHECK_SDC_DIR)/$(run)_handoff.tsv)
 
 check_sdc_word = $(word $(1),$(subst _, ,$*))
-check_sdc_file = $(if $(filter source,$(call check_sdc_word,3)),constraints,$(HANDOFF_DIR))/$(TOP)_$(call check_sdc_word,1).sdc
+check_sdc_file = $(if $(filter source,$(call check_sdc_word,3)),$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR))/$(TOP)_$(call check_sdc_word,1).sdc
 
 $(CHECK_SDC_DIR)/%.tsv:
 	@echo "endpoint slacks: $*"
@@ -218,7 +231,7 @@ check-handoff:
 	@rm -rf $(CHECK_SDC_DIR) && mkdir -p $(CHECK_SDC_DIR)
 	-@$(MAKE) --no-print-directory -k -j2 $(CHECK_SDC_SLACKS)
 	@TOP=$(TOP) CHECK_HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DEF=$(HANDOFF_SOURCE_DEF) \
-	CHECK_RTL=$(filter %/$(TOP).sv,$(RTL_FILES)) CHECK_DESIGN=design.json \
+	CHECK_RTL=$(filter %/$(TOP).sv,$(RTL_FILES)) CHECK_DESIGN=$(HANDOFF_DESIGN) \
 	CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_SDC_DIR=$(CHECK_SDC_DIR) CHECK_SDC_RUNS="$(CHECK_SDC_RUNS)" \
 	  timeout 600 sta -no_init -no_splash -exit flow/check_handoff.tcl > $(CHECK_HANDOFF_LOG) 2>&1; \
 	  status=$$?; cat $(CHECK_HANDOFF_LOG); \

@@ -11,7 +11,7 @@ set folder  [lindex $argv 0]
 set corners [lrange $argv 1 end]
 
 # The tolerance and the latency budget are derived in the integration notes
-set tolerance      9.0
+set tolerance      $::env(BOUNDARY_TOLERANCE)
 set latency_budget 350.0
 
 set rows {

@@ -12,7 +12,7 @@ file mkdir $work
 file delete -force $results_file $results_file.partial $report_file
 
 set instance     u_npa
-set aclk_period  909.0
+set aclk_period  $::env(BOUNDARY_PERIOD)
 
 # Block ports by interface, each a bus and its width or a bit and 0
 set lanes {
@@ -161,7 +161,7 @@ foreach {lane clock ports} $lanes {
 }
 set_propagated_clock [all_clocks]
 
-set_clock_uncertainty -setup 27.3 [get_clocks {aclk rclk0 rclkc rclk1}]
+set_clock_uncertainty -setup $::env(BOUNDARY_UNCERTAINTY) [get_clocks {aclk rclk0 rclkc rclk1}]
 set_clock_uncertainty -hold  10.0 [get_clocks {aclk rclk0 rclkc rclk1}]
 
 set_timing_derate -early 0.95 -cell_delay

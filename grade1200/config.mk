@@ -1,0 +1,17 @@
+# ============================================================================
+# config.mk
+# Layout flow settings of the 1.2 GHz grade of kirtle_npa
+# ============================================================================
+# The grade takes every setting of the release's layout and changes only
+# those below, each for the reason given beside it. Its sections carry the
+# release's names, so that each change reruns its own stage.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The grade is a drop-in for release 1.0, so its core is release 1.0's
+# (141.318 x 108.810 um), whatever its own cell area. The macro places,
+# pins, fences and grid follow from the core as in the release.
+export CORE_SIZE           = 141.318 108.810
