@@ -48,14 +48,20 @@ signoff-function:
 # built first, because the planted faults of the floorplan, placement and
 # scan shift checks damage copies of them. ECO 1 follows on the routed
 # database of release 1.0, with its own release run and the own checks of
-# its layout. Every step runs, and the target fails on any step that failed.
+# its layout. The 1.2 GHz grade follows, built and signed off in its own
+# folder. Every step runs, and the target fails on any step that failed.
 ECO_SIGNOFF_STEPS := eco-src eco-synth eco-gds eco-def eco-netlist eco-picture eco-handoff \
                      eco-check-handoff eco-signoff-full eco-check-floorplan eco-clock-report \
                      eco-layout-figures eco-four-state eco-scan-shift eco-paths
 
+GRADE_SIGNOFF_STEPS := grade-gds grade-route-def grade-route-picture grade-place-def grade-place-netlist \
+                       grade-handoff grade-check-handoff grade-signoff-full grade-check-place \
+                       grade-check-floorplan grade-clock-report grade-layout-figures grade-four-state \
+                       grade-scan-shift-routed
+
 SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
                  signoff-full clock-report layout-figures four-state scan-shift-routed \
-                 $(ECO_SIGNOFF_STEPS)
+                 $(ECO_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS)
 
 signoff:
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -82,7 +88,8 @@ signoff-early: $(FLOW_PLACED_DEF)
 
 CI_STEPS := model-test cases-check signoff-function synth place-def check-place \
             check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture \
-            eco-model-test eco-cases-check eco-function eco-four-state
+            eco-model-test eco-cases-check eco-function eco-four-state \
+            grade-signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -364,19 +364,28 @@ foreach mode {func shift} {
 
 # The hand-off SDCs must time the routed block as the project's own SDCs do.
 # Port budgets count from one reference register there, picked at the
-# typical corner, so a port path may move by the gap between that register
-# and the one picked at each corner (2 ps at most).
-set sdc_tolerance 2.0
+# typical corner, and the project's SDC picks its own at each corner. A path
+# may move by the gap between the two registers' clock arrivals (late for
+# setup, early for hold), and by no more than 0.5 ps besides.
+set sdc_tolerance 0.5
 
 proc read_slacks {path} {
     set slacks [dict create]
+    set reference {}
     foreach line [split [string trimright [read_text $path] "\n"] "\n"] {
+        if {[regexp {^reference (\S+)\t(-?[0-9.]+)\t(-?[0-9.]+)$} $line -> pin late early]} {
+            set reference [list $pin $late $early]
+            continue
+        }
         if {![regexp {^(max|min) (\S+)\t(-?[0-9.]+)$} $line -> side pin slack]} {
             error "unread line in $path: $line"
         }
         dict set slacks "$side $pin" $slack
     }
-    return $slacks
+    if {![llength $reference]} {
+        error "no reference register in $path"
+    }
+    return [list $slacks $reference]
 }
 
 foreach run $sdc_runs {
@@ -393,7 +402,12 @@ foreach run $sdc_runs {
         miss "$run: $found"
         continue
     }
-    lassign $found source handoff
+    lassign $found source_read handoff_read
+    lassign $source_read source source_reference
+    lassign $handoff_read handoff handoff_reference
+    set allowed [dict create \
+        max [expr {abs([lindex $handoff_reference 1] - [lindex $source_reference 1]) + $sdc_tolerance}] \
+        min [expr {abs([lindex $handoff_reference 2] - [lindex $source_reference 2]) + $sdc_tolerance}]]
     set moved 0
     set worst 0.0
     dict for {key slack} $source {
@@ -403,7 +417,7 @@ foreach run $sdc_runs {
         }
         set gap [expr {abs([dict get $handoff $key] - $slack)}]
         set worst [expr {max($worst, $gap)}]
-        if {$gap > $sdc_tolerance} {
+        if {$gap > [dict get $allowed [lindex $key 0]]} {
             incr moved
             if {$moved <= 10} {
                 miss [format "%s: %s has %.3f ps under the hand-off SDC, %.3f ps under the project's" \
@@ -419,8 +433,10 @@ foreach run $sdc_runs {
     if {$moved > 10} {
         miss "$run: [expr {$moved - 10}] more endpoints moved"
     }
-    puts [format "SDC %s: %d endpoints, slack within %.3f ps of the project's SDC" $run \
-              [dict size $source] $worst]
+    puts [format "SDC %s: %d endpoints, slack within %.3f ps of the project's SDC\
+                  (allowed %.3f ps setup, %.3f ps hold; reference %s, project's %s)" \
+              $run [dict size $source] $worst [dict get $allowed max] [dict get $allowed min] \
+              [lindex $handoff_reference 0] [lindex $source_reference 0]]
 }
 
 if {$misses} {

@@ -134,13 +134,27 @@ set lanes {
   rx_lane_1 1
 }
 
+# A drop-in layout takes the fence heights, in rows, of the release that it
+# replaces, so that the pins, which span the fences, stand where they did.
+proc fence_height {name area depth density row_height} {
+  if {[info exists ::env(FENCE_ROWS)] && [dict exists $::env(FENCE_ROWS) $name]} {
+    set rows [dict get $::env(FENCE_ROWS) $name]
+    if {$rows * $row_height * $depth < $area} {
+      utl::error FLW 924 "$name: $rows rows hold less than its $area um2 of cells."
+    }
+    return [expr {$rows * $row_height}]
+  }
+  set height [expr {$area / ($depth * $density)}]
+  return [expr {ceil($height / $row_height) * $row_height}]
+}
+
 set lane_heights {}
 set stack_height 0.0
 foreach {name lane} $lanes {
   set members($name) [absorb_fanin [fence_members \
     "^u_rx_frontend\[./\](u_lane_$lane|u_clock_mux_$lane|u_reset_sync_$lane)\[./\]"]]
-  set height [expr {[members_area $members($name)] / ($fence_depth * $fence_density)}]
-  set height [expr {ceil($height / $row_height) * $row_height}]
+  set height [fence_height $name [members_area $members($name)] $fence_depth $fence_density \
+                $row_height]
   dict set lane_heights $name $height
   set stack_height [expr {$stack_height + $height}]
 }
@@ -166,8 +180,7 @@ foreach {name lane} $lanes {
 # The framer, divider and launch flops stay at the east edge above the
 # coefficient macro. Other cells may share the region.
 set tx_members [absorb_fanin [fence_members {^u_tx[./]}]]
-set tx_height  [expr {[members_area $tx_members] / ($fence_depth * $fence_density)}]
-set tx_height  [expr {ceil($tx_height / $row_height) * $row_height}]
+set tx_height  [fence_height tx [members_area $tx_members] $fence_depth $fence_density $row_height]
 set tx_bottom  [expr {$coef_top + $halo_y}]
 set tx_centre  [expr {($tx_bottom + $core_uy) / 2.0}]
 set tx_lower   [expr {max($tx_bottom, $row_height * round(($tx_centre - $tx_height / 2.0) / $row_height))}]

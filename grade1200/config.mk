@@ -15,3 +15,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
 # (141.318 x 108.810 um), whatever its own cell area. The macro places,
 # pins, fences and grid follow from the core as in the release.
 export CORE_SIZE           = 141.318 108.810
+
+# The RX pins span their lane fences, so the fences keep release 1.0's
+# heights in rows (its rx_lane_0, rx_lane_c, rx_lane_1 and tx), with the
+# RX pins where they stand in release 1.0's abstract. The grade's lanes fill
+# them to 51% instead of 50%.
+export FENCE_ROWS          = rx_lane_0 56 rx_lane_c 20 rx_lane_1 56 tx 77

@@ -66,10 +66,29 @@ GRADE_MAKE = $(MAKE) --no-print-directory \
 GRADE_TARGETS := synth synth-units place-def place-netlist picture check-place check-floorplan \
                  cts grt route final gds route-def route-netlist route-picture \
                  clock-report layout-figures four-state scan-shift scan-shift-routed \
-                 handoff handoff-commit check-handoff equiv equiv-scan signoff-function \
+                 handoff check-handoff equiv equiv-scan signoff-function \
                  signoff-early signoff-full placed-paths
 
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS))
 
+# Options for the inner make alone, such as -o for a damaged copy of a file
+# that is to be checked as it stands
+GRADE_MAKE_FLAGS ?=
+
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_STAMP)
-	+$(GRADE_MAKE) $*
+	+$(GRADE_MAKE) $(GRADE_MAKE_FLAGS) $*
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The grade keeps release 1.0's abstract and pin order, which stay in
+# handoff/ and are compared there. Only its own views are committed.
+GRADE_HANDOFF_DIR    := $(GRADE_BUILD)/handoff
+GRADE_HANDOFF_COMMIT := handoff/grade$(GRADE)
+
+.PHONY: grade-handoff-commit
+
+grade-handoff-commit: grade-handoff
+	@mkdir -p $(GRADE_HANDOFF_COMMIT)
+	cp $(addprefix $(GRADE_HANDOFF_DIR)/$(TOP),_slow.lib _typical.lib _fast.lib _scan.txt \
+	     _func.sdc _shift.sdc _context.sdc) $(GRADE_HANDOFF_COMMIT)/
