@@ -5,15 +5,17 @@
 # ============================================================================
 
 # Deliberate test bug, planted by the sign-off fault check only. It damages
-# the routed layout of the copy it runs in, from the project's root.
+# the routed layout of the copy it runs in, from the project's root. The
+# layout folder may be given as the argument, release 1.0's by default.
 
 import os
 import re
 import sys
 
 FLOP = "u_rx_frontend.u_lane_1.capture_q[16]"
-DEFS = ["build/flow/results/6_final.def", "build/flow/kirtle_npa_routed.def"]
-SPEF = "build/flow/results/6_final.spef"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+DEFS = [f"{LAYOUT}/results/6_final.def", f"{LAYOUT}/kirtle_npa_routed.def"]
+SPEF = f"{LAYOUT}/results/6_final.spef"
 RC_FILE = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/setRC.tcl")
 
 

@@ -5,13 +5,15 @@
 # ============================================================================
 
 # Deliberate test bug, planted by the sign-off fault check only. It damages
-# the placed layout of the copy it runs in, from the project's root.
+# the placed layout of the copy it runs in, from the project's root. The
+# layout folder may be given as the argument, release 1.0's by default.
 
 import re
 import sys
 
 MACRO = "u_cov_accum.g_macro[2].u_regfile.u_macro"
-PLACED_DEF = "build/flow/kirtle_npa_placed.def"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+PLACED_DEF = f"{LAYOUT}/kirtle_npa_placed.def"
 
 # A mirror about the macro's vertical axis keeps its box, so only the side
 # that its pins face changes.

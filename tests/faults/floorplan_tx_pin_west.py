@@ -5,13 +5,15 @@
 # ============================================================================
 
 # Deliberate test bug, planted by the sign-off fault check only. It damages
-# the placed layout of the copy it runs in, from the project's root.
+# the placed layout of the copy it runs in, from the project's root. The
+# layout folder may be given as the argument, release 1.0's by default.
 
 import re
 import sys
 
 PIN = "tx_valid"
-PLACED_DEF = "build/flow/kirtle_npa_placed.def"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+PLACED_DEF = f"{LAYOUT}/kirtle_npa_placed.def"
 
 with open(PLACED_DEF) as file:
     lines = file.readlines()

@@ -5,14 +5,16 @@
 # ============================================================================
 
 # Deliberate test bug, planted by the sign-off fault check only. It damages
-# the placed layout of the copy it runs in, from the project's root.
+# the placed layout of the copy it runs in, from the project's root. The
+# layout folder may be given as the argument, release 1.0's by default.
 
 import re
 import sys
 
 CELL = "u_tx.fetch_addr[0]"
 MACRO_MASTER = "fakeram7_128x64"
-PLACED_DEF = "build/flow/kirtle_npa_placed.def"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+PLACED_DEF = f"{LAYOUT}/kirtle_npa_placed.def"
 
 # Inside the macro by 20 row heights and 100 sites, so that the cell stays
 # on the row grid and only the macro is under it.

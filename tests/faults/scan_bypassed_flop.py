@@ -7,14 +7,16 @@
 # Deliberate test bug, planted by the sign-off fault check only. It damages
 # the placed netlist of the copy it runs in, from the project's root. The
 # flop in the middle of chain 3 takes its scan input from the net that feeds
-# the flop before it, so that flop drops out of the chain.
+# the flop before it, so that flop drops out of the chain. The layout
+# folder may be given as the argument, release 1.0's by default.
 
 import re
 import sys
 
 CHAIN = 3
-CHAIN_LIST = "build/flow/scan_chains.txt"
-NETLIST = "build/flow/kirtle_npa_placed.v"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+CHAIN_LIST = f"{LAYOUT}/scan_chains.txt"
+NETLIST = f"{LAYOUT}/kirtle_npa_placed.v"
 
 # ----------------------------------------------------------------------------
 # Chain list
