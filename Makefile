@@ -48,8 +48,9 @@ signoff-function:
 # built first, because the planted faults of the floorplan, placement and
 # scan shift checks damage copies of them. ECO 1 follows on the routed
 # database of release 1.0, with its own release run and the own checks of
-# its layout. The 1.2 GHz grade follows, built and signed off in its own
-# folder. Every step runs, and the target fails on any step that failed.
+# its layout. The 1.2 GHz grade is built and signed off in its own folder,
+# beside them: it shares only ECO 1's patched sources, which are made first.
+# Every step runs, and the target fails on any step that failed.
 ECO_SIGNOFF_STEPS := eco-src eco-synth eco-gds eco-def eco-netlist eco-picture eco-handoff \
                      eco-check-handoff eco-signoff-full eco-check-floorplan eco-clock-report \
                      eco-layout-figures eco-four-state eco-scan-shift eco-paths
@@ -59,12 +60,20 @@ GRADE_SIGNOFF_STEPS := grade-gds grade-route-def grade-route-picture grade-place
                        grade-check-floorplan grade-clock-report grade-layout-figures grade-four-state \
                        grade-scan-shift-routed
 
-SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
-                 signoff-full clock-report layout-figures four-state scan-shift-routed \
-                 $(ECO_SIGNOFF_STEPS) $(GRADE_SIGNOFF_STEPS)
+RELEASE_SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
+                         signoff-full clock-report layout-figures four-state scan-shift-routed \
+                         $(ECO_SIGNOFF_STEPS)
+
+SIGNOFF_LOGS := $(BUILD)/signoff_steps
 
 signoff:
-	scripts/ci_steps.sh $(SIGNOFF_STEPS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	scripts/ci_steps.sh eco-src grade-src
+	scripts/ci_steps.sh $(RELEASE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
+	  scripts/ci_steps.sh $(GRADE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade.log 2>&1; grade=$$?; \
+	  wait $$releases; releases=$$?; \
+	  cat $(SIGNOFF_LOGS)/releases.log $(SIGNOFF_LOGS)/grade.log; \
+	  test $$releases = 0 -a $$grade = 0
 
 # A release run: every check, the release faults included, and nothing may
 # stand open. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
