@@ -47,13 +47,25 @@ that the stage did not give the figure.
 |                |         | 1.0 and   |                 |        |        |        |          |     |           |
 |                |         | ECO 1     |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| grade-1,       | 6d00c8f | 1.2 GHz   | 44,375          | +23.6  | 0      | +6.6   | 0        | -   | -         |
+| g1200_timing1  |         | GDS,      |                 |        |        |        |          |     |           |
+|                |         | timing    |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| grade-2,       | 709b452,| 1.2 GHz   | 44,411          | +26.7  | 0      | +7.4   | 0        | 0   | 6,633     |
+| g1200_timing2, | 945b458 | GDS,      | (420 spares)    |        |        |        |          |     |           |
+| g1200_full2    |         | sign-off  |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
 
 The records of the runs are the following files in this folder:
 ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``route-2.rst``,
-``route-3.rst``, ``release-1.rst`` and ``eco-1.rst``. Run eco1-1 was
+``route-3.rst``, ``release-1.rst``, ``eco-1.rst`` and ``grade-1.rst``
+(the 1.2 GHz grade). The grade's rows are timed at 833 ps. Run grade-1
+was judged by the timing checks alone (its LEF differed from release 1.0's),
+and g1200_full2 ran in a clean clone of 945b458, whose layout is
+byte-identical to grade-2's. Run eco1-1 was
 made by the ECO stage before its update buffers were added and was never
 committed; its sign-off run e1 failed on slew (``eco-1.rst``). Area is
 that of cells and macros in the synthesis and placement rows, and of the

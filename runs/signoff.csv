@@ -15,6 +15,22 @@ kirtle_npa,setup_slack_ns,0.02301
 kirtle_npa,synth_cells,37143
 kirtle_npa,timed_endpoints,42082
 kirtle_npa,wire_length_um,263196
+kirtle_npa_1200,bench_solve_cycles,3782
+kirtle_npa_1200,bench_vector_shortfall,0
+kirtle_npa_1200,cell_area_um2,6633.3
+kirtle_npa_1200,core_area_um2,15376.8
+kirtle_npa_1200,die_area_um2,16476
+kirtle_npa_1200,excepted_endpoints,226
+kirtle_npa_1200,exceptions,13
+kirtle_npa_1200,hold_slack_ns,0.007447
+kirtle_npa_1200,max_delays_ns,0.833
+kirtle_npa_1200,multicycles,1
+kirtle_npa_1200,period_ns,0.833
+kirtle_npa_1200,power_mw,95.8489
+kirtle_npa_1200,setup_slack_ns,0.026736
+kirtle_npa_1200,synth_cells,39002
+kirtle_npa_1200,timed_endpoints,42087
+kirtle_npa_1200,wire_length_um,265275
 kirtle_npa_eco1,bench_solve_cycles,3782
 kirtle_npa_eco1,bench_vector_shortfall,0
 kirtle_npa_eco1,cell_area_um2,6558.97
