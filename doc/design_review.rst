@@ -25,6 +25,11 @@ ECO 1, which makes release 1.1, was reviewed in the same way after release
 and of Kirtle-NPA Interface, revision 1.1. Its runs, checks and planted faults
 belong to the sign-off of ECO 1.
 
+The speed grade at 1.2 GHz, which makes release 1.2, was reviewed from its
+plan and its locked limits (section 7). Its fixes are part of Kirtle-NPA
+Specification, section 11, and its tests belong to the grade's sign-off and
+run records.
+
 2. First review
 ===============
 
@@ -256,3 +261,57 @@ restart and the late tap writes, the synchronous reset through the data
 input, the spare counts, the load of a 90 um ECO net with twelve pins against
 the limits of the x1 cells, the place of the update gate off the worst path
 (``step[1]`` to ``tap[2][3]``) and the room in the ``aclk`` skew for new sinks.
+
+7. Speed grade review
+=====================
+
+The plan's section on the 1.2 GHz grade and the grade's locked limits were
+reviewed with the requirements and the released block, through ordinary
+operation, limits, mode changes and budgets. Each finding was checked
+against the records, the solver schedule and the testbench of the released
+block. The locked figures of the grade were found correct, namely the
+periods, the uncertainty, the RX input delays, the TX window, the crossing
+bound, the scaled macro power and the die goal. The following table lists
+the findings.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| G1  | low    | The gap was first counted with          | Gap restated. Every path below +73.7 ps  | placed timing of the grade at SS, worst     |
+|     |        | uncertainty on one side only. The worst | at 1.1 GHz fails at 1.2 GHz, and those   | paths by unit                               |
+|     |        | paths hold 909 - 27.3 - 23.0 = 858.7 ps | are the paths to work.                   | (``make grade-placed-paths``), in the       |
+|     |        | and 849.3 ps of delay, so against       |                                          | grade's run record before routing           |
+|     |        | 833 - 25 = 808 ps they need 41 ps to 51 |                                          |                                             |
+|     |        | ps (5% to 6%), not 80 ps. The paths to  |                                          |                                             |
+|     |        | work were not named.                    |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| G2  | low    | A third multiply-add stage was excluded | Still excluded, because it moves the     | testbench of release 1.1, unchanged (runs   |
+|     |        | for 1,170 added cycles. The schedule's  | fixed steal and history-write offsets,   | ``workload`` and ``reads`` among the        |
+|     |        | longest dependent chain is 52           | the ``SOLVE_CYCLES`` read-back and the   | twelve), on the grade's RTL (sign-off       |
+|     |        | operations, so the stage adds about 52  | read-to-solve latency (3,783 cycles)     | ``bench``) and on its synthesized and final |
+|     |        | cycles a condition and still fits the   | that the testbench checks.               | netlists (sign-off ``gatesim``), in the     |
+|     |        | 240-cycle slot.                         |                                          | grade's sign-off configuration              |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| G3  | medium | An RTL change of the grade, built from  | The grade's RTL changes are patches in   | release runs of release 1.0 and ECO 1 in    |
+|     |        | the sources of release 1.1, could only  | the grade's own folder, applied to a     | the same ``make signoff`` as the grade,     |
+|     |        | go into ``rtl/``. Release 1.0 would     | copy after the patches of ECO 1.         | with their records matched                  |
+|     |        | then be rebuilt from other RTL, its     | ``rtl/`` and ``eco/`` stay those of      |                                             |
+|     |        | recorded figures would move, and the    | releases 1.0 and 1.1.                    |                                             |
+|     |        | net queries of ECO 1 would run on       |                                          |                                             |
+|     |        | another database.                       |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| G4  | low    | Before the clock tree, ideal clocks     | Before the tree, the grade's constraints | placed and routed TX port slack of the      |
+|     |        | leave out the divider and pin buffer of | give ``tclk_div`` and ``tclk`` their     | grade in ``func`` at SS and FF, and the TX  |
+|     |        | ``tclk``. The first synthesis of        | expected latency (120 ps), with the      | pin spread of the clock report              |
+|     |        | release 1.0 showed +62 ps on ``tclk``   | reason in the constraints.               |                                             |
+|     |        | at 909 ps, about -10 ps at 833 ps, and  |                                          |                                             |
+|     |        | repair would chase a false miss.        |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+The review also called for the reset bound of the ``shift`` constraints to
+drop to 833 ps and for the boundary timing of the hand-off model to use the
+grade's period and a tolerance scaled to it. Both are part of Kirtle-NPA
+Specification, section 11.5. The review did not count the paths of
+release 1.0 between +23.0 ps and +73.7 ps, because no timing report was at
+hand, and did not look at hold at FF with a larger SLVT share. The placed
+timing of G1 and the sign-off's hold check at FF cover them.

@@ -16,8 +16,8 @@ the west edge and sends predictor sets and register responses to the
 detector on a forwarded-clock TX interface at the east edge. ``aclk`` runs
 at 1.1 GHz (909 ps) and every RCLK at the same frequency from the same PLL.
 
-These notes cover release 1.0 and release 1.1, which is release 1.0 with
-ECO 1 (section 12). The hand-off views are listed in the following table.
+These notes cover release 1.0, release 1.1, which is release 1.0 with
+ECO 1 (section 12), and release 1.2, the speed grade at 1.2 GHz (section 13). The hand-off views are listed in the following table.
 ``make handoff`` writes them into ``build/handoff/`` from the routed layout. The views in the
 first group are committed in ``handoff/``, and the sign-off compares them
 with freshly built ones. GDS, netlist and SPEF are products of
@@ -305,3 +305,63 @@ Scan patterns of chain 5 must be made again for the longer chain. The
 boundary timing of the ECO models against the routed ECO layout lies within
 the tolerance of section 5.2 at SS and FF.
 
+13. Speed grade at 1.2 GHz
+==========================
+
+Release 1.2 runs the block at 1.2 GHz (833 ps). Its function is that of
+release 1.1, ``HOLD`` included, and every latency in cycles is unchanged
+(Kirtle-NPA Specification, section 11). A chip top that uses the grade
+changes its clocks and the budgets at the block's pins as the following
+table shows. Each clock entry gives the period and the setup uncertainty.
+
+================================  ==========================  ==========================
+Item                              Release 1.0 and 1.1         Release 1.2
+================================  ==========================  ==========================
+``aclk`` and the three RCLKs      909 ps, 27.3 ps             833 ps, 25.0 ps
+``tclk``                          1,818 ps, 54.5 ps           1,667 ps, 50.0 ps
+Hold uncertainty                  10 ps                       10 ps
+RX data after the lane's RCLK     410 ps to 500 ps            371 ps to 462 ps
+TX outputs against ``tclk``       700 ps setup, 500 ps hold   700 ps setup, 500 ps hold
+``rst_n``                         at most 909 ps              at most 833 ps
+================================  ==========================  ==========================
+
+The grade's context constraints carry its RX windows, TX budgets and
+``rst_n`` bound, and a top reads them as in section 5.1 with its own clocks
+at 833 ps and 1,667 ps. ``make grade-handoff`` writes the grade's views into
+``build/grade1200/handoff/`` from its routed layout. The views that differ
+from release 1.1 are listed in the following table. All of them but the
+layout, netlist and parasitics are committed in ``handoff/grade1200/``.
+
+==================================  ============================================
+File                                Change for a chip top
+==================================  ============================================
+``kirtle_npa_slow.lib``,            Timing models of the grade's layout at SS,
+``kirtle_npa_typical.lib``,         TT and FF, with its own clock latencies.
+``kirtle_npa_fast.lib``
+``kirtle_npa_func.sdc``,            Mode constraints of the grade's routed
+``kirtle_npa_shift.sdc``            block, ``func`` at 833 ps and ``shift`` at
+                                    5 ns.
+``kirtle_npa_context.sdc``          Constraints of the instance at the grade's
+                                    clocks and budgets.
+``kirtle_npa_scan.txt``             Scan chains of the grade's layout, with its
+                                    own flop order.
+``kirtle_npa.gds``, ``.v``,         The grade's layout, netlist and parasitics.
+``.spef``
+==================================  ============================================
+
+The boundary timing of section 5.2 runs at 833 ps for the grade, and its
+tolerance scales with the period to 9 ps x 833/909 = 8.25 ps.
+
+The outline, the LEF abstract, the pins and their order are those of
+release 1.0, so ``kirtle_npa.lef`` and ``kirtle_npa_pins.txt`` in
+``handoff/`` serve all three releases, and the GDS has the same outline. The
+supply pins and the grid of section 8 are unchanged. The block's own drop for
+the grade, with the macros at 1.64 mW and 1.09 mW, is given in Kirtle-NPA
+Specification, section 11.7, and the top keeps the rest of the 2.5% per rail.
+
+The eight scan chains keep their ports and shift at up to 200 MHz, as in
+section 7. Their flop order follows the grade's own placement, so scan
+patterns are made from the grade's scan description. The reset of section 6
+and the registers and function of release 1.1 are unchanged. The equalizer
+and the detector run at the grade's clock and keep the rules of sections 3
+and 4.

@@ -7,7 +7,7 @@
 Kirtle-NPA Interface
 ===============================
 
-:Revision: 1.1
+:Revision: 1.2
 
 The revisions of this document are as follows.
 
@@ -17,6 +17,8 @@ The revisions of this document are as follows.
 | 1.0      | release 1.0                                                 |
 +----------+-------------------------------------------------------------+
 | 1.1      | ECO 1, hold of the target adaptation (``HOLD`` in ``STEP``) |
++----------+-------------------------------------------------------------+
+| 1.2      | 1.2 GHz speed grade, timing at the pins (section 8)         |
 +----------+-------------------------------------------------------------+
 
 1. Ports
@@ -83,6 +85,8 @@ The following table gives the timing at the pins.
 +--------------------+---------------------------------------------+----------+----------+
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF.
+These figures are those of releases 1.0 and 1.1, and section 8 gives the
+timing at the pins of both speed grades.
 
 2. RX stream
 ============
@@ -381,3 +385,47 @@ until that marker, so the equalizer must send one after it.
 
 ``rst_n`` clears ``HOLD``, and a lane reset leaves it as it is, so a held
 target stays held through a lane reset (ECO 1).
+
+8. Speed grades
+===============
+
+Release 1.2 runs ``aclk`` and the three RCLKs at 1.2 GHz. Its ports, packets,
+registers and TX frames are those of release 1.1, and every latency given in
+cycles is unchanged. Only the timing at the pins follows the period. The
+following table gives the RX and TX timing at the pins of both grades, in ps.
+
++----------------------------------------------+--------------------------+--------------------------+
+| Item                                         | Releases 1.0 and 1.1     | Release 1.2              |
++==============================================+==========================+==========================+
+| ``aclk`` and RCLK period                     | 909                      | 833                      |
++----------------------------------------------+--------------------------+--------------------------+
+| ``tclk`` period                              | 1,818                    | 1,667                    |
++----------------------------------------------+--------------------------+--------------------------+
+| RX data change after the RCLK edge           | 454.5 plus or minus 45   | 416.5 plus or minus 45   |
++----------------------------------------------+--------------------------+--------------------------+
+| RX input delay, min and max                  | 410 and 500              | 371 and 462              |
++----------------------------------------------+--------------------------+--------------------------+
+| RX stable window                             | 819                      | 743                      |
++----------------------------------------------+--------------------------+--------------------------+
+| TX output delay against ``tclk`` at its pin, | -500 and 700             | -500 and 700             |
+| min and max                                  |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| Detector setup and hold at the pins          | 700 and 500              | 700 and 500              |
++----------------------------------------------+--------------------------+--------------------------+
+| TX data change after the ``tclk`` rising     | 909                      | 833                      |
+| edge                                         |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| TX data stable as the detector needs, after  | 1,118 to 2,318           | 967 to 2,167             |
+| the ``tclk`` rising edge                     |                          |                          |
++----------------------------------------------+--------------------------+--------------------------+
+| TX setup margin, before uncertainty          | 209                      | 134                      |
++----------------------------------------------+--------------------------+--------------------------+
+| ``tclk`` setup uncertainty                   | 54.5                     | 50.0                     |
++----------------------------------------------+--------------------------+--------------------------+
+| TX hold margin                               | 409                      | 333                      |
++----------------------------------------------+--------------------------+--------------------------+
+
+In release 1.2 about 67 ps of the TX setup margin remain once the
+uncertainty and the difference between the latest data pin and ``tclk`` at
+the pins (about 16 ps at SS) are taken off. Kirtle-NPA Specification,
+section 11, derives the figures of the grade.

@@ -7,7 +7,7 @@
 Kirtle-NPA Specification
 ==============================
 
-:Revision: 1.1
+:Revision: 1.2
 
 The revisions of this specification are as follows.
 
@@ -17,6 +17,8 @@ The revisions of this specification are as follows.
 | 1.0      | release 1.0                                          |
 +----------+------------------------------------------------------+
 | 1.1      | ECO 1, hold of the target adaptation (section 10)    |
++----------+------------------------------------------------------+
+| 1.2      | 1.2 GHz speed grade, release 1.2 (section 11)        |
 +----------+------------------------------------------------------+
 
 1. Design
@@ -35,7 +37,8 @@ The block is one flat level, ``kirtle_npa``, in ASAP7 at 1.1 GHz (909 ps), with
 about 50,000 cells planned (37,132 logic cells synthesized) and nine SRAM
 macros. Ports, packets, registers and TX frames
 are given in Kirtle-NPA Interface. The solver's formats and schedule are given
-in Kirtle-NPA Solver.
+in Kirtle-NPA Solver. Release 1.2 is a speed grade of the same block at
+1.2 GHz (833 ps), and its figures are given in section 11.
 
 The units and their clocks are listed in the following table.
 
@@ -562,3 +565,262 @@ patched RTL register by register. The bench runs
 ``hold`` and ``hold_positions`` cover the function on the RTL and the ECO
 netlist, and every class of connection that the ECO makes has a planted fault.
 Kirtle-NPA Design Review Record, section 6, names the runs and faults.
+
+11. Speed grade at 1.2 GHz
+==========================
+
+Release 1.2 is release 1.1 at 1.2 GHz (833 ps). It is a drop-in for releases
+1.0 and 1.1, with the same outline, pins, pin order and LEF abstract, and
+the same function, ``HOLD`` included. Every cycle count is unchanged, and
+every other target keeps its value in picoseconds. The testbench and every
+mode, clock and port name are those of release 1.1.
+
+The grade is built from the patched sources of release 1.1. An RTL change of
+the grade is a patch of its own, applied to a copy after the patches of
+ECO 1, so the sources of releases 1.0 and 1.1 stay as they are. The grade has
+its own constraints for each mode, its own layout settings and its own
+sign-off configuration with the grade's locked limits.
+
+11.1 Clocks
+-----------
+
+The clocks of the grade are compared with those of release 1.0 in the
+following table. Each entry gives the period and the setup uncertainty,
+which is 3% of the period.
+
++--------------------------------------------+------------------------+------------------------+
+| Clock                                      | Release 1.0 and 1.1    | Release 1.2            |
++============================================+========================+========================+
+| ``aclk``, ``rclk0``, ``rclkc``, ``rclk1``  | 909 ps, 27.3 ps        | 833 ps, 25.0 ps        |
++--------------------------------------------+------------------------+------------------------+
+| ``tclk_div``, ``tclk``                     | 1,818 ps, 54.5 ps      | 1,667 ps, 50.0 ps      |
++--------------------------------------------+------------------------+------------------------+
+| ``aclk`` in ``shift``                      | 5 ns, 150 ps           | 5 ns, 150 ps           |
++--------------------------------------------+------------------------+------------------------+
+| Hold uncertainty, every clock              | 10 ps                  | 10 ps                  |
++--------------------------------------------+------------------------+------------------------+
+
+RCLK and ``aclk`` still come from one PLL, and ``tclk`` is still ``aclk``
+divided by two (section 5).
+
+11.2 TX timing
+--------------
+
+The TX path is built as in section 5.1. Data still leave on the ``aclk``
+edge on which ``tclk`` falls, so they change about 833 ps after the ``tclk``
+rising edge at the pins. The detector needs them stable from
+1,667 - 700 = 967 ps to 1,667 + 500 = 2,167 ps after that edge. The setup
+margin is therefore 134 ps before the 50 ps of setup uncertainty and the
+difference between the latest data pin and ``tclk`` at the pins, which was
+about 16 ps in the slow model of release 1.0. About 67 ps remain. The hold
+margin is about 333 ps.
+
+The TX launch flops, the divider and the pin buffers stay on one ``aclk``
+leaf as in release 1.0, because the setup margin leaves little room for skew
+between them. The one-cycle hold multicycle from the launch flops to the TX
+ports stays for the reason given in section 5.1, and every bench run still
+asserts that the launch flops change only on the ``tclk``-fall edge.
+
+11.3 Constraints before the clock tree
+--------------------------------------
+
+Before the clock tree is built, ideal clocks leave out the delay from the
+``aclk`` edge at the divider flop to the ``tclk`` pin. It is made of the
+flop's clock-to-output delay, its inverter and the pin buffer, and it was
+131 ps at SS in the routed layout of release 1.0 (126 ps with the early
+derate). Without it the TX ports show a false setup miss of about 10 ps at
+833 ps, which synthesis and the repair before the tree would chase.
+
+The grade's constraints therefore give ``tclk_div`` and ``tclk`` an expected
+latency of 120 ps until the tree is built. The figure is kept below the
+early one, so that the TX setup slack is not overstated. Once the tree is
+built the latency is dropped and the real delays are propagated.
+
+11.4 RX timing
+--------------
+
+Data change at T/2 plus or minus 45 ps from the RCLK edge at the pins, that
+is 416.5 ps plus or minus 45 ps. The input delay is 371 ps minimum and
+462 ps maximum, and the window of stable data shrinks from 819 ps to 743 ps.
+The lane targets of section 5.2 are unchanged. RCLK insertion stays within
+200 ps, and the spread of clock arrival minus data arrival stays within
+35 ps per lane and 60 ps over all three.
+
+11.5 Budgets that follow the period
+-----------------------------------
+
+The budgets in the following table follow the ``aclk`` period.
+
++--------------------------------------------+------------------------+------------------------+
+| Budget                                     | Release 1.0 and 1.1    | Release 1.2            |
++============================================+========================+========================+
+| Maximum delay of the Gray pointers and     | 909 ps                 | 833 ps                 |
+| FIFO words                                 |                        |                        |
++--------------------------------------------+------------------------+------------------------+
+| Maximum delay of the lane reset request    | 909 ps                 | 833 ps                 |
++--------------------------------------------+------------------------+------------------------+
+| Maximum delay of ``rst_n``, ``func`` and   | 909 ps                 | 833 ps                 |
+| ``shift``                                  |                        |                        |
++--------------------------------------------+------------------------+------------------------+
+| Macro power for the drop analysis, each    | 1.5 mW                 | 1.64 mW                |
+| covariance macro                           |                        |                        |
++--------------------------------------------+------------------------+------------------------+
+| Macro power for the drop analysis,         | 1.0 mW                 | 1.09 mW                |
+| coefficient macro                          |                        |                        |
++--------------------------------------------+------------------------+------------------------+
+| Boundary-timing tolerance of the hand-off  | 9 ps                   | 8.25 ps                |
+| model                                      |                        |                        |
++--------------------------------------------+------------------------+------------------------+
+
+Every maximum delay is one ``aclk`` period of the grade. This includes the
+reset bound of ``shift`` mode, so one layout holds it in both modes. The
+power of the macros scales with the clock frequency from the figures of
+section 8, for example 1.5 mW x 909/833 = 1.64 mW. The tolerance by which
+the hand-off model may be optimistic against the routed block scales with
+the period, 9 ps x 833/909 = 8.25 ps (Kirtle-NPA Integration Notes,
+section 5.2).
+
+11.6 Unchanged targets
+----------------------
+
+The following targets are those of release 1.0 and are unchanged in the
+grade.
+
++------------------------------------+----------------------------------------------------------+
+| Target                             | Value                                                    |
++====================================+==========================================================+
+| Solve after a window close         | 4,000 cycles or fewer                                    |
++------------------------------------+----------------------------------------------------------+
+| Vector shortfall                   | 0                                                        |
++------------------------------------+----------------------------------------------------------+
+| Die area                           | 16,400 um2 to 16,550 um2, the outline of release 1.0     |
++------------------------------------+----------------------------------------------------------+
+| Pins, pin order, LEF abstract      | those of release 1.0                                     |
++------------------------------------+----------------------------------------------------------+
+| ``aclk`` insertion, skew           | 350 ps, 80 ps                                            |
++------------------------------------+----------------------------------------------------------+
+| ``tclk`` insertion to its pin      | 420 ps                                                   |
++------------------------------------+----------------------------------------------------------+
+| RCLK insertion                     | 200 ps                                                   |
++------------------------------------+----------------------------------------------------------+
+| RX lane skew                       | 35 ps per lane, 60 ps over all three                     |
++------------------------------------+----------------------------------------------------------+
+| TX pin spread against ``tclk``     | 50 ps                                                    |
++------------------------------------+----------------------------------------------------------+
+| SLVT share                         | 35% of the cells or less                                 |
++------------------------------------+----------------------------------------------------------+
+| Static drop per rail               | 2.5% of the supply                                       |
++------------------------------------+----------------------------------------------------------+
+| Scan                               | eight chains, shift at 5 ns                              |
++------------------------------------+----------------------------------------------------------+
+
+11.7 Layout and closure
+-----------------------
+
+The grade keeps the floorplan of section 7. Its core is that of release 1.0,
+141.318 um by 108.810 um, whatever the grade's own cell area, and the macro
+places, pins, fences, power grid and spare grid follow from it as in
+release 1.0.
+
+At 833 ps, 808 ps remain after setup uncertainty. The worst setup paths of
+release 1.0 at SS, the adaptation step into a target tap and the second
+stage of the solver's multiply-add, hold 858.7 ps and 849.3 ps of delay, so
+they must become 41 ps to 51 ps faster (5% to 6%). The slack of every path
+falls by 76 ps less 2.3 ps of uncertainty, so every path below +73.7 ps at
+1.1 GHz fails at 1.2 GHz. These are the paths that synthesis, placement and
+repair at the new period must close.
+
+An RTL change of the grade must not move the cycle at which anything happens
+at the ports or in register read-back, so that the testbench of release 1.1
+passes unchanged. A third stage of the multiply-add is excluded for this
+reason. It would add about 52 cycles to each condition, the length of the
+solver's longest dependent chain, and would still fit the 240-cycle slot.
+It would, however, move the fixed steal and history-write offsets, the
+``SOLVE_CYCLES`` read-back and the read-to-solve latency of section 9.2.
+
+The measured figures of the grade are given in the following table beside
+those of release 1.0, which come from run full3 and from the clock report
+and layout figures of run route-3. The grade's figures come from the
+layout of run grade-2, its sign-off run g1200_full2 and the clock report
+and layout figures of the same layout. Slacks are the worst over the
+modes.
+
++--------------------------------+----------------+----------------+------------------------+
+| Figure                         | Target         | Release 1.0    | Release 1.2            |
++================================+================+================+========================+
+| Setup slack, SS                | 0 ps or more   | +23.0 ps       | +26.7 ps               |
++--------------------------------+----------------+----------------+------------------------+
+| Hold slack, FF                 | 0 ps or more   | +7.7 ps        | +7.4 ps                |
++--------------------------------+----------------+----------------+------------------------+
+| TX port slack, ``func``, SS    | 0 ps or more   | not recorded   | +63.1 ps               |
++--------------------------------+----------------+----------------+------------------------+
+| TX port slack, ``func``, FF    | 0 ps or more   | not recorded   | +71.7 ps               |
++--------------------------------+----------------+----------------+------------------------+
+| ``aclk`` insertion             | 350 ps         | 205.9 ps       | 204.1 ps               |
++--------------------------------+----------------+----------------+------------------------+
+| ``aclk`` skew                  | 80 ps          | 30.9 ps        | 30.1 ps                |
++--------------------------------+----------------+----------------+------------------------+
+| ``tclk`` insertion to its pin  | 420 ps         | 331.0 ps       | 332.2 ps               |
++--------------------------------+----------------+----------------+------------------------+
+| RCLK insertion, worst lane     | 200 ps         | 127.2 ps       | 128.1 ps               |
++--------------------------------+----------------+----------------+------------------------+
+| RX lane skew, worst lane       | 35 ps          | 18.2 ps        | 11.9 ps                |
++--------------------------------+----------------+----------------+------------------------+
+| RX skew over all lanes         | 60 ps          | 24.4 ps        | 18.9 ps                |
++--------------------------------+----------------+----------------+------------------------+
+| TX pin spread against ``tclk`` | 50 ps          | 26.5 ps        | 21.2 ps                |
++--------------------------------+----------------+----------------+------------------------+
+| SLVT share                     | 35%            | 6.1%           | 10.6%                  |
++--------------------------------+----------------+----------------+------------------------+
+| Utilization after routing      | none           | 57.6%          | 58.1%                  |
++--------------------------------+----------------+----------------+------------------------+
+| Placed cells, spares included  | about 50,000   | 42,539         | 44,411 (420 spares)    |
++--------------------------------+----------------+----------------+------------------------+
+| Die area                       | 16,400 um2 to  | 16,476 um2     | 16,476 um2             |
+|                                | 16,550 um2     |                |                        |
++--------------------------------+----------------+----------------+------------------------+
+| Power, TT workload             | none           | 87.8 mW        | 95.8 mW                |
++--------------------------------+----------------+----------------+------------------------+
+| Static drop, ``VDD``           | 2.5%           | 1.52%          | 1.66%                  |
++--------------------------------+----------------+----------------+------------------------+
+| Static drop, ``VSS``           | 2.5%           | 1.62%          | 1.77%                  |
++--------------------------------+----------------+----------------+------------------------+
+
+The power and the drop of the grade include the macro power of section 11.5.
+As in release 1.0, they and every SS or FF path through a macro rest on the
+macros' typical-only views and are estimates.
+
+11.8 Verification and sign-off
+------------------------------
+
+The grade is verified with the testbench of release 1.1, unchanged. Its
+twelve runs, ``workload`` and ``reads`` among them, run on the grade's RTL and
+on its synthesized and final netlists, in the grade's own sign-off
+configuration with the grade's locked limits. ``workload`` checks the solve
+cycles and the vector shortfall, and ``reads`` checks the read-to-solve
+latency of section 9.2.
+
+``make signoff`` builds and signs off release 1.0, ECO 1 and the grade, each
+as a release run, and the records of release 1.0 and ECO 1 must match. The
+hand-off views of the grade stand in a folder of their own. Its LEF abstract
+and pin order are compared with those of release 1.0, and the boundary
+timing of its model runs at 833 ps with the tolerance of section 11.5.
+
+The results are given in the following table.
+
++--------------------------------+------------------+----------------+------------------------+
+| Check                          | Target           | Release 1.0    | Release 1.2            |
++================================+==================+================+========================+
+| Solve after a window close     | 4,000 cycles     | 3,782 cycles   | 3,782 cycles           |
++--------------------------------+------------------+----------------+------------------------+
+| Vector shortfall               | 0                | 0              | 0                      |
++--------------------------------+------------------+----------------+------------------------+
+| Hand-off model against the     | 9 ps, 8.25 ps    | within 5.8 ps  | within 6.0 ps          |
+| routed block                   | for the grade    |                |                        |
++--------------------------------+------------------+----------------+------------------------+
+| LEF abstract and pin order     | equal            | reference      | equal                  |
+| against release 1.0            |                  |                |                        |
++--------------------------------+------------------+----------------+------------------------+
+| Sign-off, ``func`` and         | SIGNOFF PASS     | SIGNOFF PASS   | SIGNOFF PASS           |
+| ``shift``, SS, TT and FF       |                  |                |                        |
++--------------------------------+------------------+----------------+------------------------+

@@ -2,7 +2,7 @@
 
 Kirtle-NPA is the target and noise-predictor adaptation engine of a two-dimensional magnetic recording
 read channel: one flat block, `kirtle_npa`, in ASAP7 at 1.1 GHz, with about 42,500 placed cells and
-nine SRAM macros. It takes four samples per reader and the tentative bits of two tracks per cycle on a
+nine SRAM macros, and a drop-in speed grade of the same block at 1.2 GHz. It takes four samples per reader and the tentative bits of two tracks per cycle on a
 forwarded-clock RX interface at the west edge, adapts the 2-D target and the noise predictors of 16 bit
 conditions, and streams predictor sets and register responses on a forwarded-clock TX interface at the
 east edge.
@@ -12,10 +12,92 @@ east edge.
 The picture shows the routed block of run route-3 (signal wires, without cells or the supply mesh): the eight
 covariance macros in the south band with their pin channels, the coefficient macro at the east edge, and the
 RX lanes at the west edge. `doc/images/kirtle_npa_placed.png` shows the placed cells and fences of run route-3,
-and `doc/images/kirtle_npa_eco1.png` (written by `make eco-picture`) the nets and spare cells of ECO 1 on the
-layout of run eco1-2.
+`doc/images/kirtle_npa_eco1.png` (written by `make eco-picture`) the nets and spare cells of ECO 1 on the
+layout of run eco1-2, and `doc/images/kirtle_npa_1200.png` (written by `make grade-route-picture`) the routed
+1.2 GHz grade of run grade-2.
 
 ## Status
+
+**Release 1.2** is the 1.2 GHz speed grade (Kirtle-NPA Specification, section 11): release 1.1's function,
+`HOLD` included, with ACLK and the three RCLK copies at 833 ps and TCLK at 1,667 ps, as a drop-in for releases
+1.0 and 1.1 (same outline, LEF, pins and pin order, cycle counts and every other target in picoseconds). It is
+built by `make grade-NAME` (`grade1200/grade.mk`) in `build/grade1200/` from ECO 1's patched sources, with the
+grade's own constraints (`grade1200/constraints/`), design file and layout settings on release 1.0's core and
+fence heights. Synthesis and repair at the new period closed it at the first layout: no placement region,
+useful skew or RTL patch was needed, so the grade has no patch of its own. The first layout (run grade-1)
+moved the RX pins, because its lane fences grew with the lanes' cells; run grade-2 keeps release 1.0's fences,
+and its LEF and pin order equal release 1.0's. The layout of run grade-2 is **signed off** with
+`signoff/kirtle_npa_1200.toml` (the grade's locked limits): the whole run g1200_full2 with `--record`, in a
+clean clone of commit 945b458, ended in SIGNOFF PASS (29 checks passed; lock, frozen, antenna, levels and record not applicable; 14 of 14 planted faults, the three release-only ones not planted) and wrote the record. `runs/grade-1.rst` records the grade's runs.
+
+The following table compares the grade's targets with the measured figures of its layout (run grade-2) and
+with release 1.1's. The grade's sign-off figures come from g1200_full2, its clock and layout figures from the
+project's own checks of the same layout (`make grade-clock-report grade-layout-figures grade-check-handoff`).
+Figures of paths that touch the SRAM macros, and the macros' power and drop, rest on their typical-only timing
+views and are estimates (Kirtle-NPA Integration Notes, section 11).
+
+| Target | Limit | Release 1.2 (833 ps) | Release 1.1 (909 ps) |
+|---|---|---|---|
+| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (g1200_full2) | SIGNOFF PASS |
+| Setup slack, worst mode and corner | 0 ps or more | +26.7 ps (func, SS) | +23.0 ps (func, SS) |
+| Hold slack, worst mode and corner | 0 ps or more | +7.4 ps (func, FF) | +7.7 ps (FF) |
+| TX port setup, func SS and FF | 0 ps or more | +63.1 ps, +71.7 ps | not recorded |
+| Die area, drop-in outline | 16,400 to 16,550 um2 | 16,476 um2 | 16,476 um2 |
+| LEF and pin order against release 1.0 | equal | equal | equal |
+| Vector rate, shortfall | 0 | 0 | 0 |
+| Solve after a window close | 4,000 cycles | 3,782 cycles | 3,782 cycles |
+| ACLK insertion, skew | 350 ps, 80 ps | 204.1 ps, 30.1 ps | 205.9 ps, 30.9 ps |
+| TCLK insertion to its pin; divider arrival | 420 ps; 260 ps | 332.2 ps; 178.5 ps | 331.0 ps; 176.4 ps |
+| RCLK insertion, lanes 0, C, 1 | 200 ps | 128.1, 126.4, 126.0 ps | 126.3, 126.8, 127.2 ps |
+| RX lane skew, lanes 0, C, 1 | 35 ps | 11.9, 7.6, 9.4 ps | 18.2, 7.4, 11.7 ps |
+| RX skew over all lanes | 60 ps | 18.9 ps | 24.4 ps |
+| TX pin spread against `tclk` | 50 ps | 21.2 ps | 26.5 ps |
+| Power, TT workload | none | 95.8 mW (estimate) | 87.8 mW |
+| Static IR drop, VDD and VSS | 2.5% | 1.66%, 1.77% (estimate) | 1.52%, 1.62% |
+| SLVT share | 35% | 10.6% of 43,991 cells | 6.1% |
+| Utilization after routing | none | 58.1% | 57.6% |
+| Cells | about 50,000 | 39,002 synthesized, 44,411 placed (420 spares) | 42,539 placed |
+| Planted faults caught | all | 14 of 14 in g1200_full2 (3 more at a release) | 7 of 7 (ECO), 31 of 31 (1.0) |
+| No unknown control output after reset | none | none (grade's RTL) | none |
+| Scan shift through all eight chains | pass | pass (routed netlist) | pass |
+| Hand-off model against the routed block | 8.25 ps (9 ps at 909 ps) | within 6.0 ps at SS and FF | within 5.8 ps |
+| Netlists against the grade's RTL (eqcheck) | equivalent | synthesized and placed scan netlists EQUIVALENT | - |
+
+The grade's power at TT is release 1.0's scaled with the clock (87.8 mW x 909/833 = 95.8 mW), since the
+workload has the same cycles. The sign-off adds the grade's scaled macro figures (1.64 mW per register file,
+1.09 mW for the coefficient macro) to the macros' Liberty power, as it does for release 1.0.
+
+### Closed in release 1.2
+
+- The grade's clocks, budgets and exceptions (Kirtle-NPA Specification, section 11), each exception's reason
+  given again at 833 ps, the shift reset bound at 833 ps, and TCLK's expected latency of 120 ps before the tree,
+  so that synthesis and repair do not chase a false TX miss.
+- Placed timing by unit at SS before routing (`make grade-placed-paths`), for both layouts, against release 1.0's
+  placement at 909 ps and at 833 ps (721 endpoints of release 1.0 fail at 833 ps; one of the grade's own, by
+  3.1 ps, before the tree).
+- Seventeen planted faults of the grade (`signoff/kirtle_npa_1200.toml`): release 1.0's layout, clock and
+  own-check faults on the grade's layout, and one for each constraint that the grade changes.
+- Hand-off views in `handoff/grade1200/`, LEF and pin order compared with release 1.0's, boundary timing at
+  833 ps with an 8.25 ps tolerance.
+- Rows G1 to G4 of the speed-grade review in the review record (section 7), with their tests.
+- Releases 1.0 and 1.1 rebuild byte-identical (synthesis, routed DEF and netlist of both) after every change of
+  the shared flow scripts.
+
+### Open points of release 1.2
+
+- The pre-tree TCLK latency has no planted fault, because no check reads the constraints before the tree:
+  sign-off and the hand-off check read them with the tree built, and a latency left after the tree is cleared
+  when the clocks become propagated. Its effect shows only in the placed TX slack of the run record.
+- The hand-off SDC check allowed a fixed 2 ps, which the grade exceeded (2.0 ps in func, 2.5 ps in shift) only
+  because the reference register picked at TT is another than the one picked at SS. It now allows exactly the
+  two registers' arrival gap and 0.5 ps; it was seen to fail on a copy with one scan input budget 3 ps off.
+- The grade's routed netlist is not run through eqcheck, which leaves routed netlists undecided (as for
+  release 1.0); it rests on the sign-off's equivalence with the grade's synthesis and its RTL check.
+- The record run g1200_full2 ran in a clone outside the project folder, where the lock check is not
+  applicable; `signoff lock` passes in the project.
+- The grade's faults were tried on grade-1's layout by runs of the fault check alone and then in g1200_full2
+  on grade-2's.
+- The RX lane fences, held at release 1.0's heights, are filled to 51% instead of 50%.
 
 **Release 1.1** is release 1.0 with ECO 1, the hold of the target adaptation (`STEP` bit 4, `HOLD`; Kirtle-NPA
 Interface, revision 1.1, and Kirtle-NPA Specification, section 10). ECO 1 is a metal-only change on the routed
@@ -139,6 +221,8 @@ power. With the macros at exactly the specification's figures the same drop anal
 | `handoff/` | committed hand-off views: LEF abstract, timing models, hand-off and context SDCs, pin order, scan chains |
 | `eco/` | ECO 1: patches of RTL, model, cases and bench runs, its design file and make include |
 | `handoff/eco1/` | hand-off views of the ECO 1 layout that differ from release 1.0's |
+| `grade1200/` | 1.2 GHz grade: its constraints, design file, layout settings and make include |
+| `handoff/grade1200/` | hand-off views of the grade that differ from release 1.0's |
 | `tests/faults/` | planted faults that the sign-off's fault check applies |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -149,8 +233,8 @@ cases are regenerated exactly, the sign-off command on the lock, design, bench, 
 the flow through placement with its checks, the floorplan check, equivalence of the placed scan netlist
 with the RTL, the scan shift and four-state simulations, the early sign-off run on the placed layout, a
 picture, and for ECO 1 the patched model's tests, the patched cases check, the sign-off command's lock, design,
-bench, coverage and mutants on the patched RTL, and its four-state run. It took about seven minutes on eight
-threads in a clean clone.
+bench, coverage and mutants on the patched RTL, and its four-state run, and the early sign-off run on the
+placed layout of the 1.2 GHz grade. It took about nine minutes on eight threads in a clean clone.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed with their
 versions in `tools/README.rst`. Build results go to `build/`.
@@ -163,7 +247,10 @@ release run; the record is renewed by a run of its own (`signoff run signoff/kir
 It then builds ECO 1 on the routed database of release 1.0 (`make eco-src eco-synth eco-gds eco-def
 eco-netlist eco-picture`), its hand-off views and their checks, runs the ECO configuration as a release run,
 and the own checks of the ECO layout: floorplan check, clock targets, layout figures, four-state run, scan
-shift of the ECO netlist and the timing of the ECO's paths (`make eco-paths`).
+shift of the ECO netlist and the timing of the ECO's paths (`make eco-paths`). The 1.2 GHz grade is built
+and signed off beside them, as a release run of `signoff/kirtle_npa_1200.toml`, with its hand-off views, their
+checks and the own checks of its layout; `make grade-NAME` runs any of the project's targets NAME for the grade
+in `build/grade1200/`.
 
 `make handoff` builds the hand-off views into `build/handoff/`: GDS, LEF abstract, slow, typical and fast
 timing models, routed netlist, SPEF, hand-off and context SDCs, pin order and scan chain description.
