@@ -229,4 +229,4 @@ $(ECO_PATHS_DIR)/%.log:
 eco-equiv: $(ECO_NETLIST) $(ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv-scan -o $(ECO_NETLIST) SCAN_NETLIST=$(ECO_NETLIST) \
 	  RTL_LIST=$(ECO_RTL_LIST) FLOW_NETLIST=$(FLOW_NETLIST) \
-	  EQUIV_DIR=$(shell readlink -f $(BUILD))/eco/eqcheck
+	  EQUIV_DIR=$(shell readlink -f $(BUILD))/eco/equiv

@@ -133,7 +133,7 @@ read-back gate and still has 67 ps. In shift mode the same link holds
   ``eco-scan-shift`` rebuilt it in the copy, so the shift passed. Both were
   corrected, and a run of the fault check alone (eco1_faults, 259 s) caught
   all seven.
-- eqcheck did not decide the ECO netlist: against the patched RTL, with the
+- The equivalence checker did not decide the ECO netlist: against the patched RTL, with the
   synthesis stages of either synthesis as guide, and against the patched
   synthesis, it ended INCONCLUSIVE (no relation between registers found),
   after 12 to 13 minutes each. The same check of the routed netlist of

@@ -61,7 +61,7 @@ views and are estimates (Kirtle-NPA Integration Notes, section 11).
 | No unknown control output after reset | none | none (grade's RTL) | none |
 | Scan shift through all eight chains | pass | pass (routed netlist) | pass |
 | Hand-off model against the routed block | 8.25 ps (9 ps at 909 ps) | within 6.0 ps at SS and FF | within 5.8 ps |
-| Netlists against the grade's RTL (eqcheck) | equivalent | synthesized and placed scan netlists EQUIVALENT | - |
+| Netlists against the grade's RTL (equivalence checker) | equivalent | synthesized and placed scan netlists EQUIVALENT | - |
 
 The grade's power at TT is release 1.0's scaled with the clock (87.8 mW x 909/833 = 95.8 mW), since the
 workload has the same cycles. The sign-off adds the grade's scaled macro figures (1.64 mW per register file,
@@ -91,7 +91,7 @@ workload has the same cycles. The sign-off adds the grade's scaled macro figures
 - The hand-off SDC check allowed a fixed 2 ps, which the grade exceeded (2.0 ps in func, 2.5 ps in shift) only
   because the reference register picked at TT is another than the one picked at SS. It now allows exactly the
   two registers' arrival gap and 0.5 ps; it was seen to fail on a copy with one scan input budget 3 ps off.
-- The grade's routed netlist is not run through eqcheck, which leaves routed netlists undecided (as for
+- The grade's routed netlist is not run through the equivalence checker, which leaves routed netlists undecided (as for
   release 1.0); it rests on the sign-off's equivalence with the grade's synthesis and its RTL check.
 - The record run g1200_full2 ran in a clone outside the project folder, where the lock check is not
   applicable; `signoff lock` passes in the project.
@@ -189,7 +189,7 @@ power. With the macros at exactly the specification's figures the same drop anal
   run.
 - The sign-off DRC samples 36 of 180 windows; 80 compare points of the product array in the RTL check rest
   on random cycles rather than a proof.
-- eqcheck leaves routed netlists undecided (INCONCLUSIVE, about 2,170 registers without partner), the
+- The equivalence checker leaves routed netlists undecided (INCONCLUSIVE, about 2,170 registers without partner), the
   release's own routed netlist as well as the ECO's; `make eco-equiv` fails so. The ECO netlist rests on the
   sign-off's equivalence (against the patched synthesis) and RTL checks; `tools/eqcheck/eco1_routed_excerpt.txt`
   keeps the verdicts.
