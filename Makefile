@@ -79,11 +79,15 @@ signoff:
 # stand open. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# The planted faults run make in copies of the project. Without the calling
+# make's flags, so that a grade's inner BUILD does not reach them.
+SIGNOFF_ENV := env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL
+
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) --release -j 4 $(SIGNOFF_FLAGS)
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) --release -j 4 $(SIGNOFF_FLAGS)
 
 eco-signoff-full:
-	signoff run $(ECO_CONFIG) --release -j 4 $(SIGNOFF_FLAGS)
+	$(SIGNOFF_ENV) signoff run $(ECO_CONFIG) --release -j 4 $(SIGNOFF_FLAGS)
 
 scan-shift-routed: $(FLOW_ROUTED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FLOW_ROUTED_NETLIST)
