@@ -88,3 +88,39 @@ The sign-off DRC read 36 of the 180 windows of the die. The RTL check rests
 80 compare points of the product array on random cycles. The macros'
 typical-only views make every SS and FF figure that touches a macro an
 estimate.
+
+4. Release 1.2
+==============
+
+``make signoff`` now signs off release 1.0 with ECO 1 and the 1.2 GHz
+grade as two lanes at once. Run rel12, from a clean clone of commit
+8683ac9, took 71 minutes. Release 1.0 ended in SIGNOFF PASS (30 passed,
+31 of 31 faults, record 18 of 18) and ECO 1 in SIGNOFF PASS (31 passed, 7
+of 7 faults, record 18 of 18), and every own check of both layouts passed.
+The routed DEFs of release 1.0, ECO 1 and the grade were byte-identical to
+those of the earlier builds (release 1.0 and ECO 1 against a clean clone of
+c1682a1, the grade against g1200_full2's).
+
+The grade's release run failed its faults check, and only that:
+
+::
+
+    FAIL  faults       8 of 17 items passed, 2513 s
+            error grade_clock_lane_flop: the command fails without the fault: make[4]: ...
+            fail grade_floorplan_tx_pin_west: the command exited with 0 and did not print ...
+            error grade_handoff_short_latency: ... build/grade1200/grade1200/handoff/sdc_check/...
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL kirtle_npa_1200 (not signed off): 29 passed; failed: faults
+
+Called through make, the sign-off inherited the grade's inner
+``BUILD=build/grade1200`` in ``MAKEFLAGS``, so every fault whose command
+runs ``make grade-NAME`` built and checked ``build/grade1200/grade1200``.
+The record run g1200_full2 had called the sign-off directly and did not
+meet it. Commit dfe31b7 runs the release sign-offs with the make flags
+unset, and run rel13 repeats ``make signoff`` from a clean clone of it.
+Run rel13 took 70 minutes and passed every step of both lanes (27 and 14):
+release 1.0 SIGNOFF PASS (30 passed, 31 of 31 faults, record 18 of 18),
+ECO 1 SIGNOFF PASS (31 passed, 7 of 7 faults, record 18 of 18) and the
+grade SIGNOFF PASS (30 passed, 17 of 17 faults, record 18 of 18), with the
+own checks of all three layouts.
+

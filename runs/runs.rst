@@ -55,6 +55,11 @@ that the stage did not give the figure.
 | g1200_timing2, | 945b458 | GDS,      | (420 spares)    |        |        |        |          |     |           |
 | g1200_full2    |         | sign-off  |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel12, rel13   | 8683ac9,| release   | 44,411          | +26.7  | 0      | +7.4   | 0        | 0   | 6,633     |
+|                | dfe31b7 | sign-off, | (grade)         |        |        |        |          |     |           |
+|                |         | 1.0, ECO 1|                 |        |        |        |          |     |           |
+|                |         | and grade |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
@@ -65,7 +70,9 @@ The records of the runs are the following files in this folder:
 (the 1.2 GHz grade). The grade's rows are timed at 833 ps. Run grade-1
 was judged by the timing checks alone (its LEF differed from release 1.0's),
 and g1200_full2 ran in a clean clone of 945b458, whose layout is
-byte-identical to grade-2's. Run eco1-1 was
+byte-identical to grade-2's. rel12 failed the grade's faults check through
+a make-flags fault of the set-up (``release-1.rst``, section 4); rel13
+passed all three release runs. Run eco1-1 was
 made by the ECO stage before its update buffers were added and was never
 committed; its sign-off run e1 failed on slew (``eco-1.rst``). Area is
 that of cells and macros in the synthesis and placement rows, and of the

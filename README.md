@@ -28,7 +28,13 @@ useful skew or RTL patch was needed, so the grade has no patch of its own. The f
 moved the RX pins, because its lane fences grew with the lanes' cells; run grade-2 keeps release 1.0's fences,
 and its LEF and pin order equal release 1.0's. The layout of run grade-2 is **signed off** with
 `signoff/kirtle_npa_1200.toml` (the grade's locked limits): the whole run g1200_full2 with `--record`, in a
-clean clone of commit 945b458, ended in SIGNOFF PASS (29 checks passed; lock, frozen, antenna, levels and record not applicable; 14 of 14 planted faults, the three release-only ones not planted) and wrote the record. `runs/grade-1.rst` records the grade's runs.
+clean clone of commit 945b458, ended in SIGNOFF PASS (29 checks passed; lock, frozen, antenna, levels and record not applicable; 14 of 14 planted faults, the three release-only ones not planted) and wrote the record. `make signoff` from a clean clone of commit 8683ac9 (run rel12, 71 minutes) signed off
+release 1.0 (SIGNOFF PASS, 30 passed, 31 of 31 faults, record 18 of 18) and ECO 1 (SIGNOFF PASS, 31 passed, 7
+of 7 faults, record 18 of 18), with byte-identical routed DEFs of all three layouts, but the grade's release run failed nine of its 17 planted faults: called through make, the sign-off
+inherited the inner make's `BUILD` in `MAKEFLAGS`, and each fault that runs `make grade-NAME` looked in
+`build/grade1200/grade1200`. Every other check of that run passed (29, record 18 of 18). Commit dfe31b7 runs
+the sign-off without the calling make's flags, and the clean-clone run rel13 of that commit repeats
+`make signoff` in 70 minutes: release 1.0, ECO 1 and the grade each ended in SIGNOFF PASS as release runs (the grade 30 passed, 17 of 17 faults, record 18 of 18; release 1.0 31 of 31 faults; ECO 1 7 of 7), and every own check of the three layouts passed (41 of 41 steps). `runs/grade-1.rst` and `runs/release-1.rst` record the runs.
 
 The following table compares the grade's targets with the measured figures of its layout (run grade-2) and
 with release 1.1's. The grade's sign-off figures come from g1200_full2, its clock and layout figures from the
@@ -38,7 +44,7 @@ views and are estimates (Kirtle-NPA Integration Notes, section 11).
 
 | Target | Limit | Release 1.2 (833 ps) | Release 1.1 (909 ps) |
 |---|---|---|---|
-| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (g1200_full2) | SIGNOFF PASS |
+| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (g1200_full2, rel13) | SIGNOFF PASS |
 | Setup slack, worst mode and corner | 0 ps or more | +26.7 ps (func, SS) | +23.0 ps (func, SS) |
 | Hold slack, worst mode and corner | 0 ps or more | +7.4 ps (func, FF) | +7.7 ps (FF) |
 | TX port setup, func SS and FF | 0 ps or more | +63.1 ps, +71.7 ps | not recorded |
@@ -57,7 +63,7 @@ views and are estimates (Kirtle-NPA Integration Notes, section 11).
 | SLVT share | 35% | 10.6% of 43,991 cells | 6.1% |
 | Utilization after routing | none | 58.1% | 57.6% |
 | Cells | about 50,000 | 39,002 synthesized, 44,411 placed (420 spares) | 42,539 placed |
-| Planted faults caught | all | 14 of 14 in g1200_full2 (3 more at a release) | 7 of 7 (ECO), 31 of 31 (1.0) |
+| Planted faults caught | all | 17 of 17 (rel13) | 7 of 7 (ECO), 31 of 31 (1.0) |
 | No unknown control output after reset | none | none (grade's RTL) | none |
 | Scan shift through all eight chains | pass | pass (routed netlist) | pass |
 | Hand-off model against the routed block | 8.25 ps (9 ps at 909 ps) | within 6.0 ps at SS and FF | within 5.8 ps |
