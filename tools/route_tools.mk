@@ -8,3 +8,9 @@
 # and still count as aclk sinks, so the register tree keeps 40 ps of the
 # 80 ps that the specification allows.
 PNR_CTS_OPTIONS := -max_skew 40
+
+# The low-power build's tree. With its gate copies the builder aimed its
+# leaves at a 33 ps slew and put a buffer behind most copies, twice the
+# release's cells. A 50 ps aim, near the release's 54 ps, lets a copy drive
+# its 24 flops alone. The limit at the pins is 60 ps at the typical corner.
+LP_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50
