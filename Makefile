@@ -19,6 +19,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include eco/eco.mk
 include grade1200/grade.mk
+include lp/lp.mk
 
 # ============================================================================
 # Model and bench
@@ -48,9 +49,10 @@ signoff-function:
 # built first, because the planted faults of the floorplan, placement and
 # scan shift checks damage copies of them. ECO 1 follows on the routed
 # database of release 1.0, with its own release run and the own checks of
-# its layout. The 1.2 GHz grade is built and signed off in its own folder,
-# beside them: it shares only ECO 1's patched sources, which are made first.
-# Every step runs, and the target fails on any step that failed.
+# its layout. The 1.2 GHz grade and the low-power build are built and
+# signed off in folders of their own, beside them: they share only ECO 1's
+# patched sources, which are made first. Every step runs, and the target
+# fails on any step that failed.
 ECO_SIGNOFF_STEPS := eco-src eco-synth eco-gds eco-def eco-netlist eco-picture eco-handoff \
                      eco-check-handoff eco-signoff-full eco-check-floorplan eco-clock-report \
                      eco-layout-figures eco-four-state eco-scan-shift eco-paths
@@ -60,6 +62,11 @@ GRADE_SIGNOFF_STEPS := grade-gds grade-route-def grade-route-picture grade-place
                        grade-check-floorplan grade-clock-report grade-layout-figures grade-four-state \
                        grade-scan-shift-routed
 
+LP_SIGNOFF_STEPS := lp-gds lp-route-def lp-route-picture lp-place-def lp-place-netlist \
+                    lp-handoff lp-check-handoff lp-signoff-full lp-check-place lp-check-floorplan \
+                    lp-clock-report lp-layout-figures lp-four-state lp-scan-shift-routed \
+                    lp-hold-buffers lp-power-breakdown
+
 RELEASE_SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
                          signoff-full clock-report layout-figures four-state scan-shift-routed \
                          $(ECO_SIGNOFF_STEPS)
@@ -68,12 +75,13 @@ SIGNOFF_LOGS := $(BUILD)/signoff_steps
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	scripts/ci_steps.sh eco-src grade-src
+	scripts/ci_steps.sh eco-src grade-src lp-src
 	scripts/ci_steps.sh $(RELEASE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
-	  scripts/ci_steps.sh $(GRADE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade.log 2>&1; grade=$$?; \
-	  wait $$releases; releases=$$?; \
-	  cat $(SIGNOFF_LOGS)/releases.log $(SIGNOFF_LOGS)/grade.log; \
-	  test $$releases = 0 -a $$grade = 0
+	  scripts/ci_steps.sh $(GRADE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	  scripts/ci_steps.sh $(LP_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lp.log 2>&1; lp=$$?; \
+	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; \
+	  cat $(SIGNOFF_LOGS)/releases.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/lp.log; \
+	  test $$releases = 0 -a $$grade = 0 -a $$lp = 0
 
 # A release run: every check, the release faults included, and nothing may
 # stand open. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -102,7 +110,7 @@ signoff-early: $(FLOW_PLACED_DEF)
 CI_STEPS := model-test cases-check signoff-function synth place-def check-place \
             check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture \
             eco-model-test eco-cases-check eco-function eco-four-state \
-            grade-signoff-early
+            grade-signoff-early lp-signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

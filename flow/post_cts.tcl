@@ -172,6 +172,12 @@ foreach cell [concat $divider $launch] {
 }
 add_leaf [nearest_parent $parents {*}[pins_center $tx_sinks]] $tx_sinks clkbuf_tx_aclk
 
+# A layout may restitch its chains by clock net once every leaf stands,
+# ahead of the hold repair of the scan paths (SCAN_RESTITCH_TCL).
+if {[info exists ::env(SCAN_RESTITCH_TCL)] && $::env(SCAN_RESTITCH_TCL) ne ""} {
+  source $::env(SCAN_RESTITCH_TCL)
+}
+
 # The divider output is the source of tclk_div, so hold repair leaves its
 # net alone, and a scan link from it missed hold by 0.3 ps at FF. Each scan
 # input on that net gets a buffer of its own.

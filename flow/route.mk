@@ -26,13 +26,23 @@ CTS_SETTINGS     = PRE_CTS_TCL=$(abspath flow/cts.tcl) \
                    CTS_ARGS='-buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L $(PNR_CTS_OPTIONS)' \
                    SKIP_CTS_REPAIR_TIMING=1 \
                    HOLD_SLACK_MARGIN=10 \
-                   SETUP_SLACK_MARGIN=0
+                   SETUP_SLACK_MARGIN=0 \
+                   $(CTS_LAYOUT_SETTINGS)
+
+# A layout's own tree settings and the scripts that they name, both empty
+# for the releases
+CTS_LAYOUT_SETTINGS ?=
+CTS_LAYOUT_SCRIPTS  ?=
 
 GRT_SETTINGS     = SKIP_INCREMENTAL_REPAIR=1
 
 DRT_SETTINGS     =
 
-FINAL_SETTINGS   = GDS_ALLOW_EMPTY='fake.*'
+FINAL_SETTINGS   = GDS_ALLOW_EMPTY='fake.*' $(FINAL_LAYOUT_SETTINGS)
+
+# A layout's own final-stage settings and scripts, empty for the releases
+FINAL_LAYOUT_SETTINGS ?=
+FINAL_LAYOUT_SCRIPTS  ?=
 
 # ----------------------------------------------------------------------------
 # Results
@@ -57,7 +67,7 @@ route-picture: $(FLOW_ROUTED_PICTURE)
 # Content stamps
 # ----------------------------------------------------------------------------
 $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/detail.hash FORCE
-	$(call update_stamp,flow/cts.tcl flow/post_cts.tcl $(FLOW_SHIFT_SDC),cat $<;,echo "$(CTS_SETTINGS)")
+	$(call update_stamp,flow/cts.tcl flow/post_cts.tcl $(FLOW_SHIFT_SDC) $(CTS_LAYOUT_SCRIPTS),cat $<;,echo "$(CTS_SETTINGS)")
 
 $(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.hash FORCE
 	$(call update_stamp,flow/global_route.tcl,cat $<;,echo "$(GRT_SETTINGS)")
@@ -66,7 +76,7 @@ $(FLOW_STAMPS)/drt.hash: $(FLOW_STAMPS)/grt.hash FORCE
 	$(call update_stamp,,cat $<;,echo "$(DRT_SETTINGS)")
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/drt.hash FORCE
-	$(call update_stamp,flow/final_report.tcl,cat $<;,echo "$(FINAL_SETTINGS)")
+	$(call update_stamp,flow/final_report.tcl $(FINAL_LAYOUT_SCRIPTS),cat $<;,echo "$(FINAL_SETTINGS)")
 
 # ----------------------------------------------------------------------------
 # Stages

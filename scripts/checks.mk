@@ -68,3 +68,21 @@ layout-figures:
 	  > $(LAYOUT_DIR)/layout_figures.log 2>&1; status=$$?; \
 	  grep -E '^(layout_figures|  )' $(LAYOUT_DIR)/layout_figures.log; exit $$status
 	$(MAKE) --no-print-directory vt-share VT_NETLIST=$(LAYOUT_DIR)/cells.txt
+
+# ============================================================================
+# Power breakdown
+# ============================================================================
+
+# The sign-off folder and the netlist must be of the same layout. The script
+# fails where their instances, cells or net activities disagree.
+POWER_DIR      := $(BUILD)/power
+POWER_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)
+POWER_NETLIST  ?= $(FLOW_ROUTED_NETLIST)
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR) && rm -f $(POWER_DIR)/breakdown.txt $(POWER_DIR)/breakdown.csv
+	@python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
+	  --csv $(POWER_DIR)/breakdown.csv > $(POWER_DIR)/breakdown.txt; status=$$?; \
+	  cat $(POWER_DIR)/breakdown.txt; exit $$status
