@@ -63,6 +63,16 @@ foreach cell [get_fanin -to $clock_pins -flat -only_cells] {
   lappend clock_insts $inst
 }
 
+# Cells on the paths from the input pins and to the output pins stay too,
+# so that the RX lane skew and the TX pin spread keep their matched delays.
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -flat -only_cells] \
+                     [get_fanin -to [all_outputs] -flat -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} {
+    dict set clock_cells [$inst getName] 1
+  }
+}
+
 # A cell that loads a clock net stays too, since its pins load the tree.
 foreach clock_inst $clock_insts {
   foreach iterm [$clock_inst getITerms] {

@@ -3,6 +3,9 @@
 # Restitch each scan chain by clock leaf after the tree
 # ============================================================================
 
+# The step runs inside the tree stage's own script and shares its scope, so
+# its names keep clear of those that the script uses after it.
+#
 # Each chain keeps the flops that the first stitching gave it, so the chains
 # stay within one flop of each other. Within a chain the flops that share a
 # clock net (a leaf of the tree or a gate copy) follow each other, so that a
@@ -12,7 +15,7 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Chains as stitched
+# Chains as first stitched
 # ----------------------------------------------------------------------------
 set flops_by_name [dict create]
 foreach inst [$block getInsts] {
@@ -21,8 +24,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-set chains {}
+# The chain file of the first stitching is kept beside the new one, for the
+# checks of the placed layout. A file that this step wrote already is the
+# restitched one of an earlier run of the stage, and leaves the copy alone.
+set placed_file [file rootname $::env(SCAN_CHAINS_FILE)]_placed.txt
 set channel [open $::env(SCAN_CHAINS_FILE)]
+set restitched [regexp -line {^# Restitched by clock net} [read $channel]]
+close $channel
+if {!$restitched} {
+  file copy -force $::env(SCAN_CHAINS_FILE) $placed_file
+}
+
+set chains {}
+set channel [open $placed_file]
 while {[gets $channel line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
@@ -72,8 +86,26 @@ proc flop_domain {inst domains} {
   return [expr {$domain < 0 ? [llength $domains] : $domain}]
 }
 
+# The TCLK divider and the TX launch flops drive the TX pins. A chain leaves
+# their leaf through the divider, whose scan links get buffers of their own
+# after this step, so that no launch flop drives a long scan wire beside its
+# pin and none ends a chain, whose wire runs to the north edge.
+set ::tx_flops [dict create]
+set ::divider_name ""
+foreach cell [get_fanin -to [get_ports tclk] -flat -startpoints_only -only_cells] {
+  set ::divider_name [[sta::sta_to_db_inst $cell] getName]
+  dict set ::tx_flops $::divider_name 1
+}
+foreach cell [get_fanin -to [get_ports {tx_data[*] tx_valid tx_resp}] -flat \
+                -startpoints_only -only_cells] {
+  dict set ::tx_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+if {$::divider_name eq "" || [dict size $::tx_flops] != 19} {
+  utl::error FLW 967 "Expected the divider and 18 TX launch flops, found [dict size $::tx_flops] flops."
+}
+
 proc may_end_chain {inst domains} {
-  if {[regexp {(sync_stage1|reset_stage1)} [$inst getName]]} {
+  if {[regexp {(sync_stage1|reset_stage1)} [$inst getName]] || [dict exists $::tx_flops [$inst getName]]} {
     return 0
   }
   return [expr {[flop_domain $inst $domains] == [llength $domains]}]
@@ -132,8 +164,16 @@ foreach entry $chains {
     set placed [lsort -ascii -index 2 $placed]
     set placed [lsort -integer -index 1 $placed]
     set placed [lsort -integer -index 0 $placed]
+    set divider_flop ""
     foreach item $placed {
-      lappend order [lindex $item 3]
+      if {[lindex $item 2] eq [string map {\\ {}} $::divider_name]} {
+        set divider_flop [lindex $item 3]
+      } else {
+        lappend order [lindex $item 3]
+      }
+    }
+    if {$divider_flop ne ""} {
+      lappend order $divider_flop
     }
   }
 

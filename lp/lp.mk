@@ -64,7 +64,7 @@ LP_MAKE = $(MAKE) --no-print-directory \
           HANDOFF_COMMIT_DIR=handoff/lp \
           $(LP_FLOW_SETTINGS)
 
-LP_TARGETS := synth synth-units place-def place-netlist picture check-place check-floorplan \
+LP_TARGETS := synth synth-units place-def place-netlist picture check-place \
               cts grt route final gds route-def route-netlist route-picture \
               clock-report layout-figures four-state scan-shift scan-shift-routed \
               handoff check-handoff equiv equiv-scan signoff-function \
@@ -78,6 +78,14 @@ LP_MAKE_FLAGS ?=
 
 $(addprefix lp-,$(LP_TARGETS)): lp-%: $(LP_STAMP)
 	+$(LP_MAKE) $(LP_MAKE_FLAGS) $*
+
+# The placed layout holds the chains of the first stitching, whose file the
+# restitching after the tree keeps as scan_chains_placed.txt.
+.PHONY: lp-check-floorplan
+
+lp-check-floorplan: $(LP_STAMP)
+	+$(LP_MAKE) $(LP_MAKE_FLAGS) check-floorplan \
+	  SCAN_CHAINS_FILE=$(abspath $(LP_BUILD)/flow/scan_chains_placed.txt)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
