@@ -66,7 +66,7 @@ LP_MAKE = $(MAKE) --no-print-directory \
 
 LP_TARGETS := synth synth-units place-def place-netlist picture check-place \
               cts grt route final gds route-def route-netlist route-picture \
-              clock-report layout-figures four-state scan-shift scan-shift-routed \
+              clock-report layout-figures four-state scan-shift-routed \
               handoff check-handoff equiv equiv-scan signoff-function \
               signoff-early signoff-full placed-paths
 
@@ -80,12 +80,17 @@ $(addprefix lp-,$(LP_TARGETS)): lp-%: $(LP_STAMP)
 	+$(LP_MAKE) $(LP_MAKE_FLAGS) $*
 
 # The placed layout holds the chains of the first stitching, whose file the
-# restitching after the tree keeps as scan_chains_placed.txt.
-.PHONY: lp-check-floorplan
+# restitching after the tree keeps as scan_chains_placed.txt. The routed
+# netlist's scan shift reads the restitched chains.
+.PHONY: lp-check-floorplan lp-scan-shift
 
 lp-check-floorplan: $(LP_STAMP)
 	+$(LP_MAKE) $(LP_MAKE_FLAGS) check-floorplan \
 	  SCAN_CHAINS_FILE=$(abspath $(LP_BUILD)/flow/scan_chains_placed.txt)
+
+lp-scan-shift: $(LP_STAMP)
+	+$(LP_MAKE) $(LP_MAKE_FLAGS) scan-shift \
+	  SCAN_CHAIN_LIST=$(LP_BUILD)/flow/scan_chains_placed.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -137,13 +137,14 @@ command = "make lp-check-place LP_MAKE_FLAGS='-o build/lp/flow/kirtle_npa_placed
 says = "FAIL: placement is not legal"
 needs = ["build/lp/flow/kirtle_npa_placed.def"]
 
-# Chain 3 skips a flop
+# Chain 3 skips a flop, in the placed netlist with the chains of the first
+# stitching
 [[fault]]
 name = "lp_scan_bypassed_flop"
-build = "python3 tests/faults/scan_bypassed_flop.py build/lp/flow"
+build = "python3 tests/faults/scan_bypassed_flop.py build/lp/flow scan_chains_placed.txt"
 command = "make lp-scan-shift LP_MAKE_FLAGS='-o build/lp/flow/kirtle_npa_placed.v'"
 says = "chain 3: the first known bit left"
-needs = ["build/lp/flow/kirtle_npa_placed.v", "build/lp/flow/scan_chains.txt"]
+needs = ["build/lp/flow/kirtle_npa_placed.v", "build/lp/flow/scan_chains_placed.txt"]
 
 # TX frame state out of reset
 [[fault]]

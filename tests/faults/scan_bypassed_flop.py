@@ -15,7 +15,7 @@ import sys
 
 CHAIN = 3
 LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
-CHAIN_LIST = f"{LAYOUT}/scan_chains.txt"
+CHAIN_LIST = f"{LAYOUT}/{sys.argv[2] if len(sys.argv) > 2 else 'scan_chains.txt'}"
 NETLIST = f"{LAYOUT}/kirtle_npa_placed.v"
 
 # ----------------------------------------------------------------------------
