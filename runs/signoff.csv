@@ -47,3 +47,19 @@ kirtle_npa_eco1,setup_slack_ns,0.023027
 kirtle_npa_eco1,synth_cells,37751
 kirtle_npa_eco1,timed_endpoints,42087
 kirtle_npa_eco1,wire_length_um,263458
+kirtle_npa_lp,bench_solve_cycles,3782
+kirtle_npa_lp,bench_vector_shortfall,0
+kirtle_npa_lp,cell_area_um2,6352.14
+kirtle_npa_lp,core_area_um2,15376.8
+kirtle_npa_lp,die_area_um2,16476
+kirtle_npa_lp,excepted_endpoints,222
+kirtle_npa_lp,exceptions,13
+kirtle_npa_lp,hold_slack_ns,0.008386
+kirtle_npa_lp,max_delays_ns,0.909
+kirtle_npa_lp,multicycles,1
+kirtle_npa_lp,period_ns,0.909
+kirtle_npa_lp,power_mw,85.3583
+kirtle_npa_lp,setup_slack_ns,0.019488
+kirtle_npa_lp,synth_cells,35750
+kirtle_npa_lp,timed_endpoints,42153
+kirtle_npa_lp,wire_length_um,259189
