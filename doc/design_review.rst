@@ -30,6 +30,10 @@ plan and its locked limits (section 7). Its fixes are part of Kirtle-NPA
 Specification, section 11, and its tests belong to the grade's sign-off and
 run records.
 
+The power recovery at 1.1 GHz, which makes release 1.3, was reviewed from
+its plan (section 8). Its fixes are part of Kirtle-NPA Specification,
+section 12, and its tests belong to the build's sign-off and run records.
+
 2. First review
 ===============
 
@@ -315,3 +319,59 @@ Specification, section 11.5. The review did not count the paths of
 release 1.0 between +23.0 ps and +73.7 ps, because no timing report was at
 hand, and did not look at hold at FF with a larger SLVT share. The placed
 timing of G1 and the sign-off's hold check at FF cover them.
+
+8. Power recovery review
+========================
+
+The plan's section on power recovery at 1.1 GHz was reviewed with the
+requirements and the released block, through ordinary operation, limits,
+mode changes and budgets. Each finding was checked against the RTL, the
+locked testbench and the flow scripts. The arithmetic of the target, the
+standard cells' power as the total less the macro group, the register
+bank's gate with ``HOLD``, the gate wrapper's reset term, the TX pin spread
+under a uniform gate delay, the load conditions of the coefficient store
+and the RX read side, the die goal and the room in the ``aclk`` insertion
+for one more gate level were found sound. The following table lists the
+findings. Their fixes are part of Kirtle-NPA Specification, section 12.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| P1  | high   | The accumulator's ``read_q``,           | A gate's enable covers every cycle in    | the testbench of release 1.1, unchanged     |
+|     |        | ``base_q``, ``sum_q`` and histories,    | which its registers could take a new     | (``workload``, ``skips`` and ``taps`` among |
+|     |        | the product array, ``product_q`` and    | value, and the gated groups are listed   | the twelve runs) on the build's RTL and     |
+|     |        | the correlators load on every edge. An  | with each term's reason. The data-path   | netlists, and one planted fault for each    |
+|     |        | enable on the vector valid misses the   | registers that load in every sample      | term of a new enable (13, the bank's        |
+|     |        | solver's steal reads, and one on the    | cycle stay ungated, since a gate would   | history and window terms of the steal       |
+|     |        | sample valid misses the tap clear and   | stay open through the sample phase.      | reads and the counters' clear term among    |
+|     |        | the close restart.                      |                                          | them), each caught by the testbench         |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| P2  | medium | Power over the whole run credits gating | Power is judged over the sample phase,   | ``make lp-power-base`` and                  |
+|     |        | with the idle tail of 2,000 words.      | from the first sample word to the last,  | ``make lp-power-spans``: the sign-off's     |
+|     |        |                                         | on both layouts, and the whole run is    | power of release 1.1's layout and of the    |
+|     |        |                                         | reported beside it.                      | build's over the window and the whole run   |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| P3  | medium | The testbench models only               | Every gate copy stays                    | count of gate masters in the routed netlist |
+|     |        | ``ICGx4_ASAP7_75t_L`` for netlist runs. | ``ICGx4_ASAP7_75t_L``; power recovery    | (168, all ``ICGx4_ASAP7_75t_L``), the       |
+|     |        | A copy shrunk to ``ICGx1`` or moved to  | leaves the gates alone.                  | sign-off's gate simulation of the final     |
+|     |        | SLVT leaves the routed netlist without  |                                          | netlist, and the scan shift of the routed   |
+|     |        | a model.                                |                                          | netlist through all eight chains            |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| P4  | medium | A planted release fault in a file that  | The stitching fault of D3 is rebased to  | the build's sign-off configuration: every   |
+|     |        | the build also changes fails to apply   | break the end rule of both stitchings.   | planted fault caught in its release run     |
+|     |        | or is masked, as R2 would be behind a   | The TX launch flops stay ungated, so the |                                             |
+|     |        | TX launch gate.                         | R2 fault applies as it is.               |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| P5  | medium | Chains stitched after global placement  | The chains are stitched again after the  | hold at FF in ``func`` and ``shift`` in the |
+|     |        | cross from ungated flops into gated     | tree, by clock net within each chain,    | sign-off, hold buffer count against release |
+|     |        | ones, whose gate delay eats the hold    | with the same flops in each chain and    | 1.1's (``make lp-hold-buffers``), the scan  |
+|     |        | margin and adds hold buffers.           | the scan description rebuilt.            | shift of the routed netlist and the         |
+|     |        |                                         |                                          | sign-off's crossings check of the chain     |
+|     |        |                                         |                                          | ends                                        |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+The review did not check the breakdown itself, the split of hold buffers
+between scan and functional paths, gate-enable timing at SS, or the SLVT
+share, drop and hold after resizing. The build's breakdown (Kirtle-NPA
+Specification, section 12.2), ``make lp-hold-buffers`` and the sign-off's
+timing, drop and layout figures cover them.

@@ -365,3 +365,40 @@ patterns are made from the grade's scan description. The reset of section 6
 and the registers and function of release 1.1 are unchanged. The equalizer
 and the detector run at the grade's clock and keep the rules of sections 3
 and 4.
+
+14. Low-power build
+===================
+
+Release 1.3 is a lower-power build of release 1.1 at 909 ps and replaces it
+for new builds (Kirtle-NPA Specification, section 12). Its function, every
+latency in cycles, the clocks, the budgets at the pins and the ``rst_n``
+bound are those of release 1.1, so a chip top keeps its constraints and
+exchanges only the views. ``make lp-handoff`` writes them into
+``build/lp/handoff/`` from the build's routed layout. The views that differ
+from release 1.1 are listed in the following table. All of them but the
+layout, netlist and parasitics are committed in ``handoff/lp/``.
+
+==================================  ============================================
+File                                Change for a chip top
+==================================  ============================================
+``kirtle_npa_slow.lib``,            Timing models of the build's layout at SS,
+``kirtle_npa_typical.lib``,         TT and FF, with its own clock latencies.
+``kirtle_npa_fast.lib``
+``kirtle_npa_func.sdc``,            Mode constraints of the build's routed
+``kirtle_npa_shift.sdc``            block.
+``kirtle_npa_context.sdc``          Constraints of the instance, written from
+                                    the build's layout.
+``kirtle_npa_scan.txt``             Scan chains of the build's layout, ordered
+                                    by clock leaf within each chain.
+``kirtle_npa.gds``, ``.v``,         The build's layout, netlist and parasitics.
+``.spef``
+==================================  ============================================
+
+The outline, the LEF abstract, the pins and their order are those of
+release 1.0, and ``kirtle_npa.lef`` and ``kirtle_npa_pins.txt`` in
+``handoff/`` serve this build too. The boundary timing of section 5.2 runs
+at 909 ps with the 9 ps tolerance. The eight chains keep their ports, their
+lengths within one flop and the shift rate of section 7. Their flop order is
+new, so scan patterns are made from the build's scan description. The block
+draws less at the same workload (Kirtle-NPA Specification, section 12.7),
+and its drop stays within the block's share of section 8.

@@ -7,7 +7,7 @@
 Kirtle-NPA Specification
 ==============================
 
-:Revision: 1.2
+:Revision: 1.3
 
 The revisions of this specification are as follows.
 
@@ -19,6 +19,8 @@ The revisions of this specification are as follows.
 | 1.1      | ECO 1, hold of the target adaptation (section 10)    |
 +----------+------------------------------------------------------+
 | 1.2      | 1.2 GHz speed grade, release 1.2 (section 11)        |
++----------+------------------------------------------------------+
+| 1.3      | power recovery at 1.1 GHz, release 1.3 (section 12)  |
 +----------+------------------------------------------------------+
 
 1. Design
@@ -38,7 +40,8 @@ about 50,000 cells planned (37,132 logic cells synthesized) and nine SRAM
 macros. Ports, packets, registers and TX frames
 are given in Kirtle-NPA Interface. The solver's formats and schedule are given
 in Kirtle-NPA Solver. Release 1.2 is a speed grade of the same block at
-1.2 GHz (833 ps), and its figures are given in section 11.
+1.2 GHz (833 ps), and its figures are given in section 11. Release 1.3 is a
+lower-power build of release 1.1, given in section 12.
 
 The units and their clocks are listed in the following table.
 
@@ -265,8 +268,10 @@ The divider flop near the east edge toggles every ``aclk`` cycle and drives the
 and load only on the edge on which ``tclk`` falls, so data and ``tclk`` each
 leave through one flop and one pin buffer. The data changes about 909 ps after
 the ``tclk`` rising edge at the pins. The detector's window is 500 ps to
-1,818 - 700 = 1,118 ps after that edge, less 54.5 ps of setup uncertainty,
-which leaves about 120 ps of setup margin and 400 ps of hold margin.
+1,818 - 700 = 1,118 ps after that edge. The setup margin is
+1,118 - 909 - 54.5 = 154.5 ps after the setup uncertainty, and about 138 ps
+after the difference between the latest data pin and ``tclk`` at the pins
+(about 16 ps in release 1.0's slow model). The hold margin is about 400 ps.
 
 Because the launch flops could in timing change on every ``aclk`` edge, the
 constraints carry a one-cycle hold multicycle from them to the TX ports. Every
@@ -824,3 +829,301 @@ The results are given in the following table.
 | Sign-off, ``func`` and         | SIGNOFF PASS     | SIGNOFF PASS   | SIGNOFF PASS           |
 | ``shift``, SS, TT and FF       |                  |                |                        |
 +--------------------------------+------------------+----------------+------------------------+
+
+12. Power recovery at 1.1 GHz
+=============================
+
+Release 1.3 is a lower-power build of release 1.1 for drives whose power
+budget is tight, and it replaces release 1.1 for new builds. It is a drop-in
+for releases 1.0 and 1.1, with the same outline, pins, pin order and LEF
+abstract, the same function, ``HOLD`` included, and the same cycle at every
+port and in every register read-back. Every target of section 8 keeps its
+value at 909 ps. The testbench, the constraints and every mode, clock and
+port name are those of release 1.1.
+
+The build is made from the patched sources of release 1.1 and a patch of its
+own, applied to a copy after the patches of ECO 1, so the sources of
+releases 1.0 and 1.1 stay as they are. It keeps release 1.0's floorplan
+(outline, macro places and orientations, pins, fences, power grid and spare
+grid) and has its own layout settings and sign-off configuration under the
+release's locked limits.
+
+12.1 Workload and window
+------------------------
+
+The power check runs the bench's ``workload`` run on the final netlist, with
+extracted parasitics, at TT and 909 ps. The run is made up as follows.
+
++--------------------------+---------------+--------------------------------------------+
+| Part                     | ``aclk``      | Content                                    |
+|                          | cycles        |                                            |
++==========================+===============+============================================+
+| Reset                    | 16            | ``rst_n`` low                              |
++--------------------------+---------------+--------------------------------------------+
+| RX words                 | 12,604        | 12,488 sample words, the rest packets,     |
+|                          |               | markers and single idle words              |
++--------------------------+---------------+--------------------------------------------+
+| Tail                     | 2,000         | idle words, the third solve still running  |
++--------------------------+---------------+--------------------------------------------+
+
+The drive's operating point is the sample phase, so power is judged over a
+window from the first sample word (RX word 49) at the pins to the end of the
+last (RX word 12,603). At seed 1 the reset is released at the 16th falling
+``aclk`` edge (14.544 ns), and each lane drives word i half a period after
+its (i+1)-th RCLK edge after that. Lane C's first edge is at 15.110 ns and
+lane 0's 0.171 ns later, so the window runs from 60.1 ns to 11,472.8 ns
+(11,412.7 ns) of the run's 13,296.4 ns. The whole run is given beside it.
+
+12.2 Breakdown of release 1.1
+-----------------------------
+
+The following table gives the sign-off's power groups of release 1.1's
+layout over both spans (runs lp_base_window and lp_base_run). The standard
+cells' power is the total less the macro group, whose figures rest on the
+macros' typical-only views and the added macro power of section 8.
+
++-------------------------------+---------------+---------------+
+| Group                         | Sample phase  | Whole run     |
++===============================+===============+===============+
+| Internal                      | 65.81 mW      | 65.36 mW      |
++-------------------------------+---------------+---------------+
+| Switching                     | 8.82 mW       | 8.23 mW       |
++-------------------------------+---------------+---------------+
+| Leakage                       | 1.214 mW      | 1.214 mW      |
++-------------------------------+---------------+---------------+
+| Clock                         | 4.83 mW       | 4.87 mW       |
++-------------------------------+---------------+---------------+
+| Sequential                    | 12.60 mW      | 12.27 mW      |
++-------------------------------+---------------+---------------+
+| Combinational                 | 6.91 mW       | 6.14 mW       |
++-------------------------------+---------------+---------------+
+| Macros                        | 64.52 mW      | 64.51 mW      |
++-------------------------------+---------------+---------------+
+| Total                         | 88.85 mW      | 87.80 mW      |
++-------------------------------+---------------+---------------+
+| Standard cells                | 24.33 mW      | 23.29 mW      |
++-------------------------------+---------------+---------------+
+
+By cell class over the sample phase the registers take 12.59 mW, the clock
+buffers and gates 4.81 mW, the logic 6.35 mW and the 2,068 hold buffers
+0.57 mW. The registers are the largest share, and most of them are on
+ungated ``aclk`` leaves. The register activity of each group is the share of
+the cycles in which its registers load a new value while their clock runs.
+The groups of the following table hold their value nearly always while
+their clock runs, and they are the gated groups of section 12.4.
+
++------------------------------------------+-----------+-------------+------------+-----------+
+| Register group                           | Registers | Clock runs  | Loads new  | Power     |
+|                                          |           |             | value      |           |
++==========================================+===========+=============+============+===========+
+| Solver bank                              | 1,344     | 63%         | 0.5%       | 1.12 mW   |
++------------------------------------------+-----------+-------------+------------+-----------+
+| Hit counters                             | 512       | 100%        | 0.4%       | 0.69 mW   |
++------------------------------------------+-----------+-------------+------------+-----------+
+| Taps                                     | 120       | 100%        | 0.0%       | 0.16 mW   |
++------------------------------------------+-----------+-------------+------------+-----------+
+| Response queue entries                   | 116       | 100%        | 0.0%       | 0.15 mW   |
++------------------------------------------+-----------+-------------+------------+-----------+
+| Event counters                           | 96        | 100%        | 0.0%       | 0.13 mW   |
++------------------------------------------+-----------+-------------+------------+-----------+
+| Coefficient read register                | 64        | 100%        | 0.8%       | 0.09 mW   |
++------------------------------------------+-----------+-------------+------------+-----------+
+| First-hit masks and overflow flags       | 64        | 100%        | 0.0%       | 0.09 mW   |
++------------------------------------------+-----------+-------------+------------+-----------+
+
+The accumulator's entry registers (``read_q``, ``base_q``, ``sum_q`` and the
+two history registers, 2,520 flops and 4.9 mW), the product array and the
+target adaptation's ``product_q`` and correlators load in every sample
+cycle, because a vector and a sample word come in each one. A gate on them
+would stay open through the sample phase, so they are left as they are. The
+RX FIFO storage (592 flops, 0.85 mW, each entry written in one cycle of
+eight) is the largest group left. Its gates would stand in the three RCLK
+domains and move the mean clock arrival of each lane's flops away from the
+capture flops that the RX budgets count from, and the target was met
+without them.
+
+12.3 Target
+-----------
+
+The standard cells' power at TT over the sample phase must be 10% or more
+below release 1.1's (at most 21.90 mW), with the leakage group no higher
+(1.214 mW) and the cell area no larger (6,576.4 um2). A saving that shows
+only in the whole run or the tail does not count, and neither does a change
+of the macros' own figures. The worst setup slack at SS in ``func`` must be
++10 ps or more, because the paths through the macros rest on estimated
+views, and hold at FF must be 0 ps or more in both modes.
+
+12.4 Gated register groups
+--------------------------
+
+Each new gate is an instance of the gate wrapper of section 6, whose
+enable is ORed with the ``aclk`` domain's reset and whose test enable is
+``scan_en``. Each enable covers every cycle in which the registers behind it
+could take a new value in release 1.1, so outside the reset a register holds
+in the same cycles as before and every select reads the value that it read
+in release 1.1. The
+``HOLD`` flop, the TX launch flops and the divider stay on ungated leaves,
+and the macros' clock pins on their own leaves. The gates are listed in the
+following table.
+
++-------------------------+-------+-----------------------------------+------------------------------------------+
+| Group                   | Gates | Enable                            | Reason for each term                     |
++=========================+=======+===================================+==========================================+
+| Solver bank word        | 56    | solver gate enable AND (count     | Each term is one writer of the word: the |
+| (24 flops)              |       | load OR window-row latch OR       | hit count at the window read, the window |
+|                         |       | history-row latch OR              | and history rows of the steal reads, the |
+|                         |       | multiply-add result to this word  | multiply-add and the seed results. The   |
+|                         |       | OR seed result)                   | solver gate enable stays, because the    |
+|                         |       |                                   | bank ran on the solver's gated clock.    |
++-------------------------+-------+-----------------------------------+------------------------------------------+
+| Hit counter             | 32    | close of the window whose region  | The close clears the new accumulating    |
+| (16 flops)              |       | it is not, OR a C3 hit on its     | region. The hit adds one.                |
+|                         |       | condition and region              |                                          |
++-------------------------+-------+-----------------------------------+------------------------------------------+
+| First-hit mask          | 2     | close clearing its region, OR a   | The close clears the mask. A hit on a    |
+| (16 flops)              |       | C1 first hit in its region        | set bit writes the value that it holds.  |
++-------------------------+-------+-----------------------------------+------------------------------------------+
+| Overflow flags          | 2     | close clearing its region, OR a   | The close clears the flags. The overflow |
+| (16 flops)              |       | C4 overflow in its region         | sets one.                                |
++-------------------------+-------+-----------------------------------+------------------------------------------+
+| Taps (120 flops)        | 1     | any ``TAP`` write, OR the close   | The write loads one tap at once. The     |
+|                         |       | update (``win_close`` and not     | update loads the taps that no late write |
+|                         |       | ``HOLD``)                         | cancelled. Each tap keeps its own load   |
+|                         |       |                                   | condition under the gate.                |
++-------------------------+-------+-----------------------------------+------------------------------------------+
+| Coefficient read        | 1     | the cycle after a macro read      | The register takes the read data then.   |
+| register (64 flops)     |       |                                   |                                          |
++-------------------------+-------+-----------------------------------+------------------------------------------+
+| Event counter           | 6     | its event                         | The counter adds the event.              |
+| (16 flops)              |       |                                   |                                          |
++-------------------------+-------+-----------------------------------+------------------------------------------+
+| Response queue entry    | 4     | a push into the entry, OR the     | The push loads address and data. The     |
+| (29 flops)              |       | fill of a coefficient read        | fill loads the coefficient word.         |
++-------------------------+-------+-----------------------------------+------------------------------------------+
+
+Each gated word, counter or entry is a register of its own inside its gate's
+block, because registers on separate clocks cannot share one array. Where a
+gate opens only for its registers' loads and for the reset, the registers
+need no hold path: a bank word takes the multiply-add result, a hit counter
+clears, a queue entry takes the fill, and the coefficient read register
+takes the read data, in a cycle in which no other load applies. Only the
+reset opens such a gate without a load, and the registers without a reset
+(bank words, read register) may then take any value, as after power-up. The
+sign-off's gate simulation runs every bench run from random and all-one
+register values and passes, so no run reads such a value before the
+register's next load. This removed about 2,000 cells from synthesis.
+
+The layout copies each gate for local groups of at most 24 flops, as in
+release 1.0, and every copy is ``ICGx4_ASAP7_75t_L`` (168 copies), the gate
+that the testbench models for netlist runs.
+
+12.5 Clock tree, scan chains and hold
+-------------------------------------
+
+With the new gate copies the tree builder aimed its leaves at a 33 ps slew
+and put a buffer behind most copies, 495 tree buffers against release 1.1's
+256. Its leaves aim at 50 ps instead, about release 1.1's 54 ps, so that a
+copy drives its flops alone (259 buffers in that layout, 375 in the layout
+of section 12.7). The clock pin slew limit is 60 ps at TT.
+
+The chains are stitched by location after global placement and stitched
+again once the tree stands. Each chain keeps its flops, so the chains stay
+within one flop of each other, and its flops are ordered by clock net (a
+leaf or a gate copy), each domain kept together, the RCLK lanes first. A
+link then crosses between two clock nets only once for each net, 527 links
+against 3,156 before in the build's layout. The TX launch flops and the divider never end a chain,
+and a chain leaves their leaf through the divider, whose scan links are
+buffered. The scan description follows the new chains. Hold repair then
+needs 1,497 buffers against release 1.1's 2,068, and 107 of them on scan
+paths against 628. Most of the rest sit on the macro inputs, whose count
+moves with the placement (756 to 1,227 in the build's layouts).
+
+12.6 Threshold voltage after routing
+------------------------------------
+
+After routing, logic cells whose paths keep 40 ps of setup slack at SS move
+one threshold voltage slower (SLVT to LVT, LVT to RVT). The footprint and
+pins stay, so no wire changes. Cells of the clock network, on the paths from
+the input pins and to the output pins, the gates, flops, ties and spares
+stay as they are. Swaps are taken back on every path that falls below
+12 ps by the flow's timing, which read about 7 ps below the sign-off's in
+release 1.0. Only data delays grow, so hold can only improve.
+
+12.7 Results
+------------
+
+The results of the build's layout (commit b7986a6) are compared with those
+of release 1.1 in the following table. The sign-off figures come from run
+lp_full3 and the release run rel14, the clock and layout figures from the
+project's own checks of the same layout. Figures of paths through the
+macros, and the macros' power and drop, rest on the macros' typical-only
+views and are estimates.
+
++--------------------------------+----------------+----------------+------------------------+
+| Figure                         | Target         | Release 1.1    | Release 1.3            |
++================================+================+================+========================+
+| Standard cells' power, sample  | 21.90 mW       | 24.33 mW       | 20.80 mW (-14.5%)      |
+| phase, TT                      | or less        |                |                        |
++--------------------------------+----------------+----------------+------------------------+
+| Standard cells' power, whole   | none           | 23.29 mW       | 19.69 mW (-15.4%)      |
+| run, TT                        |                |                |                        |
++--------------------------------+----------------+----------------+------------------------+
+| Total power, sample phase,     | none           | 88.85 mW       | 85.36 mW               |
+| macros included (estimate)     |                |                |                        |
++--------------------------------+----------------+----------------+------------------------+
+| Leakage group, sample phase    | 1.214 mW       | 1.214 mW       | 1.213 mW               |
+|                                | or less        |                |                        |
++--------------------------------+----------------+----------------+------------------------+
+| Cell area (layout figures)     | 6,576.4 um2    | 6,576.4 um2    | 6,369.6 um2            |
+|                                | or less        |                |                        |
++--------------------------------+----------------+----------------+------------------------+
+| Setup slack, SS, ``func``      | +10 ps         | +23.0 ps       | +19.5 ps               |
++--------------------------------+----------------+----------------+------------------------+
+| Hold slack, FF, both modes     | 0 ps           | +7.7 ps        | +8.4 ps                |
++--------------------------------+----------------+----------------+------------------------+
+| ACLK insertion, skew           | 350 ps, 80 ps  | 205.9, 30.9 ps | 213.2, 40.7 ps         |
++--------------------------------+----------------+----------------+------------------------+
+| TCLK insertion                 | 420 ps         | 331.0 ps       | 362.7 ps               |
++--------------------------------+----------------+----------------+------------------------+
+| RCLK insertion, worst lane     | 200 ps         | 127.2 ps       | 141.3 ps               |
++--------------------------------+----------------+----------------+------------------------+
+| RX lane skew, worst lane       | 35 ps          | 18.2 ps        | 16.8 ps                |
++--------------------------------+----------------+----------------+------------------------+
+| RX skew over all lanes         | 60 ps          | 24.4 ps        | 49.1 ps                |
++--------------------------------+----------------+----------------+------------------------+
+| TX pin spread                  | 50 ps          | 26.5 ps        | 19.3 ps                |
++--------------------------------+----------------+----------------+------------------------+
+| SLVT share                     | 35%            | 6.1%           | 6.2%                   |
++--------------------------------+----------------+----------------+------------------------+
+| Static drop, VDD and VSS       | 2.5%           | 1.52%, 1.62%   | 1.52%, 1.62%           |
++--------------------------------+----------------+----------------+------------------------+
+| Hold buffers, on scan paths    | none           | 2,068, 628     | 1,497, 107             |
++--------------------------------+----------------+----------------+------------------------+
+| Clock tree buffers, gate       | none           | 269, 146       | 375, 168               |
+| copies                         |                |                |                        |
++--------------------------------+----------------+----------------+------------------------+
+| Die area                       | 16,400 to      | 16,476 um2     | 16,476 um2             |
+|                                | 16,550 um2     |                |                        |
++--------------------------------+----------------+----------------+------------------------+
+| Hand-off model against the     | 9 ps           | within 5.8 ps  | within 8.3 ps          |
+| routed block                   |                |                |                        |
++--------------------------------+----------------+----------------+------------------------+
+
+Release 1.1's drop was measured over the whole run and the build's over the
+sample phase. Both are set by the macros' added power, which is the same.
+
+12.8 Verification and sign-off
+------------------------------
+
+The build is verified with the testbench of release 1.1, unchanged, on its
+RTL and on its synthesized and final netlists, in its own sign-off
+configuration (level ``kirtle_npa_lp``) under the release's locked limits,
+with power measured over the sample phase. Release 1.0's layout, clock and
+own-check faults are planted in the build, the stitching fault of review row
+D3 rebased onto both stitchings, and each term of each new gate's enable has
+a fault that drops it (13 in all), which the testbench must catch. The
+equivalence checker proves the build's synthesized and placed netlists
+against its RTL. ``make signoff`` builds and signs off release 1.0, ECO 1,
+the grade and the build, each as a release run, with the own checks of all
+four layouts. Kirtle-NPA Design Review Record, section 8, names the test of
+each finding of the plan's review.

@@ -173,8 +173,10 @@ being written). Its figures are in ``runs/signoff.csv``.
              setup_slack_ns=0.026736 hold_slack_ns=0.007447
     SIGNOFF PASS kirtle_npa_1200: 29 passed; not applicable: lock, frozen, antenna, levels, record
 
-The power of the workload at TT is 95.8 mW against release 1.0's 87.8 mW,
-which is release 1.0's scaled by 909/833. The static drop is 1.66% on VDD
+The power of the workload at TT is 95.85 mW against release 1.0's 87.8 mW.
+The sign-off report of g1200_full2 gives 71.50 mW internal, 8.90 mW
+switching and 1.23 mW leakage, or by group 5.25 mW clock, 13.30 mW
+sequential, 6.98 mW combinational and 70.32 mW macros. The static drop is 1.66% on VDD
 and 1.77% on VSS against 1.52% and 1.62%. Both rest on the macros'
 typical-only views and the scaled macro power of the grade's limits, so
 they are estimates.
