@@ -195,14 +195,19 @@ while {[setup_wns] < $target && $round < 20} {
 set wns_after  [setup_wns]
 set hold_after [hold_wns]
 # A path that keeps no swapped cell can still move by a picosecond through
-# the pins of its neighbours, which the floor allows.
-if {$wns_after < $target - 1.0} {
-  utl::error FLW 973 [format "Power recovery left setup WNS at %.1f ps, below %.1f ps." \
-                        $wns_after $recovery_floor]
-}
-if {$hold_after < $::env(POWER_RECOVERY_HOLD_FLOOR) && $hold_after < $hold_before} {
-  utl::error FLW 974 [format "Power recovery moved hold WNS from %.1f ps to %.1f ps." \
-                        $hold_before $hold_after]
+# the pins of its neighbours, which the floor allows. A layout that misses
+# the floor or loses hold keeps none of the swaps, so the step never leaves
+# timing worse than it found it.
+if {$wns_after < $target - 1.0 ||
+    ($hold_after < $::env(POWER_RECOVERY_HOLD_FLOOR) && $hold_after < $hold_before)} {
+  utl::warn FLW 973 [format "Power recovery left setup WNS at %.1f ps and hold WNS at %.1f ps; all %d swaps taken back." \
+                       $wns_after $hold_after [dict size $original]]
+  dict for {inst_name master} $original {
+    [$block findInst $inst_name] swapMaster $master
+  }
+  set original [dict create]
+  set wns_after  [setup_wns]
+  set hold_after [hold_wns]
 }
 utl::info FLW 975 [format "Power recovery: %d cells kept slower, setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps." \
                      [dict size $original] $wns_before $wns_after $hold_before $hold_after]
