@@ -1054,7 +1054,7 @@ release 1.0. Only data delays grow, so hold can only improve.
 
 The results of the build's layout (commit b7986a6) are compared with those
 of release 1.1 in the following table. The sign-off figures come from run
-lp_full3 and the release run rel14, the clock and layout figures from the
+lp_full3, the clock and layout figures from the
 project's own checks of the same layout. Figures of paths through the
 macros, and the macros' power and drop, rest on the macros' typical-only
 views and are estimates.

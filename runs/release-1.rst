@@ -124,3 +124,58 @@ ECO 1 SIGNOFF PASS (31 passed, 7 of 7 faults, record 18 of 18) and the
 grade SIGNOFF PASS (30 passed, 17 of 17 faults, record 18 of 18), with the
 own checks of all three layouts.
 
+
+5. Release 1.3
+==============
+
+``make signoff`` now runs the low-power build as a third lane beside
+release 1.0 with ECO 1 and the grade. Run rel14, from a clean clone of
+commit 106fa4c placed beside the project's checkout, so that the lock check
+applied, took 96 minutes. Release 1.0 (SIGNOFF PASS, 31 passed, 31 of 31
+faults, record 18 of 18), ECO 1 (SIGNOFF PASS, 32 passed, 7 of 7, 18 of 18)
+and the grade (SIGNOFF PASS, 31 passed, 17 of 17, 18 of 18) passed, with
+every own check of their layouts (27 and 14 steps). Their routed DEFs and
+netlists were byte-identical to the earlier builds' (release 1.0 md5
+719ce8e0, ECO 1 f142ee2a, grade f7bc991a), and so was the low-power
+build's (40841ed1, as in lp_full3).
+
+The low-power build's release run failed one planted fault, and only that::
+
+    ERROR faults       24 of 25 items passed, 607 s
+            error lp_d3_chain_ends_on_lane: the fault's build failed, which is no catch (...): [ERROR FLW-0973] Power recovery left setup WNS at 8.1 ps, below 12.0 ps.
+    SIGNOFF FAIL kirtle_npa_lp (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The D3 fault rebuilds the layout with damaged chains, and in that layout
+the power recovery could not hold its floor and stopped the flow, so the
+fault's build failed before its crossings check could catch it. Commit
+8c6992a makes the step take back all of its swaps in that case, with a
+warning; the build's own layout reaches the floor and rebuilds
+byte-identical. Every other check of that run and all 15 other steps of
+the lane passed.
+
+Run rel15, from a clean clone of 8c6992a beside the checkout, ran the
+low-power lane again (its 16 steps after ``make eco-src lp-src``, 37
+minutes for the release run), and the routed DEF was again 40841ed1. Every
+check of the build's release run passed but the faults check, which ran out
+of disk while it copied the project for a fault, beside the other clean
+clones and CI builds on the machine::
+
+    error lp_entry_fill_term: the project could not be copied: [Errno 28] No space left on device: ...
+    SIGNOFF FAIL kirtle_npa_lp (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The other 15 steps of the lane passed. The old build folders were removed,
+and the faults were run alone in the same clone (run rel15_faults, without
+``--release``, which a run of some checks cannot take, so the three
+release-only faults were not planted): 22 of 22 caught (SIGNOFF PARTIAL, faults only). The D3 fault was then
+planted by hand in a clean clone of 8c6992a. Its layout was built, with the
+power recovery taking back all its swaps::
+
+    [WARNING FLW-0973] Power recovery left setup WNS at 8.1 ps and hold WNS at 3.4 ps; all 1688 swaps taken back.
+
+and the sign-off's crossings check failed on it, as the fault expects::
+
+    FAIL  crossings    7 of 8 items passed, 42 s
+            fail qualified/u_rx_frontend.u_lane_0.storage: scan_out[0] takes u_rx_frontend.u_lane_0.storage with no select, ...
+
+A release run of the build that ends in SIGNOFF PASS has not been made
+yet; the session ended before another 37-minute run could land.

@@ -60,14 +60,38 @@ that the stage did not give the figure.
 |                |         | 1.0, ECO 1|                 |        |        |        |          |     |           |
 |                |         | and grade |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
-
+| lp-a1, lp-t,   | -       | low-power | 44,375 to       | -      | -      | -      | 0        | 0   | -         |
+| lp-ts, lp-r    |         | GDS,      | 44,629          |        |        |        |          |     |           |
+|                |         | power     |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| lp_full2       | 2ba5b40 | low-power | 44,622          | +19.2  | 0      | +7.6   | 0        | 0   | 6,545     |
+|                |         | sign-off  | (420 spares)    |        |        |        |          |     |           |
+|                |         | (failed)  |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| lp-g,          | b7986a6 | low-power | 42,802          | +19.5  | 0      | +8.4   | 0        | 0   | 6,352     |
+| lp_full3       |         | GDS,      | (420 spares)    |        |        |        |          |     |           |
+|                |         | sign-off  |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel14, rel15   | 106fa4c,| release   | 42,802          | +19.5  | 0      | +8.4   | 0        | 0   | 6,352     |
+|                | 8c6992a | sign-off, | (low-power)     |        |        |        |          |     |           |
+|                |         | 1.0, ECO  |                 |        |        |        |          |     |           |
+|                |         | 1, grade; |                 |        |        |        |          |     |           |
+|                |         | low-power |                 |        |        |        |          |     |           |
+|                |         | (failed)  |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 2. Records
 ==========
 
 The records of the runs are the following files in this folder:
 ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``route-2.rst``,
-``route-3.rst``, ``release-1.rst``, ``eco-1.rst`` and ``grade-1.rst``
-(the 1.2 GHz grade). The grade's rows are timed at 833 ps. Run grade-1
+``route-3.rst``, ``release-1.rst``, ``eco-1.rst``, ``grade-1.rst``
+(the 1.2 GHz grade) and ``power-1.rst`` (the low-power build). The
+low-power build's runs lp-a1 to lp-r were made from uncommitted states of
+the build on the way to 70edfcc and judged by their power over the sample
+phase (``power-1.rst``, section 2); lp_full2 failed its RTL and faults
+checks and lp_full3 passed. rel14 passed release 1.0, ECO 1 and the grade
+and failed the low-power build's D3 fault; rel15 ran the low-power lane
+again at 8c6992a and ran out of disk in its faults check. The grade's rows are timed at 833 ps. Run grade-1
 was judged by the timing checks alone (its LEF differed from release 1.0's),
 and g1200_full2 ran in a clean clone of 945b458, whose layout is
 byte-identical to grade-2's. rel12 failed the grade's faults check through

@@ -1,0 +1,198 @@
+.. ============================================================================
+.. power-1.rst
+.. Power recovery at 1.1 GHz, release 1.3
+.. ============================================================================
+
+==========================================
+Run Record: Power Recovery at 1.1 GHz
+==========================================
+
+1. Breakdown of release 1.1
+===========================
+
+Release 1.1's layout (the routed layout of ECO 1, DEF md5 f142ee2a) was
+measured by the sign-off's power check over the sample phase of the
+workload run (run lp_base_window, the window of ``signoff/kirtle_npa_lp.toml``,
+60.1 ns to 11,472.8 ns) and over the whole run (run lp_base_run, ECO 1's
+configuration, which has no window). ``make lp-power-base`` repeats both and
+writes the breakdown by unit, cell class and register group
+(``scripts/power_breakdown.py``) to ``build/power/lp_base_window`` and
+``build/power/lp_base_run``. Lines from the sample phase::
+
+    standard cells (total less macro)  24.331
+    total                                     4.814     12.594         0.571   0.002  51.518  6.351  75.849
+    u_solver.bank                            1344          0.630       0.005  1.124
+    u_cov_accum.g_entry.u_entry.read_q        504          1.000       0.258  1.077
+    u_cov_accum.u_control.hits                512          1.000       0.004  0.687
+    u_rx_frontend.u_lane_0.storage            256          1.000       0.063  0.368
+
+The columns of the class table are clock buffers and gates, registers, hold
+buffers, spares, macros and logic. The registers take 12.59 of the
+24.33 mW of standard cells, and 5,600 of the 8,045 registers sit on ungated
+leaves. Gating pays where the registers hold their value for long runs of
+the sample phase: the solver bank, the hit counters, the taps, the queue
+entries, the counters, the coefficient read register and the flags. The
+accumulator's entry registers toggle in a quarter of the cycles but load in
+every sample cycle, so a gate would stay open there. Specification section
+12.2 gives the tables.
+
+2. Changes and their savings
+============================
+
+Each change was measured after routing by the sign-off's power check over
+the sample phase, before the next was made. Each build went to GDS in about
+three minutes, and each power run took about seven.
+
++-----------+---------------------------------------+-----------+-----------+-----------+-----------+-----------+
+| Run       | Change                                | Standard  | Clock     | Sequen-   | Leakage   | Hold      |
+|           |                                       | cells     | group     | tial      | group     | buffers   |
++===========+=======================================+===========+===========+===========+===========+===========+
+| lp_base   | release 1.1                           | 24.331 mW | 4.830 mW  | 12.596 mW | 1.2144 mW | 2,068     |
++-----------+---------------------------------------+-----------+-----------+-----------+-----------+-----------+
+| lp-a1     | 104 clock gates (patch 01)            | 21.599 mW | 4.489 mW  | 10.162 mW | 1.2221 mW | 2,618     |
++-----------+---------------------------------------+-----------+-----------+-----------+-----------+-----------+
+| lp-t      | tree leaves at a 50 ps slew aim       | 20.647 mW | 3.612 mW  | 10.217 mW | 1.2209 mW | 2,100     |
++-----------+---------------------------------------+-----------+-----------+-----------+-----------+-----------+
+| lp-ts     | chains restitched by clock net        | 20.610 mW | 3.626 mW  | 10.302 mW | 1.2221 mW | 1,329     |
++-----------+---------------------------------------+-----------+-----------+-----------+-----------+-----------+
+| lp-r      | threshold voltage after routing       | 20.560 mW | 3.626 mW  | 10.302 mW | 1.2090 mW | 1,329     |
++-----------+---------------------------------------+-----------+-----------+-----------+-----------+-----------+
+| lp-g      | registers of their own, port paths    | 20.798 mW | 3.642 mW  | 10.403 mW | 1.2130 mW | 1,497     |
+|           | kept (sections 3 and 4)               |           |           |           |           |           |
++-----------+---------------------------------------+-----------+-----------+-----------+-----------+-----------+
+
+The gates (lp-a1) saved 2.43 mW of the sequential group, the registers'
+clock pins. The tree grew at the same time, because the builder aimed its
+leaves at 33 ps once the copies stood and put a buffer behind most copies
+(495 buffers against 256), and the leakage rose by 0.008 mW. At a 50 ps aim
+(lp-t) the tree had 259 buffers and the clock group fell by 0.88 mW. The
+restitched chains (lp-ts) cut the hold buffers from 2,100 to 1,329 (821 to
+79 on scan paths) and saved 0.04 mW. The threshold swaps (lp-r) moved 3,592
+cells one flavour slower and brought the leakage below release 1.1's, from
+1.2221 to 1.2090 mW, with 0.05 mW of the combinational group.
+
+3. Port paths
+=============
+
+The clock report of lp-r failed one figure::
+
+    TX spread against TCLK                   51.1         50.0  FAIL
+
+The threshold swaps had slowed some of the TX output paths, which have
++63 ps of setup slack, and not others. Cells on the paths from the input
+pins and to the output pins are now left out of the swaps, as are the clock
+network cells. The spread was then 48.3 ps, against 30.4 ps in lp-t. The
+restitching had made a launch flop drive the long scan wire out of the TX
+leaf. The chains now leave that leaf through the divider, whose scan links
+get buffers of their own, and no TX flop ends a chain. The spread came to
+43.6 ps (commit 2ba5b40), and 19.3 ps in the layout of section 4 (lp-g),
+against release 1.1's 26.5 ps. The check of the placed floorplan had also failed,
+because it read the restitched chain file against the placed layout. The
+first stitching's file is now kept beside it for those checks.
+
+4. Sign-off
+===========
+
+The first record run of the build (lp_full2, commit 2ba5b40) failed two
+checks::
+
+    ERROR rtl          0 of 1 items passed, 294 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+    ERROR faults       21 of 22 items passed, 453 s
+            error lp_scan_bypassed_flop: the command fails without the fault: ERROR at 10140.0 ns: chain 0 position 1: QN 1, expected 0
+
+The sign-off's RTL check could not read the arrays that the patch wrote
+under several gated clocks (the solver bank, hit counters, masks, flags,
+counters and queue entries), which stayed memories with write ports on
+many clocks. Each gated word or counter is now a register of its own inside
+its gate's block (commit b7986a6). Where a gate opens only for its
+registers' loads and the reset, the registers lost their hold path, which
+took synthesis from 37,760 cells (area 7,728) to 35,759 (7,503). The
+fault's clean run had shifted the placed netlist against the restitched
+chain file. The placed netlist's scan shift and the fault now read the
+first stitching's file. The layout of b7986a6 (lp-g) has fewer cells
+(6,369.6 um2 against release 1.1's 6,576.4 um2) and a TX spread of 19.3 ps.
+Its macro inputs took 1,009 hold buffers against 756 in lp-r, so its
+standard cells draw 0.24 mW more than lp-r's, 14.5% below release 1.1.
+
+The record run lp_full3 (``signoff run signoff/kirtle_npa_lp.toml --record``
+in the project folder, commit b7986a6, 35 minutes) passed every check::
+
+    PASS  faults       22 of 22 items passed, 563 s
+    figures: ... cell_area_um2=6352.1 ... power_mw=85.358 period_ns=0.909 setup_slack_ns=0.019488 hold_slack_ns=0.008386 ...
+    SIGNOFF PASS kirtle_npa_lp: 30 passed; not applicable: frozen, antenna, levels, record
+
+The 13 faults of the gate enables and nine of release 1.0's faults were
+planted; the three release-only faults (lane flop, RX pins beside the band,
+rebased D3) run in the release run. The drop is 1.52% on VDD and 1.62% on
+VSS. The own checks of the same layout passed: clock report, layout figures,
+floorplan and placement checks, four-state run, scan shift of the placed and
+the routed netlist through all eight chains, boundary timing (within 8.3 ps
+of 9 ps), hold buffer count, and the equivalence of the synthesized and
+placed netlists with the build's RTL (``tools/eqcheck/lp_excerpt.txt``).
+
+The mutant draw left two survivors in the build's new logic. The select of
+the multiply-add result into bank word 38 (``dest2 == 6'(r)``) is redundant
+for a word that only the multiply-add writes, since the word takes that
+result in every other cycle of its clock too, so that mutant changes no
+value. Bit 2 of the read-drop counter's next value (``count_next[50]`` of
+the flattened adders, counter 3) stuck at 0 survives, so no bench run reads
+that counter at a value of four or more. Its count is that of release 1.1,
+and the bench is locked, so it is listed as a weakness of the bench.
+
+The before-and-after figures are given in the following table
+(Specification section 12.7 has the rest).
+
++------------------------------------------+--------------+--------------+
+| Figure                                   | Release 1.1  | Release 1.3  |
++==========================================+==============+==============+
+| Standard cells, sample phase             | 24.331 mW    | 20.798 mW    |
++------------------------------------------+--------------+--------------+
+| Standard cells, whole run                | 23.287 mW    | 19.693 mW    |
++------------------------------------------+--------------+--------------+
+| Clock group, sample phase                | 4.830 mW     | 3.642 mW     |
++------------------------------------------+--------------+--------------+
+| Sequential group, sample phase           | 12.596 mW    | 10.403 mW    |
++------------------------------------------+--------------+--------------+
+| Combinational group, sample phase        | 6.906 mW     | 6.753 mW     |
++------------------------------------------+--------------+--------------+
+| Leakage group, sample phase              | 1.2144 mW    | 1.2130 mW    |
++------------------------------------------+--------------+--------------+
+| Registers' clock running share           | 0.875        | 0.652        |
++------------------------------------------+--------------+--------------+
+| Cell area                                | 6,576.4 um2  | 6,369.6 um2  |
++------------------------------------------+--------------+--------------+
+| Setup SS, hold FF                        | +23.0, +7.7  | +19.5, +8.4  |
+|                                          | ps           | ps           |
++------------------------------------------+--------------+--------------+
+| Hold buffers (scan paths)                | 2,068 (628)  | 1,497 (107)  |
++------------------------------------------+--------------+--------------+
+
+The release runs rel14 and rel15 are recorded in ``release-1.rst``, section 5. Neither ended in SIGNOFF PASS for the build: rel14 failed the D3 fault's build, which 8c6992a fixed, and rel15 ran out of disk in its faults check. The build's faults were then run alone and the D3 fault by hand (same section). A passing release run of the build is still open.
+
+5. Not done, failed or unchecked
+================================
+
+- The RX FIFO storage (592 flops, 0.85 mW, one entry written in eight
+  cycles) was not gated. Its gates would stand in the three RCLK domains
+  and move each lane's mean clock arrival away from the capture flops that
+  the RX budgets count from, and the target was met without them. It is the
+  largest group left.
+- The accumulator's entry registers, the product array, ``product_q`` and the
+  correlators were not gated, because they load in every sample cycle
+  (section 1).
+- The RX skew over all lanes rose from 24.4 ps to 49.1 ps (target 60 ps), as
+  the three lane trees came out at 121 ps to 141 ps of insertion, and the
+  hand-off model's RX hold lies 8.3 ps from the routed block against a 9 ps
+  tolerance. Neither was worked on.
+- The hold buffers on the macro inputs vary from layout to layout (756 in
+  lp-r, 1,227 and 1,009 in the two layouts after it), with the placement of
+  the gates and the tree; they were not worked on.
+- The threshold swaps go by the flow's timing, which gave a setup WNS of
+  16.6 ps before them and 12.1 ps after. A path with no swapped cell can
+  still lose a picosecond through its neighbours' pins, which the script's
+  floor allows.
+- A build that reruns the tree stage after the chain file was restitched
+  and without its placed copy stops (the restitching refuses to read its
+  own output); the placement stage must run again then. This was seen once
+  in the working build folder and never happens in a clean build.

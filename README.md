@@ -2,7 +2,8 @@
 
 Kirtle-NPA is the target and noise-predictor adaptation engine of a two-dimensional magnetic recording
 read channel: one flat block, `kirtle_npa`, in ASAP7 at 1.1 GHz, with about 42,500 placed cells and
-nine SRAM macros, and a drop-in speed grade of the same block at 1.2 GHz. It takes four samples per reader and the tentative bits of two tracks per cycle on a
+nine SRAM macros, a drop-in speed grade of the same block at 1.2 GHz, and a drop-in low-power build at
+1.1 GHz. It takes four samples per reader and the tentative bits of two tracks per cycle on a
 forwarded-clock RX interface at the west edge, adapts the 2-D target and the noise predictors of 16 bit
 conditions, and streams predictor sets and register responses on a forwarded-clock TX interface at the
 east edge.
@@ -14,9 +15,105 @@ covariance macros in the south band with their pin channels, the coefficient mac
 RX lanes at the west edge. `doc/images/kirtle_npa_placed.png` shows the placed cells and fences of run route-3,
 `doc/images/kirtle_npa_eco1.png` (written by `make eco-picture`) the nets and spare cells of ECO 1 on the
 layout of run eco1-2, and `doc/images/kirtle_npa_1200.png` (written by `make grade-route-picture`) the routed
-1.2 GHz grade of run grade-2.
+1.2 GHz grade of run grade-2, and `doc/images/kirtle_npa_lp.png` (`make lp-route-picture`) the routed low-power
+build of run lp-g.
 
 ## Status
+
+**Release 1.3** is the low-power build of the 1.1 GHz block (Kirtle-NPA Specification, section 12), which
+replaces release 1.1 for new builds: release 1.1's function, `HOLD` included, every cycle at the ports and in
+the read-back, every target at 909 ps, and release 1.0's outline, LEF, pins and pin order. It is built by
+`make lp-NAME` (`lp/lp.mk`) in `build/lp/` from ECO 1's patched sources and its own patch
+`lp/01_clock_gates.patch`: 104 new clock gates on the register groups that hold their value through the
+sample phase (solver bank words, hit counters, first-hit masks, overflow flags, taps, coefficient read
+register, event counters, response queue entries), each enabled exactly by its registers' loads. Its layout
+keeps release 1.0's floorplan, aims the tree's leaves at a 50 ps slew, restitches the scan chains by clock
+net after the tree (`flow/scan_restitch.tcl`) and moves cells with setup slack one threshold voltage slower
+after routing (`flow/power_recovery.tcl`). Release 1.1's layout was measured first (`make lp-power-base`,
+runs lp_base_window and lp_base_run) and each change after routing (`runs/power-1.rst`). The layout of
+commit b7986a6 is **signed off** with `signoff/kirtle_npa_lp.toml` (level `kirtle_npa_lp`, the release's
+locked limits, power over the sample phase): the record run lp_full3 in the project folder ended in SIGNOFF
+PASS (30 checks passed; frozen, antenna, levels and record not applicable; 22 of 22 planted faults, the three
+release-only ones not planted) and wrote the record. `make signoff` from a clean clone of commit 106fa4c placed beside the project's checkout, so that the lock check applied (run rel14, 96 minutes), signed off release 1.0 (SIGNOFF PASS, 31 passed, 31 of 31 faults, record 18 of 18), ECO 1 (SIGNOFF PASS, 32 passed, 7 of 7) and the grade (SIGNOFF PASS, 31 passed, 17 of 17), with byte-identical layouts, but the build's release run failed one of its 25 planted faults: the D3 fault's rebuilt layout missed the power recovery's floor, which stopped its build. Commit 8c6992a makes that step take its swaps back instead. Run rel15, a clean clone of 8c6992a beside the checkout, repeated the build's lane: its layout rebuilt byte-identical and every check and own check passed, but the faults check ran out of disk while copying the project (SIGNOFF FAIL, 30 passed). The faults run alone afterwards gave 22 of 22 caught (SIGNOFF PARTIAL, faults only), and the D3 fault planted by hand was caught by the crossings check. **A release run of the build that ends in SIGNOFF PASS is still open.** `runs/power-1.rst` and `runs/release-1.rst` (section 5) record the runs; the figures below come from the layout of commit b7986a6, which 8c6992a rebuilds unchanged.
+
+The following table compares release 1.3 with release 1.1. Its sign-off figures come from lp_full3, its
+clock and layout figures from the project's own checks of the same layout
+(`make lp-clock-report lp-layout-figures lp-check-handoff lp-hold-buffers`). The macros' power and drop, and
+every path through a macro, rest on their typical-only views and are estimates.
+
+| Target | Limit | Release 1.3 | Release 1.1 |
+|---|---|---|---|
+| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (lp_full3); release run open (rel14, rel15 failed) | SIGNOFF PASS |
+| Standard cells' power, sample phase, TT | 10% below release 1.1 (21.90 mW) | 20.80 mW (-14.5%) | 24.33 mW |
+| Standard cells' power, whole workload run, TT | none | 19.69 mW (-15.4%) | 23.29 mW |
+| Total power, sample phase (estimate) | none | 85.36 mW | 88.85 mW |
+| Leakage group, sample phase | no higher | 1.213 mW | 1.214 mW |
+| Cell area | no larger | 6,369.6 um2 | 6,576.4 um2 |
+| Setup slack, SS, func | +10 ps | +19.5 ps | +23.0 ps |
+| Hold slack, FF, both modes | 0 ps | +8.4 ps | +7.7 ps |
+| Die area, drop-in outline | 16,400 to 16,550 um2 | 16,476 um2 | 16,476 um2 |
+| LEF and pin order against release 1.0 | equal | equal | equal |
+| Vector shortfall; solve after a close | 0; 4,000 cycles | 0; 3,782 cycles | 0; 3,782 cycles |
+| ACLK insertion, skew | 350 ps, 80 ps | 213.2 ps, 40.7 ps | 205.9 ps, 30.9 ps |
+| TCLK insertion | 420 ps | 362.7 ps | 331.0 ps |
+| RCLK insertion, worst lane | 200 ps | 141.3 ps | 127.2 ps |
+| RX lane skew, worst lane; over all lanes | 35 ps; 60 ps | 16.8 ps; 49.1 ps | 18.2 ps; 24.4 ps |
+| TX pin spread against `tclk` | 50 ps | 19.3 ps | 26.5 ps |
+| SLVT share | 35% | 6.2% | 6.1% |
+| Static IR drop, VDD and VSS | 2.5% | 1.52%, 1.62% (estimate) | 1.52%, 1.62% |
+| Hold buffers (on scan paths) | none | 1,497 (107) | 2,068 (628) |
+| Gate copies, all `ICGx4_ASAP7_75t_L` | - | 168 | 146 |
+| Planted faults caught | all | 22 of 22 (lp_full3) | 7 of 7 (ECO), 31 of 31 (1.0) |
+| Scan shift through all eight chains | pass | pass (placed and routed netlists) | pass |
+| Hand-off model against the routed block | 9 ps | within 8.3 ps | within 5.8 ps |
+| Netlists against the build's RTL (equivalence checker) | equivalent | synthesized and placed scan netlists EQUIVALENT | - |
+
+The breakdown before and after, over the sample phase, is given in the following table (runs lp_base_window and
+lp_full3; `make lp-power-base lp-power-spans` rebuild both spans, `build/power/`).
+
+| Sample phase, TT | Release 1.1 | Release 1.3 |
+|---|---|---|
+| Registers | 12.59 mW (clock running 87.5% of cycles) | 10.40 mW (65.2%) |
+| Clock buffers and gates | 4.81 mW | 3.62 mW |
+| Logic | 6.35 mW | 6.30 mW |
+| Hold buffers | 0.57 mW | 0.47 mW |
+| Sign-off groups: clock, sequential, combinational | 4.83, 12.60, 6.91 mW | 3.64, 10.40, 6.75 mW |
+
+### Closed in release 1.3
+
+- The breakdown of release 1.1's layout over the sample phase and the whole run, by the sign-off's groups, by
+  unit and cell class and by register group with its activity (`scripts/power_breakdown.py`), before any change.
+- The standard cells' power target, with leakage, cell area, setup, hold and every other target of release 1.1
+  met, and the gated groups with each enable term's reason in the specification (section 12.4).
+- 25 planted faults in `signoff/kirtle_npa_lp.toml`: release 1.0's layout, clock and own-check faults on the
+  build, the D3 fault rebased onto both stitchings, and 13 faults that drop a term of a new gate's enable, all
+  caught by the locked testbench.
+- Hand-off views in `handoff/lp/`, LEF and pin order equal to release 1.0's, boundary timing within 8.3 ps.
+- Rows P1 to P5 of the power recovery review in the review record (section 8), with their tests.
+- Specification section 5.1 now derives the TX setup margin once (154.5 ps, about 138 ps after the pin
+  difference), and the grade's power is stated from its own sign-off report below.
+
+### Open points of release 1.3
+
+- No release run of the build has ended in SIGNOFF PASS yet: rel14 failed the D3 fault's build (fixed in 8c6992a),
+  and rel15 ran out of disk in its faults check. The record run lp_full3 passed every check.
+- The RX FIFO storage (592 flops, 0.85 mW, each entry written in one cycle of eight) is the largest group left
+  ungated. Its gates would stand in the RCLK domains and move each lane's mean clock arrival away from the
+  capture flops; the target was met without them.
+- The RX skew over all lanes rose from 24.4 ps to 49.1 ps (limit 60 ps) and the hand-off model's RX hold lies
+  8.3 ps from the routed block (tolerance 9 ps); both pass with less margin than in release 1.1.
+- The macro-input hold buffers move with the placement (756 to 1,227 in the build's layouts) and were not worked
+  on. The leakage group is 0.0014 mW below release 1.1's.
+- Registers without a reset behind a new gate (bank words, coefficient read register) take a data value while
+  the reset holds their gate open. The sign-off's gate simulation from random and all-one starts passes, but no
+  check proves that no such value is read before its next load.
+- Two mutants of the new logic survive the locked bench: a redundant select of the multiply-add result into a
+  bank word that only the multiply-add writes, and bit 2 of the read-drop counter's next value, which no bench
+  run reads at four or more.
+- The build's routed netlist is not run through the equivalence checker, which leaves routed netlists
+  undecided; it rests on the sign-off's equivalence and RTL checks.
+- The threshold swaps after routing follow the flow's timing; a path without a swapped cell may lose up to a
+  picosecond through its neighbours' pins, which the script allows.
 
 **Release 1.2** is the 1.2 GHz speed grade (Kirtle-NPA Specification, section 11): release 1.1's function,
 `HOLD` included, with ACLK and the three RCLK copies at 833 ps and TCLK at 1,667 ps, as a drop-in for releases
@@ -69,9 +166,10 @@ views and are estimates (Kirtle-NPA Integration Notes, section 11).
 | Hand-off model against the routed block | 8.25 ps (9 ps at 909 ps) | within 6.0 ps at SS and FF | within 5.8 ps |
 | Netlists against the grade's RTL (equivalence checker) | equivalent | synthesized and placed scan netlists EQUIVALENT | - |
 
-The grade's power at TT is release 1.0's scaled with the clock (87.8 mW x 909/833 = 95.8 mW), since the
-workload has the same cycles. The sign-off adds the grade's scaled macro figures (1.64 mW per register file,
-1.09 mW for the coefficient macro) to the macros' Liberty power, as it does for release 1.0.
+The grade's sign-off measured 95.85 mW at TT over the workload run (g1200_full2 and rel13 alike): internal
+71.50 mW, switching 8.90 mW, leakage 1.23 mW, and by group clock 5.25 mW, sequential 13.30 mW, combinational
+6.98 mW and macros 70.32 mW. The macro group holds the grade's macro figures of its locked limits (1.64 mW per
+register file, 1.09 mW for the coefficient macro) on top of the macros' Liberty power, so it is an estimate.
 
 ### Closed in release 1.2
 
@@ -229,6 +327,8 @@ power. With the macros at exactly the specification's figures the same drop anal
 | `handoff/eco1/` | hand-off views of the ECO 1 layout that differ from release 1.0's |
 | `grade1200/` | 1.2 GHz grade: its constraints, design file, layout settings and make include |
 | `handoff/grade1200/` | hand-off views of the grade that differ from release 1.0's |
+| `lp/` | low-power build (release 1.3): its RTL patch, design file, layout settings and make include |
+| `handoff/lp/` | hand-off views of the low-power build that differ from release 1.0's |
 | `tests/faults/` | planted faults that the sign-off's fault check applies |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -239,8 +339,8 @@ cases are regenerated exactly, the sign-off command on the lock, design, bench, 
 the flow through placement with its checks, the floorplan check, equivalence of the placed scan netlist
 with the RTL, the scan shift and four-state simulations, the early sign-off run on the placed layout, a
 picture, and for ECO 1 the patched model's tests, the patched cases check, the sign-off command's lock, design,
-bench, coverage and mutants on the patched RTL, and its four-state run, and the early sign-off run on the
-placed layout of the 1.2 GHz grade. It took about nine minutes on eight threads in a clean clone.
+bench, coverage and mutants on the patched RTL, and its four-state run, and the early sign-off runs on the
+placed layouts of the 1.2 GHz grade and of the low-power build.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed with their
 versions in `tools/README.rst`. Build results go to `build/`.
@@ -256,7 +356,11 @@ and the own checks of the ECO layout: floorplan check, clock targets, layout fig
 shift of the ECO netlist and the timing of the ECO's paths (`make eco-paths`). The 1.2 GHz grade is built
 and signed off beside them, as a release run of `signoff/kirtle_npa_1200.toml`, with its hand-off views, their
 checks and the own checks of its layout; `make grade-NAME` runs any of the project's targets NAME for the grade
-in `build/grade1200/`.
+in `build/grade1200/`. The low-power build is the third lane beside them, as a release run of
+`signoff/kirtle_npa_lp.toml` with its hand-off views, their checks, the own checks of its layout, its hold buffer
+count and its power breakdown; `make lp-NAME` runs any of the project's targets NAME for it in `build/lp/`, and
+`make lp-power-base lp-power-spans` measure release 1.1's layout and the build's over the sample phase and the
+whole workload run.
 
 `make handoff` builds the hand-off views into `build/handoff/`: GDS, LEF abstract, slow, typical and fast
 timing models, routed netlist, SPEF, hand-off and context SDCs, pin order and scan chain description.
