@@ -742,5 +742,53 @@ def main():
                  summary["windows"]))
 
 
+def case_pivots():
+    """Pivot faults in several conditions of two windows, with the pivot count
+    read after each solve: the count reaches 5 and 9, so each of the three low
+    bits of the counter is set and cleared before a compared read."""
+    case = Case("pivots", seed=1616)
+    case.start()
+    case.write(npa.REG_LAMBDA, 0)
+    model = case.model
+    length = npa.WINDOW_LEN_RESET
+    zero = 240
+
+    def window_with_pivots(pivots):
+        """One window in which each condition of pivots sees only zero noise."""
+        case.samples(20, avoid=pivots)
+        for cond in pivots:
+            conds = [cond if index >= 8 and index % 2 else None for index in range(zero)]
+            case.samples(zero, conds=conds, avoid=pivots, modes=["zero"] * zero)
+            case.samples(10, avoid=pivots)
+        case.samples(length - 20 - len(pivots) * (zero + 10), avoid=pivots)
+
+    def read_after_solve(window):
+        close = model.windows[window].last
+        solve_end = close + 4 + npa.solver.SOLVE_CYCLES + 1
+        # one read before this solve's faults, then the settled counts
+        case.queue_read(npa.REG_PIVOT_COUNT, earliest=close + 16)
+        for address in (npa.REG_PIVOT_COUNT, npa.REG_STATUS, npa.REG_SKIP_COUNT):
+            case.queue_read(address, earliest=solve_end + 64)
+        return close
+
+    # window 0: every condition solved
+    case.samples(length)
+    # window 1: five conditions with zero noise, five pivot faults
+    window_with_pivots((3, 6, 10, 13, 15))
+    read_after_solve(1)
+    # window 2: four more, nine in all
+    window_with_pivots((1, 4, 8, 12))
+    close = read_after_solve(2)
+    tail_end = close + 4 + npa.solver.SOLVE_CYCLES + 700
+    case.samples(tail_end - npa.DRAIN_WORDS - case.position)
+    case.flush_reads()
+    return case
+
+
+# The pivot case follows the list, which the ECO's case patch rewrites, so
+# that the patched generator writes it too
+CASES.append(case_pivots)
+
+
 if __name__ == "__main__":
     main()

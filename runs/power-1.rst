@@ -135,10 +135,27 @@ The mutant draw left two survivors in the build's new logic. The select of
 the multiply-add result into bank word 38 (``dest2 == 6'(r)``) is redundant
 for a word that only the multiply-add writes, since the word takes that
 result in every other cycle of its clock too, so that mutant changes no
-value. Bit 2 of the read-drop counter's next value (``count_next[50]`` of
-the flattened adders, counter 3) stuck at 0 survives, so no bench run reads
-that counter at a value of four or more. Its count is that of release 1.1,
-and the bench is locked, so it is listed as a weakness of the bench.
+value. Bit 2 of an event counter's next value (``count_next[50]`` of the
+flattened adders) stuck at 0 survived as well. This record first named it
+the read-drop counter; a by-hand mutation of each counter in the build's RTL
+(the adder's bit 2 forced to 0, all twelve bench runs) showed that the
+``reads`` run catches the read-drop counter's copy, and that the survivor is
+the pivot counter (index 2 of the six, the flattened array counting from its
+top bits), which no run read at four or more. The bench is locked, but its
+cases are not: the case ``pivots`` (written by the case generator; Kirtle-NPA
+test cases, section 8) faults five conditions in one window and four in
+the next and reads ``PIVOT_COUNT`` at 0, 5, 5 and 9. The design's bench
+already has the twelve runs that the sign-off allows (a clean-clone
+``make signoff`` with a thirteenth run, rel17, failed its design check on
+that count and was stopped), so each sign-off configuration runs the case as
+a second bench of the same top (``+test=pivots +seed=16``), which counts for
+coverage and mutants but not in a release run. Run pv_lp2 (design, bench,
+coverage and mutants of the build, same draw) then caught 49 of the 50
+mutants, the counter's by the ``pivots`` run, and the same checks passed for
+release 1.0, ECO 1 and the grade (runs pv_rel2, pv_eco2, pv_gr2). A release
+run leaves the second bench out, so its mutants check still shows the
+counter's mutant as a survivor. The select into bank word 38 is the only
+survivor otherwise; it changes no value, so no test can catch it.
 
 The before-and-after figures are given in the following table
 (Specification section 12.7 has the rest).

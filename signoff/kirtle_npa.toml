@@ -17,6 +17,17 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# The case pivots reads PIVOT_COUNT at 5 and 9, which the design's bench
+# runs never reach (bit 2 of the counter's next value stuck at 0 survived
+# them). The design allows twelve bench runs and has twelve, so the case runs
+# as a second bench of the same top: it counts for coverage and mutants, but
+# not in a release run.
+[[extra_bench]]
+top = "tb_kirtle_npa"
+files = ["tb/tb_output_checks.sv", "tb/tb_kirtle_npa.sv"]
+defines = ["NPA_SYNC_SETTLE"]
+plusargs = ["+test=pivots +seed=16"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kirtle_npa_func.sdc"]

@@ -107,9 +107,11 @@ lp_full3; `make lp-power-base lp-power-spans` rebuild both spans, `build/power/`
 - Registers without a reset behind a new gate (bank words, coefficient read register) take a data value while
   the reset holds their gate open. The sign-off's gate simulation from random and all-one starts passes, but no
   check proves that no such value is read before its next load.
-- Two mutants of the new logic survive the locked bench: a redundant select of the multiply-add result into a
-  bank word that only the multiply-add writes, and bit 2 of the read-drop counter's next value, which no bench
-  run reads at four or more.
+- One mutant of the new logic survives the locked bench: a redundant select of the multiply-add result into a
+  bank word that only the multiply-add writes, which changes no value. A second survivor, bit 2 of the pivot
+  counter's next value (first listed as the read-drop counter's), is caught by the case `pivots`, added for it
+  and run as a second bench by every sign-off configuration; a release run leaves that bench out, so it still
+  lists the survivor (Run Record: Power Recovery at 1.1 GHz, section 4).
 - The build's routed netlist is not run through the equivalence checker, which leaves routed netlists
   undecided; it rests on the sign-off's equivalence and RTL checks.
 - The threshold swaps after routing follow the flow's timing; a path without a swapped cell may lose up to a
