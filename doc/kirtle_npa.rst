@@ -1054,7 +1054,9 @@ release 1.0. Only data delays grow, so hold can only improve.
 
 The results of the build's layout (commit b7986a6) are compared with those
 of release 1.1 in the following table. The sign-off figures come from run
-lp_full3, the clock and layout figures from the
+lp_full3, and the release run rel18 (a clean clone of commit 3e0211a)
+measured the same on the same layout and ended in SIGNOFF PASS; the clock
+and layout figures come from the
 project's own checks of the same layout. Figures of paths through the
 macros, and the macros' power and drop, rest on the macros' typical-only
 views and are estimates.

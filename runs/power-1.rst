@@ -185,7 +185,13 @@ The before-and-after figures are given in the following table
 | Hold buffers (scan paths)                | 2,068 (628)  | 1,497 (107)  |
 +------------------------------------------+--------------+--------------+
 
-The release runs rel14 and rel15 are recorded in ``release-1.rst``, section 5. Neither ended in SIGNOFF PASS for the build: rel14 failed the D3 fault's build, which 8c6992a fixed, and rel15 ran out of disk in its faults check. The build's faults were then run alone and the D3 fault by hand (same section). A passing release run of the build is still open.
+The release runs rel14 to rel18 are recorded in Release 1.0 sign-off runs,
+section 5. rel14 failed the D3 fault's build, which 8c6992a fixed, and rel15
+ran out of disk in its faults check; the build's faults were then run alone
+and the D3 fault by hand (same section). rel18, ``make signoff`` from a
+clean clone of 3e0211a beside the checkout, ended in SIGNOFF PASS for the
+build (31 passed, 25 of 25 faults, record 18 of 18) and for release 1.0,
+ECO 1 and the grade, with byte-identical layouts.
 
 5. Not done, failed or unchecked
 ================================

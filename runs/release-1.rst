@@ -177,5 +177,46 @@ and the sign-off's crossings check failed on it, as the fault expects::
     FAIL  crossings    7 of 8 items passed, 42 s
             fail qualified/u_rx_frontend.u_lane_0.storage: scan_out[0] takes u_rx_frontend.u_lane_0.storage with no select, ...
 
-A release run of the build that ends in SIGNOFF PASS has not been made
-yet; the session ended before another 37-minute run could land.
+A release run of the build that ends in SIGNOFF PASS was not made in that
+session; the session ended before another 37-minute run could land.
+
+Run rel16, a clean clone of 36a4cd2 beside the checkout, was stopped after
+eleven minutes, before any check, when the case ``pivots`` was added for a
+surviving mutant (Run Record: Power Recovery at 1.1 GHz, section 4).
+
+Run rel17, a clean clone of a local commit that was replaced before it
+landed (``pivots`` as a thirteenth run in each design file), rebuilt all four
+layouts byte-identical. The build's release run passed every check but one,
+faults 25 of 25 and record 18 of 18 among them, and release 1.0's failed the
+same one::
+
+    bench/runs: 13 runs (at most 12)
+    SIGNOFF FAIL kirtle_npa_lp (not signed off): 30 passed; failed: design; not applicable: frozen, antenna, levels
+
+The sign-off allows twelve bench runs. The run was stopped after 56
+minutes, with ECO 1's lane still running, and the case became a second
+bench of each sign-off configuration instead (commit 3e0211a), which counts
+for coverage and mutants but not in a release run.
+
+Run rel18, from a clean clone of commit 3e0211a placed beside the project's
+checkout (the lock check applied, and passed in all four runs), ran
+``make signoff`` in 81 minutes (04:26 to 05:48) and exited 0. All four
+release runs ended in SIGNOFF PASS::
+
+    SIGNOFF PASS kirtle_npa: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kirtle_npa_1200: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_lp: 31 passed; not applicable: frozen, antenna, levels
+
+The faults check caught 31 of 31 (release 1.0), 7 of 7 (ECO 1), 17 of 17
+(the grade) and 25 of 25 (the low-power build, its three release-only
+faults and the rebased D3 among them), and every record check passed 18 of
+18. All 57 own-check steps passed (27 in the lane of release 1.0 and ECO 1,
+14 in the grade's, 16 in the build's). The
+routed DEFs were byte-identical to the earlier builds' (release 1.0
+719ce8e0, ECO 1 f142ee2a, grade f7bc991a, low-power build 40841ed1), so the
+build's figures equal lp_full3's (setup +19.5 ps, hold +8.4 ps, total power
+85.358 mW over the sample phase). As a release run leaves the second bench
+out, the build's mutants check listed two survivors, the redundant select
+into bank word 38 and the pivot counter's bit 2; both are within the bars,
+and the second is caught outside release runs.

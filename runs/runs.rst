@@ -79,6 +79,18 @@ that the stage did not give the figure.
 |                |         | low-power |                 |        |        |        |          |     |           |
 |                |         | (failed)  |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel17          | -       | release   | 42,802          | +19.5  | 0      | +8.4   | 0        | 0   | 6,352     |
+|                |         | sign-off, | (low-power)     |        |        |        |          |     |           |
+|                |         | 13 bench  |                 |        |        |        |          |     |           |
+|                |         | runs      |                 |        |        |        |          |     |           |
+|                |         | (failed)  |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel18          | 3e0211a | release   | 42,802          | +19.5  | 0      | +8.4   | 0        | 0   | 6,352     |
+|                |         | sign-off, | (low-power)     |        |        |        |          |     |           |
+|                |         | 1.0, ECO  |                 |        |        |        |          |     |           |
+|                |         | 1, grade, |                 |        |        |        |          |     |           |
+|                |         | low-power |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 2. Records
 ==========
 
@@ -91,7 +103,10 @@ the build on the way to 70edfcc and judged by their power over the sample
 phase (``power-1.rst``, section 2); lp_full2 failed its RTL and faults
 checks and lp_full3 passed. rel14 passed release 1.0, ECO 1 and the grade
 and failed the low-power build's D3 fault; rel15 ran the low-power lane
-again at 8c6992a and ran out of disk in its faults check. The grade's rows are timed at 833 ps. Run grade-1
+again at 8c6992a and ran out of disk in its faults check. rel17 failed the
+design check on a thirteenth bench run (the sign-off allows twelve) and was
+stopped; rel18 passed all four release runs (Release 1.0 sign-off runs,
+section 5). The grade's rows are timed at 833 ps. Run grade-1
 was judged by the timing checks alone (its LEF differed from release 1.0's),
 and g1200_full2 ran in a clean clone of 945b458, whose layout is
 byte-identical to grade-2's. rel12 failed the grade's faults check through

@@ -31,19 +31,24 @@ keeps release 1.0's floorplan, aims the tree's leaves at a 50 ps slew, restitche
 net after the tree (`flow/scan_restitch.tcl`) and moves cells with setup slack one threshold voltage slower
 after routing (`flow/power_recovery.tcl`). Release 1.1's layout was measured first (`make lp-power-base`,
 runs lp_base_window and lp_base_run) and each change after routing (`runs/power-1.rst`). The layout of
-commit b7986a6 is **signed off** with `signoff/kirtle_npa_lp.toml` (level `kirtle_npa_lp`, the release's
-locked limits, power over the sample phase): the record run lp_full3 in the project folder ended in SIGNOFF
-PASS (30 checks passed; frozen, antenna, levels and record not applicable; 22 of 22 planted faults, the three
-release-only ones not planted) and wrote the record. `make signoff` from a clean clone of commit 106fa4c placed beside the project's checkout, so that the lock check applied (run rel14, 96 minutes), signed off release 1.0 (SIGNOFF PASS, 31 passed, 31 of 31 faults, record 18 of 18), ECO 1 (SIGNOFF PASS, 32 passed, 7 of 7) and the grade (SIGNOFF PASS, 31 passed, 17 of 17), with byte-identical layouts, but the build's release run failed one of its 25 planted faults: the D3 fault's rebuilt layout missed the power recovery's floor, which stopped its build. Commit 8c6992a makes that step take its swaps back instead. Run rel15, a clean clone of 8c6992a beside the checkout, repeated the build's lane: its layout rebuilt byte-identical and every check and own check passed, but the faults check ran out of disk while copying the project (SIGNOFF FAIL, 30 passed). The faults run alone afterwards gave 22 of 22 caught (SIGNOFF PARTIAL, faults only), and the D3 fault planted by hand was caught by the crossings check. **A release run of the build that ends in SIGNOFF PASS is still open.** `runs/power-1.rst` and `runs/release-1.rst` (section 5) record the runs; the figures below come from the layout of commit b7986a6, which 8c6992a rebuilds unchanged.
+commit b7986a6 is **signed off as a release**: `make signoff` from a clean clone of commit 3e0211a placed beside
+the project's checkout, so that the lock check applied (run rel18, 81 minutes), ended in SIGNOFF PASS for all
+four release runs — the low-power build (31 passed, 25 of 25 planted faults, record 18 of 18), release 1.0 (31
+passed, 31 of 31), ECO 1 (32 passed, 7 of 7) and the grade (31 passed, 17 of 17) — and passed all 57 own-check
+steps, with routed DEFs byte-identical to the earlier builds'. The record run lp_full3 in the project folder
+(SIGNOFF PASS, 30 passed, 22 of 22 faults) wrote the build's rows of `runs/signoff.csv`. The earlier release runs
+rel14, rel15 and rel17 failed on the D3 fault's build (fixed in 8c6992a), a full disk, and a thirteenth bench run
+that the sign-off does not allow; Release 1.0 sign-off runs, section 5, records them all. The figures below come
+from the layout of commit b7986a6, which 3e0211a rebuilds unchanged.
 
-The following table compares release 1.3 with release 1.1. Its sign-off figures come from lp_full3, its
-clock and layout figures from the project's own checks of the same layout
+The following table compares release 1.3 with release 1.1. Its sign-off figures come from lp_full3 (the
+release run rel18 measured the same figures on the same layout, and planted all 25 faults), its clock and layout figures from the project's own checks of the same layout
 (`make lp-clock-report lp-layout-figures lp-check-handoff lp-hold-buffers`). The macros' power and drop, and
 every path through a macro, rest on their typical-only views and are estimates.
 
 | Target | Limit | Release 1.3 | Release 1.1 |
 |---|---|---|---|
-| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (lp_full3); release run open (rel14, rel15 failed) | SIGNOFF PASS |
+| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, release run (rel18) and record run (lp_full3) | SIGNOFF PASS |
 | Standard cells' power, sample phase, TT | 10% below release 1.1 (21.90 mW) | 20.80 mW (-14.5%) | 24.33 mW |
 | Standard cells' power, whole workload run, TT | none | 19.69 mW (-15.4%) | 23.29 mW |
 | Total power, sample phase (estimate) | none | 85.36 mW | 88.85 mW |
@@ -63,7 +68,7 @@ every path through a macro, rest on their typical-only views and are estimates.
 | Static IR drop, VDD and VSS | 2.5% | 1.52%, 1.62% (estimate) | 1.52%, 1.62% |
 | Hold buffers (on scan paths) | none | 1,497 (107) | 2,068 (628) |
 | Gate copies, all `ICGx4_ASAP7_75t_L` | - | 168 | 146 |
-| Planted faults caught | all | 22 of 22 (lp_full3) | 7 of 7 (ECO), 31 of 31 (1.0) |
+| Planted faults caught | all | 25 of 25 (rel18) | 7 of 7 (ECO), 31 of 31 (1.0) |
 | Scan shift through all eight chains | pass | pass (placed and routed netlists) | pass |
 | Hand-off model against the routed block | 9 ps | within 8.3 ps | within 5.8 ps |
 | Netlists against the build's RTL (equivalence checker) | equivalent | synthesized and placed scan netlists EQUIVALENT | - |
@@ -81,13 +86,17 @@ lp_full3; `make lp-power-base lp-power-spans` rebuild both spans, `build/power/`
 
 ### Closed in release 1.3
 
+- The build's release run: SIGNOFF PASS in rel18 (`make signoff`, clean clone of 3e0211a beside the checkout),
+  beside release 1.0, ECO 1 and the grade, all with the lock check applied.
 - The breakdown of release 1.1's layout over the sample phase and the whole run, by the sign-off's groups, by
   unit and cell class and by register group with its activity (`scripts/power_breakdown.py`), before any change.
 - The standard cells' power target, with leakage, cell area, setup, hold and every other target of release 1.1
   met, and the gated groups with each enable term's reason in the specification (section 12.4).
 - 25 planted faults in `signoff/kirtle_npa_lp.toml`: release 1.0's layout, clock and own-check faults on the
   build, the D3 fault rebased onto both stitchings, and 13 faults that drop a term of a new gate's enable, all
-  caught by the locked testbench.
+  caught by the locked testbench (25 of 25 in rel18).
+- The case `pivots` (pivot count read at 5 and 9) as a second bench of every sign-off configuration, which
+  catches the pivot counter's surviving mutant outside release runs.
 - Hand-off views in `handoff/lp/`, LEF and pin order equal to release 1.0's, boundary timing within 8.3 ps.
 - Rows P1 to P5 of the power recovery review in the review record (section 8), with their tests.
 - Specification section 5.1 now derives the TX setup margin once (154.5 ps, about 138 ps after the pin
@@ -95,8 +104,6 @@ lp_full3; `make lp-power-base lp-power-spans` rebuild both spans, `build/power/`
 
 ### Open points of release 1.3
 
-- No release run of the build has ended in SIGNOFF PASS yet: rel14 failed the D3 fault's build (fixed in 8c6992a),
-  and rel15 ran out of disk in its faults check. The record run lp_full3 passed every check.
 - The RX FIFO storage (592 flops, 0.85 mW, each entry written in one cycle of eight) is the largest group left
   ungated. Its gates would stand in the RCLK domains and move each lane's mean clock arrival away from the
   capture flops; the target was met without them.
