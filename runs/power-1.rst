@@ -137,11 +137,12 @@ for a word that only the multiply-add writes, since the word takes that
 result in every other cycle of its clock too, so that mutant changes no
 value. Bit 2 of an event counter's next value (``count_next[50]`` of the
 flattened adders) stuck at 0 survived as well. This record first named it
-the read-drop counter; a by-hand mutation of each counter in the build's RTL
-(the adder's bit 2 forced to 0, all twelve bench runs) showed that the
-``reads`` run catches the read-drop counter's copy, and that the survivor is
-the pivot counter (index 2 of the six, the flattened array counting from its
-top bits), which no run read at four or more. The bench is locked, but its
+the read-drop counter. The same change made by hand in the build's RTL
+(bit 2 of the adder's result forced to 0) to the read-drop counter failed
+the ``reads`` run, and to the pivot counter (index 2 of the six; the
+flattened array counts from its top bits) passed all twelve bench runs, so
+the survivor is the pivot counter, which no run read at four or more. The
+other four counters were not mutated by hand. The bench is locked, but its
 cases are not: the case ``pivots`` (written by the case generator; Kirtle-NPA
 test cases, section 8) faults five conditions in one window and four in
 the next and reads ``PIVOT_COUNT`` at 0, 5, 5 and 9. The design's bench
