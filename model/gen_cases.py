@@ -790,5 +790,43 @@ def case_pivots():
 CASES.append(case_pivots)
 
 
+def case_counts():
+    """Unhit conditions in two windows and a SET_COUNT read after each solve:
+    SKIP_COUNT reaches 5 and 9 and SET_COUNT 4, so bit 2 of both counters is
+    set before a compared read."""
+    case = Case("counts", seed=1717)
+    case.start()
+    model = case.model
+    length = npa.WINDOW_LEN_RESET
+
+    def read_after_solve(window, before=True):
+        close = model.windows[window].last
+        solve_end = close + 4 + npa.solver.SOLVE_CYCLES + 1
+        # one read before this solve's skips, then the settled counts
+        if before:
+            case.queue_read(npa.REG_SKIP_COUNT, earliest=close + 16)
+        for address in (npa.REG_SKIP_COUNT, npa.REG_SET_COUNT):
+            case.queue_read(address, earliest=solve_end + 64)
+        return close
+
+    # window 0: every condition solved
+    case.samples(length)
+    read_after_solve(0, before=False)
+    # window 1: five conditions without a hit
+    case.samples(length, avoid=(2, 5, 7, 11, 14))
+    read_after_solve(1)
+    # window 2: four more, nine in all
+    case.samples(length, avoid=(1, 8, 12, 13))
+    close = read_after_solve(2)
+    tail_end = close + 4 + npa.solver.SOLVE_CYCLES + 700
+    case.samples(tail_end - npa.DRAIN_WORDS - case.position)
+    case.flush_reads()
+    return case
+
+
+# Like the pivot case, it follows the list that the ECO's case patch rewrites
+CASES.append(case_counts)
+
+
 if __name__ == "__main__":
     main()

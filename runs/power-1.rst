@@ -142,7 +142,12 @@ the read-drop counter. The same change made by hand in the build's RTL
 the ``reads`` run, and to the pivot counter (index 2 of the six; the
 flattened array counts from its top bits) passed all twelve bench runs, so
 the survivor is the pivot counter, which no run read at four or more. The
-other four counters were not mutated by hand. The bench is locked, but its
+same change on the other four counters later failed the ``workload`` and
+``align`` runs (``DROP_COUNT``) and the ``bad_packets`` run
+(``BAD_PKT_COUNT``), and passed every run on the skip and set counters, which
+no case read above 2 and 3. The case ``counts`` (Kirtle-NPA test cases,
+section 9) reads ``SKIP_COUNT`` at 5 and 9 and ``SET_COUNT`` at 4 and catches
+both. The bench is locked, but its
 cases are not: the case ``pivots`` (written by the case generator; Kirtle-NPA
 test cases, section 8) faults five conditions in one window and four in
 the next and reads ``PIVOT_COUNT`` at 0, 5, 5 and 9. The design's bench

@@ -29,6 +29,14 @@ files = ["build/grade1200/src/tb/tb_output_checks.sv", "build/grade1200/src/tb/t
 defines = ["NPA_SYNC_SETTLE"]
 plusargs = ["+test=pivots +seed=16 +case_dir=build/grade1200/src/tests/cases"]
 
+# The case counts reads SKIP_COUNT at 5 and 9 and SET_COUNT at 4, above any
+# value that the design's runs read, for the same mutant of those counters.
+[[extra_bench]]
+top = "tb_kirtle_npa"
+files = ["build/grade1200/src/tb/tb_output_checks.sv", "build/grade1200/src/tb/tb_kirtle_npa.sv"]
+defines = ["NPA_SYNC_SETTLE"]
+plusargs = ["+test=counts +seed=17 +case_dir=build/grade1200/src/tests/cases"]
+
 [[mode]]
 name = "func"
 sdc = ["grade1200/constraints/kirtle_npa_func.sdc"]

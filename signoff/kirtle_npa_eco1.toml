@@ -29,6 +29,14 @@ files = ["build/eco/src/tb/tb_output_checks.sv", "build/eco/src/tb/tb_kirtle_npa
 defines = ["NPA_SYNC_SETTLE"]
 plusargs = ["+test=pivots +seed=16 +case_dir=build/eco/src/tests/cases"]
 
+# The case counts reads SKIP_COUNT at 5 and 9 and SET_COUNT at 4, above any
+# value that the design's runs read, for the same mutant of those counters.
+[[extra_bench]]
+top = "tb_kirtle_npa"
+files = ["build/eco/src/tb/tb_output_checks.sv", "build/eco/src/tb/tb_kirtle_npa.sv"]
+defines = ["NPA_SYNC_SETTLE"]
+plusargs = ["+test=counts +seed=17 +case_dir=build/eco/src/tests/cases"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kirtle_npa_func.sdc"]
