@@ -14,3 +14,8 @@ PNR_CTS_OPTIONS := -max_skew 40
 # release's cells. A 50 ps aim, near the release's 54 ps, lets a copy drive
 # its 24 flops alone. The limit at the pins is 60 ps at the typical corner.
 LP_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50
+
+# The compact outline's RX lane trees, built ahead of its aclk tree. Without
+# the slew aim they keep a root buffer under each mux and leaves of equal
+# size, as in release 1.1.
+COMPACT_LANE_CTS_OPTIONS := -max_skew 40
