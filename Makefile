@@ -20,6 +20,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include grade1200/grade.mk
 include lp/lp.mk
+include compact/compact.mk
 
 # ============================================================================
 # Model and bench
@@ -67,6 +68,13 @@ LP_SIGNOFF_STEPS := lp-gds lp-route-def lp-route-picture lp-place-def lp-place-n
                     lp-clock-report lp-layout-figures lp-four-state lp-scan-shift-routed \
                     lp-hold-buffers lp-power-breakdown
 
+COMPACT_SIGNOFF_STEPS := compact-gds compact-route-def compact-route-picture compact-place-def \
+                         compact-place-netlist compact-handoff compact-check-handoff compact-pin-order \
+                         compact-signoff-full compact-check-place compact-check-floorplan \
+                         compact-clock-report compact-layout-figures compact-four-state \
+                         compact-scan-shift-routed compact-hold-buffers compact-equiv compact-equiv-scan \
+                         compact-power-breakdown
+
 RELEASE_SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
                          signoff-full clock-report layout-figures four-state scan-shift-routed \
                          $(ECO_SIGNOFF_STEPS)
@@ -75,13 +83,16 @@ SIGNOFF_LOGS := $(BUILD)/signoff_steps
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	scripts/ci_steps.sh eco-src grade-src lp-src
+	scripts/ci_steps.sh eco-src grade-src lp-src compact-src
 	scripts/ci_steps.sh $(RELEASE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
 	  scripts/ci_steps.sh $(GRADE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
-	  scripts/ci_steps.sh $(LP_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lp.log 2>&1; lp=$$?; \
-	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; \
-	  cat $(SIGNOFF_LOGS)/releases.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/lp.log; \
-	  test $$releases = 0 -a $$grade = 0 -a $$lp = 0
+	  scripts/ci_steps.sh $(LP_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lp.log 2>&1 & lp=$$!; \
+	  scripts/ci_steps.sh $(COMPACT_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/compact.log 2>&1; compact=$$?; \
+	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; \
+	  scripts/ci_steps.sh compact-power-compare > $(SIGNOFF_LOGS)/power.log 2>&1; power=$$?; \
+	  cat $(SIGNOFF_LOGS)/releases.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/lp.log \
+	    $(SIGNOFF_LOGS)/compact.log $(SIGNOFF_LOGS)/power.log; \
+	  test $$releases = 0 -a $$grade = 0 -a $$lp = 0 -a $$compact = 0 -a $$power = 0
 
 # A release run: every check, the release faults included, and nothing may
 # stand open. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -110,7 +121,7 @@ signoff-early: $(FLOW_PLACED_DEF)
 CI_STEPS := model-test cases-check signoff-function synth place-def check-place \
             check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture \
             eco-model-test eco-cases-check eco-function eco-four-state \
-            grade-signoff-early lp-signoff-early
+            grade-signoff-early lp-signoff-early compact-signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

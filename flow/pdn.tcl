@@ -24,9 +24,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 3.0 \
+# A layout in another outline may set the mesh pitch and offset of M8 (in y)
+# and M9 (in x) to fit its core. The release's mesh is the default.
+lassign [expr {[info exists ::env(PDN_MESH_PITCH)] ? $::env(PDN_MESH_PITCH) : {21.6 21.6}}] \
+  m8_pitch m9_pitch
+lassign [expr {[info exists ::env(PDN_MESH_OFFSET)] ? $::env(PDN_MESH_OFFSET) : {3.0 3.0}}] \
+  m8_offset m9_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch $m8_pitch -offset $m8_offset \
   -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 3.0 \
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch $m9_pitch -offset $m9_offset \
   -extend_to_boundary
 
 # The stock via arrays above M6 break the kit's cut spacing (V6 0.045 um,

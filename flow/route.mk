@@ -51,8 +51,10 @@ FLOW_ROUTED_DEF     := $(FLOW_DIR)/$(TOP)_routed.def
 FLOW_ROUTED_NETLIST := $(FLOW_DIR)/$(TOP)_routed.v
 FLOW_ROUTED_PICTURE := $(FLOW_DIR)/$(TOP)_routed.png
 FLOW_GDS            := $(FLOW_RESULTS)/6_final.gds
+FLOW_CTS_DEF        := $(FLOW_DIR)/$(TOP)_cts.def
+FLOW_CONGESTION     := $(FLOW_DIR)/$(TOP)_congestion.png
 
-.PHONY: cts grt route final gds route-def route-netlist route-picture
+.PHONY: cts grt route final gds route-def route-netlist route-picture congestion-picture
 
 cts:           $(FLOW_RESULTS)/4_cts.odb
 grt:           $(FLOW_RESULTS)/5_1_grt.odb
@@ -62,6 +64,7 @@ gds:           $(FLOW_GDS)
 route-def:     $(FLOW_ROUTED_DEF)
 route-netlist: $(FLOW_ROUTED_NETLIST)
 route-picture: $(FLOW_ROUTED_PICTURE)
+congestion-picture: $(FLOW_CONGESTION)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -122,3 +125,14 @@ $(FLOW_ROUTED_NETLIST): $(FLOW_RESULTS)/6_final.odb
 $(FLOW_ROUTED_PICTURE): $(FLOW_ROUTED_DEF) flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
 	  $(ORFS_VIEW) run RUN_SCRIPT=$(abspath flow/route_picture.tcl) RUN_LOG_NAME_STEM=route_picture
+
+# The congestion map is drawn from a global route of the tree stage's layout
+# in the open tool, with the stage's own layers and capacities.
+$(FLOW_CTS_DEF): $(FLOW_RESULTS)/4_cts.odb
+	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) \
+	  $(PNR_PATH) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_CONGESTION): $(FLOW_CTS_DEF) flow/congestion_picture.tcl flow/global_route.tcl
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(abspath $<) CONGESTION_FILE=$(abspath $@) \
+	CONGESTION_GRT_TCL=$(abspath flow/global_route.tcl) \
+	  $(ORFS_VIEW) run RUN_SCRIPT=$(abspath flow/congestion_picture.tcl) RUN_LOG_NAME_STEM=congestion_picture

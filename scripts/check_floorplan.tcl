@@ -6,6 +6,7 @@
 # Run it through make check-floorplan, which supplies the flow's settings.
 
 set target_utilization 54.0
+set slot_utilization   60.0
 set utilization_growth 12.0
 set target_aspect      1.3
 set aspect_tolerance   0.01
@@ -45,7 +46,10 @@ set die   [$block getDieArea]
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-if {$::env(CORE_UTILIZATION) != $target_utilization} {
+# A derivative in a slot given by the SoC takes the slot's core size in
+# place of the starting utilization.
+set slot [expr {[info exists ::env(FLOORPLAN_SLOT)] ? $::env(FLOORPLAN_SLOT) : ""}]
+if {$slot eq "" && $::env(CORE_UTILIZATION) != $target_utilization} {
   fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), the target is $target_utilization"
 }
 if {abs(1.0 / $::env(CORE_ASPECT_RATIO) - $target_aspect) > $aspect_tolerance * $target_aspect} {
@@ -88,6 +92,15 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$slot ne ""} {
+  lassign $slot slot_width slot_height
+  if {abs($core_width - $slot_width) > 0.001 || abs($core_height - $slot_height) > 0.001} {
+    fail [format "core is %.3f x %.3f um, the slot is %.3f x %.3f um" \
+      $core_width $core_height $slot_width $slot_height]
+  }
+  set target_utilization $slot_utilization
+  puts [format "utilization %.1f%% in the slot" $utilization]
+}
 if {$utilization < $target_utilization - 1.0
     || $utilization > $target_utilization + $utilization_growth} {
   fail [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" $utilization \

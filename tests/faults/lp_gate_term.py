@@ -6,7 +6,9 @@
 
 # Deliberate test bug, planted in the low-power build's patched RTL of the
 # copy it runs in, from the project's root, after make lp-src. The gate
-# then stays closed in some cycle in which its register loads.
+# then stays closed in some cycle in which its register loads. A build that
+# copies those sources, such as the compact outline, gives its own folder
+# as the second argument.
 
 import difflib
 import sys
@@ -88,17 +90,17 @@ FAULTS = {
 # ----------------------------------------------------------------------------
 # Plant
 # ----------------------------------------------------------------------------
-if len(sys.argv) != 2:
-    sys.exit(f"lp_gate_term: usage: lp_gate_term.py FAULT, one of: {', '.join(FAULTS)}")
+if len(sys.argv) not in (2, 3):
+    sys.exit(f"lp_gate_term: usage: lp_gate_term.py FAULT [RTL], FAULT one of: {', '.join(FAULTS)}")
 if sys.argv[1] not in FAULTS:
     sys.exit(f"lp_gate_term: no fault named {sys.argv[1]}; the faults are: {', '.join(FAULTS)}")
 
 name = sys.argv[1]
 file_name, good, bad = FAULTS[name]
-source = RTL / file_name
+source = (Path(sys.argv[2]) if len(sys.argv) == 3 else RTL) / file_name
 
 if not source.is_file():
-    sys.exit(f"{name}: {source} does not exist; run make lp-src first")
+    sys.exit(f"{name}: {source} does not exist; make its sources first")
 
 text = source.read_text()
 found = text.count(good)

@@ -1,0 +1,29 @@
+# ============================================================================
+# config.mk
+# Layout flow settings of the compact outline of kirtle_npa (release 1.4)
+# ============================================================================
+# The derivative takes every setting of the release's layout and changes only
+# those below, each for the reason given beside it. Its sections carry the
+# release's names, so that each change reruns its own stage.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The SoC gives the block a slot, so the core is a size and not a
+# utilization: 2,444 sites by 376 rows, with the release's 2.16 um margins.
+# The band's four channels come to 16.27 um, 14.0 um of tapped row between
+# the halos. The lane fences are sized from their own cells at half fill.
+export CORE_SIZE           = 131.976 101.520
+export FLOORPLAN_SLOT      = $(CORE_SIZE)
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The M8 and M9 mesh is centred on the core: five pairs of straps in y at
+# 20.304 um (the core's height over five) and seven in x at 18.856 um, as
+# many as in the release, with about 7.8 um from the outer straps to the
+# core's edge on every side.
+export PDN_MESH_PITCH      = 20.304 18.856
+export PDN_MESH_OFFSET     = 8.552 7.828
