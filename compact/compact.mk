@@ -40,7 +40,8 @@ $(COMPACT_STAMP): $(LP_STAMP) $(COMPACT_PATCHES)
 # The settings of the macro leaves and lane inputs after the tree
 # Macro masters whose leaves hang one level up, separated by commas
 COMPACT_MACRO_UP ?= fakeregfile_64x64
-COMPACT_LANE_DELAY    ?= BUFx2_ASAP7_75t_R 3
+# Cells of the delay chain on each RX data input, from port buffer to flop
+COMPACT_LANE_DELAY    ?= BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 comma := ,
 empty :=
@@ -53,8 +54,7 @@ COMPACT_TREE_SETTINGS = PRE_CTS_TCL=$(abspath $(COMPACT_HOME)/pre_tree.tcl) \
                         SCAN_RESTITCH_TCL=$(abspath $(COMPACT_HOME)/post_tree.tcl) \
                         RESTITCH_TCL=$(abspath flow/scan_restitch.tcl) \
                         MACRO_LEAVES_UP=$(COMPACT_MACRO_UP) \
-                        LANE_DELAY_CELL=$(word 1,$(COMPACT_LANE_DELAY)) \
-                        LANE_DELAY_LENGTH=$(word 2,$(COMPACT_LANE_DELAY))
+                        LANE_DELAY_CELLS=$(subst $(space),$(comma),$(strip $(COMPACT_LANE_DELAY)))
 
 COMPACT_FLOW_SETTINGS ?= PNR_CTS_OPTIONS="$(LP_PNR_CTS_OPTIONS)" \
                          CTS_LAYOUT_SETTINGS="$(COMPACT_TREE_SETTINGS)" \
@@ -113,7 +113,7 @@ COMPACT_PINS_BASE ?= handoff/$(TOP)_pins.txt
 .PHONY: compact-pin-order
 
 compact-pin-order: $(COMPACT_STAMP)
-	+$(COMPACT_MAKE) $(COMPACT_BUILD)/handoff/$(TOP)_pins.txt
+	+$(COMPACT_MAKE) $(COMPACT_MAKE_FLAGS) $(COMPACT_BUILD)/handoff/$(TOP)_pins.txt
 	python3 scripts/pin_order_compare.py $(COMPACT_PINS_BASE) $(COMPACT_PINS)
 
 # ----------------------------------------------------------------------------

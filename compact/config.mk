@@ -21,9 +21,10 @@ export FLOORPLAN_SLOT      = $(CORE_SIZE)
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# The M8 and M9 mesh is centred on the core: five pairs of straps in y at
-# 20.304 um (the core's height over five) and seven in x at 18.856 um, as
-# many as in the release, with about 7.8 um from the outer straps to the
-# core's edge on every side.
-export PDN_MESH_PITCH      = 20.304 18.856
-export PDN_MESH_OFFSET     = 8.552 7.828
+# The M8 and M9 mesh carries the current. M8 keeps the release's pitch and
+# offset, which put two pairs of straps over the band and fit five pairs in
+# the new core; with the pairs centred instead, only one pair crossed the
+# band and the register files dropped 2.9% (VDD) and 3.0% (VSS). M9 takes
+# seven pairs, as many as in the release, at 18.856 um, centred in x.
+export PDN_MESH_PITCH      = 21.6 18.856
+export PDN_MESH_OFFSET     = 3.0 7.828

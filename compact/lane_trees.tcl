@@ -61,8 +61,11 @@ report_lanes "Lanes as built:"
 # by up to 30 ps. Every data input gets the same chain instead, long enough
 # for the lane that needs the most, and repair then adds nothing there. The
 # chain joins its flop's fence, between the flop and its port buffer.
-set chain_cell   $::env(LANE_DELAY_CELL)
-set chain_length $::env(LANE_DELAY_LENGTH)
+set chain_cells [split $::env(LANE_DELAY_CELLS) ,]
+set chain_widths {}
+foreach master_name $chain_cells {
+  lappend chain_widths [[[ord::get_db] findMaster $master_name] getWidth]
+}
 set inserted 0
 foreach {lane clock patterns} $::rx_lanes {
   foreach port [get_ports $patterns] {
@@ -74,13 +77,14 @@ foreach {lane clock patterns} $::rx_lanes {
     set flop  [sta::sta_to_db_inst [get_cells -of_objects $loads]]
     set pin   [$flop findITerm [get_property $loads lib_pin_name]]
     set group [$flop getGroup]
-    for {set stage 0} {$stage < $chain_length} {incr stage} {
-      insert_buffer -buffer_cell $chain_cell -load_pins $loads \
+    lassign [$flop getLocation] flop_x flop_y
+    for {set stage 0} {$stage < [llength $chain_cells]} {incr stage} {
+      insert_buffer -buffer_cell [lindex $chain_cells $stage] -load_pins $loads \
         -buffer_name lane_delay_${name}_$stage -net_name lane_delay_${name}_$stage
       set cell [[net_driver [$pin getNet]] getInst]
-      lassign [$flop getLocation] flop_x flop_y
+      set offset [tcl::mathop::+ 0 {*}[lrange $chain_widths $stage end]]
       $cell setOrient [$flop getOrient]
-      $cell setLocation [expr {$flop_x - ($chain_length - $stage) * [[$cell getMaster] getWidth]}] $flop_y
+      $cell setLocation [expr {$flop_x - $offset}] $flop_y
       if {$group ne "NULL"} {
         $group addInst $cell
       }
@@ -88,7 +92,7 @@ foreach {lane clock patterns} $::rx_lanes {
     }
   }
 }
-utl::report "Lane input delay cells: $inserted ($chain_length $chain_cell each)"
+utl::report "Lane input delay cells: $inserted ([join $chain_cells {, }] on each input)"
 
 detailed_placement
 estimate_parasitics -placement

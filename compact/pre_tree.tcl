@@ -16,7 +16,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # buffer varied by up to 3 fF and the lane's data arrivals by about 20 ps.
 # Buffer and flop go into the row of their pin at the fence's west edge,
 # with room between them for the matched delay chain of the tree stage.
-set chain_width [expr {$::env(LANE_DELAY_LENGTH) * [[[ord::get_db] findMaster $::env(LANE_DELAY_CELL)] getWidth]}]
+set chain_width 0
+foreach master_name [split $::env(LANE_DELAY_CELLS) ,] {
+  incr chain_width [[[ord::get_db] findMaster $master_name] getWidth]
+}
 set half_row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
 set rows {}
 foreach row [$block getRows] {

@@ -970,16 +970,16 @@ MACRO kirtle_npa
         RECT  12.388 0 13.988 0.04 ;
         RECT  12.388 0 13.988 105.84 ;
       LAYER M8 ;
-        RECT  136.256 94.328 136.296 95.928 ;
-        RECT  0 94.328 0.04 95.928 ;
-        RECT  136.256 74.024 136.296 75.624 ;
-        RECT  0 74.024 0.04 75.624 ;
-        RECT  136.256 53.72 136.296 55.32 ;
-        RECT  0 53.72 0.04 55.32 ;
-        RECT  136.256 33.416 136.296 35.016 ;
-        RECT  0 33.416 0.04 35.016 ;
-        RECT  136.256 13.112 136.296 14.712 ;
-        RECT  0 13.112 0.04 14.712 ;
+        RECT  136.256 93.96 136.296 95.56 ;
+        RECT  0 93.96 0.04 95.56 ;
+        RECT  136.256 72.36 136.296 73.96 ;
+        RECT  0 72.36 0.04 73.96 ;
+        RECT  136.256 50.76 136.296 52.36 ;
+        RECT  0 50.76 0.04 52.36 ;
+        RECT  136.256 29.16 136.296 30.76 ;
+        RECT  0 29.16 0.04 30.76 ;
+        RECT  136.256 7.56 136.296 9.16 ;
+        RECT  0 7.56 0.04 9.16 ;
     END
   END VDD
   PIN VSS
@@ -1009,16 +1009,16 @@ MACRO kirtle_npa
         RECT  9.188 0 10.788 0.04 ;
         RECT  9.188 0 10.788 105.84 ;
       LAYER M8 ;
-        RECT  136.256 91.128 136.296 92.728 ;
-        RECT  0 91.128 0.04 92.728 ;
-        RECT  136.256 70.824 136.296 72.424 ;
-        RECT  0 70.824 0.04 72.424 ;
-        RECT  136.256 50.52 136.296 52.12 ;
-        RECT  0 50.52 0.04 52.12 ;
-        RECT  136.256 30.216 136.296 31.816 ;
-        RECT  0 30.216 0.04 31.816 ;
-        RECT  136.256 9.912 136.296 11.512 ;
-        RECT  0 9.912 0.04 11.512 ;
+        RECT  136.256 90.76 136.296 92.36 ;
+        RECT  0 90.76 0.04 92.36 ;
+        RECT  136.256 69.16 136.296 70.76 ;
+        RECT  0 69.16 0.04 70.76 ;
+        RECT  136.256 47.56 136.296 49.16 ;
+        RECT  0 47.56 0.04 49.16 ;
+        RECT  136.256 25.96 136.296 27.56 ;
+        RECT  0 25.96 0.04 27.56 ;
+        RECT  136.256 4.36 136.296 5.96 ;
+        RECT  0 4.36 0.04 5.96 ;
     END
   END VSS
   OBS
