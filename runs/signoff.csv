@@ -31,6 +31,22 @@ kirtle_npa_1200,setup_slack_ns,0.026736
 kirtle_npa_1200,synth_cells,39002
 kirtle_npa_1200,timed_endpoints,42087
 kirtle_npa_1200,wire_length_um,265275
+kirtle_npa_compact,bench_solve_cycles,3782
+kirtle_npa_compact,bench_vector_shortfall,0
+kirtle_npa_compact,cell_area_um2,6261.53
+kirtle_npa_compact,core_area_um2,13398.2
+kirtle_npa_compact,die_area_um2,14425.6
+kirtle_npa_compact,excepted_endpoints,226
+kirtle_npa_compact,exceptions,13
+kirtle_npa_compact,hold_slack_ns,0.006573
+kirtle_npa_compact,max_delays_ns,0.909
+kirtle_npa_compact,multicycles,1
+kirtle_npa_compact,period_ns,0.909
+kirtle_npa_compact,power_mw,85.1026
+kirtle_npa_compact,setup_slack_ns,0.018411
+kirtle_npa_compact,synth_cells,35750
+kirtle_npa_compact,timed_endpoints,42153
+kirtle_npa_compact,wire_length_um,257627
 kirtle_npa_eco1,bench_solve_cycles,3782
 kirtle_npa_eco1,bench_vector_shortfall,0
 kirtle_npa_eco1,cell_area_um2,6558.97
