@@ -375,3 +375,54 @@ between scan and functional paths, gate-enable timing at SS, or the SLVT
 share, drop and hold after resizing. The build's breakdown (Kirtle-NPA
 Specification, section 12.2), ``make lp-hold-buffers`` and the sign-off's
 timing, drop and layout figures cover them.
+
+9. Compact outline review
+=========================
+
+The plan's section on the compact outline and the derivative's limits were
+reviewed with the requirements and the released block, through ordinary
+operation, limits, mode changes and budgets. Each finding was checked
+against the released block's floorplan, fence, pin and spare scripts, its
+records and the locked limits. The outline's geometry was found sound: the
+band of four pairs needs 131.5 um, the slot's core leaves every channel at
+16.27 um with 14.0 um of tapped row, and the derivative's limits equal the
+release's but for the die goal. The following table lists the findings.
+Their fixes are part of Kirtle-NPA Specification, section 13.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| C1  | medium | At 54% starting utilization the die     | The slot replaces the 54% for the        | ``make compact-check-floorplan`` (core      |
+|     |        | would be about 15,900 um2, above the    | derivative alone. The core is a size,    | equal to the slot) on the placed layout,    |
+|     |        | goal, and a core sized from 60% of the  | 131.976 um by 101.520 um, and the        | its planted narrow-channel fault, the die   |
+|     |        | netlist would be 14,397 um2, below it,  | floorplan check takes that size. The     | goal in the derivative's sign-off, and      |
+|     |        | so the die would move with synthesis.   | releases' settings and checks stay.      | releases 1.0 to 1.3 in their release runs   |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| C2  | medium | Pin order within an edge, named as a    | Only the spacing of pins within each     | ``make compact-pin-order`` (each pin's edge,|
+|     |        | congestion fix, would fail the pin      | lane's fence span may change. Order,     | index, port, direction and layer against    |
+|     |        | comparison and swap wires at the        | edge and layer stay release 1.0's.       | release 1.0's pin file) and its planted     |
+|     |        | equalizer and detector.                 |                                          | fault, and the floorplan check's lane rules |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| C3  | medium | Release 1.3's tree options reach the RX | The cause is found in release 1.3's      | ``make compact-clock-report`` with the      |
+|     |        | lanes and gave 49.1 ps over all lanes,  | layout. The derivative's lane trees are  | limit over all lanes at 30 ps, its planted  |
+|     |        | with the hand-off RX hold 8.3 ps from   | built first on their own options, and    | lane fault, and ``make                      |
+|     |        | the routed block against 9 ps. New pin  | the lanes' capture paths are matched.    | compact-check-handoff`` (boundary timing    |
+|     |        | and fence places could use up the rest. |                                          | within 9 ps)                                |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| C4  | low    | The power target has no margin, and the | The macro leaves' lateness is fixed at   | ``make compact-hold-buffers`` (count by     |
+|     |        | macro-input hold buffers alone moved    | the clock where the skew limit allows,   | kind), ACLK skew in the clock report, and   |
+|     |        | release 1.3's power by 0.24 mW between  | the count is stated, release 1.3's       | ``make compact-power-compare`` on the power |
+|     |        | layouts.                                | layout is measured again in the same     | checks of both layouts in one release run   |
+|     |        |                                         | run, and the expected saving is stated   |                                             |
+|     |        |                                         | before the first layout.                 |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| C5  | low    | Release 1.0's spare spacing fits only   | The count and the 6 by 5 grid stay, and  | spare count in ``make                       |
+|     |        | about 5 by 4 groups (280 cells) in the  | the spacing scales to about 22.0 um by   | compact-layout-figures`` (420) and the      |
+|     |        | derivative's rows north of the band.    | 14.5 um.                                 | floorplan check's spare rules               |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+The review did not check routability at the channel mouths, static drop,
+any slack figure, the disk and time of a fifth release run, or whether
+release faults that patch shared flow scripts still apply. The
+derivative's global route, its sign-off and the release run of all five
+layouts cover them.

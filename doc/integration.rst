@@ -402,3 +402,41 @@ lengths within one flop and the shift rate of section 7. Their flop order is
 new, so scan patterns are made from the build's scan description. The block
 draws less at the same workload (Kirtle-NPA Specification, section 12.7),
 and its drop stays within the block's share of section 8.
+
+15. Compact outline
+===================
+
+Release 1.4 is release 1.3 in a smaller slot (Kirtle-NPA Specification,
+section 13). Its function, every latency in cycles, the clocks, the budgets
+at the pins and the ``rst_n`` bound are those of release 1.3, so a chip top
+keeps its constraints. It is not a drop-in: the die is 136.296 um by
+105.840 um (14,426 um2, against release 1.0's 145.638 um by 113.130 um), and
+the pins stand in new places. Every pin keeps release 1.0's edge, layer and
+order along its edge. ``make compact-handoff`` writes the views into
+``build/compact/handoff/`` from the derivative's routed layout, and all of
+them but the layout, netlist and parasitics are committed in
+``handoff/compact/``, the LEF abstract and the pin file among them.
+
+The following table gives each interface's pin span against release 1.0's,
+as pin centres in um along the edge (y on the west and east edges, x on the
+north edge). ``make compact-pin-order`` compares the pin file with release
+1.0's pin by pin and prints the same spans.
+
+=========================  =======  ====================  ====================
+Interface                  Edge     Release 1.0           Release 1.4
+=========================  =======  ====================  ====================
+RX lane 0                  west     73.932 to 88.620      70.140 to 84.828
+RX lane C                  west     68.556 to 73.452      64.764 to 69.708
+RX lane 1                  west     53.436 to 68.076      49.644 to 64.284
+TX                         east     81.804 to 101.532     77.244 to 96.636
+Clock, reset and scan      north    10.476 to 135.132     9.900 to 126.396
+=========================  =======  ====================  ====================
+
+Each RX lane's span keeps its length and its pin spacing, and the three
+lanes move 3.79 um south together. The supply pins are the M9 mesh straps,
+seven pairs at an 18.856 um pitch, centred on the core. The boundary timing
+of section 5.2 runs at 909 ps with the 9 ps tolerance, and the derivative's
+model lies within 4.7 ps of its routed block. The eight chains keep their
+ports, their lengths within one flop and the shift rate of section 7. Their
+flop order is the derivative's own, so scan patterns are made from its scan
+description. Its drop stays within the block's share of section 8.

@@ -1129,3 +1129,165 @@ against its RTL. ``make signoff`` builds and signs off release 1.0, ECO 1,
 the grade and the build, each as a release run, with the own checks of all
 four layouts. Kirtle-NPA Design Review Record, section 8, names the test of
 each finding of the plan's review.
+
+13. Compact outline at 1.1 GHz
+==============================
+
+Release 1.4 is a derivative of release 1.3 for an SoC whose floorplan gives
+the block a smaller slot. It has release 1.3's function, RTL, constraints,
+cycles and every target of section 8 at 909 ps. Its size, pin positions and
+LEF abstract are new, so it is not a drop-in for releases 1.0 to 1.3. Every
+pin keeps release 1.0's edge, layer and order along its edge, so the budgets
+of the equalizer and detector at the pins stay as they are. The testbench,
+the constraints and every mode, clock and port name are those of release
+1.3. Releases 1.0 to 1.3 keep their outline, settings and checks.
+
+13.1 Slot and band
+------------------
+
+The slot is a 1.3:1 core of 131.976 um by 101.520 um (2,444 sites by 376
+rows) with the release's 2.16 um margins, a die of 136.296 um by
+105.840 um (14,426 um2 against release 1.0's 16,476 um2). It replaces the
+starting utilization of section 8 for this derivative only. The synthesized
+cells (5,911 um2 at the size of their scan twins) and the macros
+(2,234 um2) fill 60.8% of it at the floorplan. The core is given as a size,
+so the die does not move with synthesis, and the floorplan check takes the
+slot's size in place of 54% (with 60% as the starting figure from which the
+placed layout may grow by 12 points).
+
+The covariance band keeps its order, pairs and orientations. A register
+file is 8.36 um wide, and a channel needs 14.0 um of tapped row and 1.08 um
+of halo on each side, so the band needs the following width:
+
+.. math::
+
+   8 \times 8.36 + 4 \times (14.0 + 2 \times 1.08) = 131.5\ \mathrm{um}
+
+The slot's core leaves four channels of 16.27 um (16.26 um between pin
+edges on the site grid), 0.11 um above that minimum, so the floorplan check
+fails a channel that is four sites narrower. The coefficient macro stands at
+the east edge above the last pair, one channel width above the band, with
+its pins facing west.
+
+13.2 Fences and pins
+--------------------
+
+The lane fences are sized from their own cells at half fill, 20 um deep, and
+come to release 1.0's heights in rows. The west edge above the band is
+72.44 um long (31.24 um to 103.68 um) against 79.73 um in the release, and
+the fences are stacked in its middle. Each lane's pins span its fence, with
+the lane's RCLK pin in the middle of its data pins. Only the place of the
+stack changes, so the pin spacing within each span is release 1.0's. The
+following table gives each interface's pin span (pin centres, in um).
+
++-----------+------------+----------------------+----------------------+
+| Interface | Edge       | Release 1.0          | Release 1.4          |
++===========+============+======================+======================+
+| Lane 0    | west, y    | 73.932 to 88.620     | 70.140 to 84.828     |
++-----------+------------+----------------------+----------------------+
+| Lane C    | west, y    | 68.556 to 73.452     | 64.764 to 69.708     |
++-----------+------------+----------------------+----------------------+
+| Lane 1    | west, y    | 53.436 to 68.076     | 49.644 to 64.284     |
++-----------+------------+----------------------+----------------------+
+| TX        | east, y    | 81.804 to 101.532    | 77.244 to 96.636     |
++-----------+------------+----------------------+----------------------+
+| Clock,    | north, x   | 10.476 to 135.132    | 9.900 to 126.396     |
+| reset,    |            |                      |                      |
+| scan      |            |                      |                      |
++-----------+------------+----------------------+----------------------+
+
+The TX region stands at the east edge above the coefficient macro (76.68 um
+to 97.20 um), and the scan pins stand over their eighths of the narrower
+core.
+
+13.3 Power grid and spares
+--------------------------
+
+The grid of section 8 is kept: rails on M1 and M2, straps on M5 to M7 over
+the core and denser ones over the macros. The M8 straps keep the release's
+21.6 um pitch and 3.0 um offset, which fit five pairs in the new core (the
+top pair 8.1 um below its edge) and put two pairs over the band. With the
+pairs centred on the core instead, only one pair crossed the band, and the
+register files dropped 2.9% (VDD) and 3.0% (VSS). The M9 straps, which are
+the block's supply pins, take seven pairs as in the release, at an
+18.856 um pitch centred on the core's width. The static drop is 1.59% at
+most.
+
+The 420 spare cells keep release 1.0's 6 by 5 groups over the rows north of
+the band. The group spacing scales with the core, to 22.0 um by 14.7 um.
+They are placed after detailed placement and join no chain.
+
+13.4 Clock tree and hold
+------------------------
+
+In release 1.3 the tree builder took each lane's tree below its test clock
+mux as a branch of the aclk tree, so the aclk tree's 50 ps leaf slew aim
+also shaped the lanes. Lane 1 got eleven small leaves and a root buffer
+34 um from its mux, and lane C lost its root buffer. In shift mode the
+capture flops are clocked from aclk through the lane muxes, with a zero
+input delay at the RX pins, so hold repair gave every RX input a delay
+chain of its own need, which also set its functional delay. Lane 1's
+clock-minus-data offset moved by 26.3 ps, and the spread over all lanes rose
+from 24.4 ps to 49.1 ps. The derivative's lanes are built as follows.
+
+- The three lane trees are built ahead of the aclk tree, on the nets below
+  the muxes, with a 40 ps skew bound and no slew aim.
+- Each capture flop and its port buffer are placed in the row of their pin
+  at the fence's west edge.
+- After the tree, every RX data input gets the same chain of four BUFx2
+  between its port buffer and its flop, inside the fence (296 cells). It
+  covers the shift-mode hold of every input, so hold repair adds nothing
+  there. Three fell a few picoseconds short on some inputs, whose extra
+  repair buffer widened their lane to 20 ps.
+
+The macros need about 50 ps of hold, and their leaves arrived about 20 ps
+after the flops that launch into them, so hold repair buffered most macro
+inputs. Each register file's leaf hangs one level up the aclk tree, from
+the net that drives its former parent's buffer, which stands among the
+same leaves. The coefficient macro stays on its leaf, because one level up
+it became the earliest ACLK sink and took the skew to 77.7 ps of the 80 ps
+limit. The remaining macro-input buffers fit the channels' rows.
+
+13.5 Results
+------------
+
+The results of the derivative's layout are compared with those of release
+1.3 in the following table. Figures of paths through the macros rest on
+their typical-only views and are estimates.
+
++--------------------------------+----------------+------------------------+------------------------+
+| Figure                         | Target         | Release 1.3            | Release 1.4            |
++================================+================+========================+========================+
+| Die area                       | 14,400 to      | 16,476 um2             | 14,426 um2             |
+|                                | 14,550 um2     |                        |                        |
++--------------------------------+----------------+------------------------+------------------------+
+| Starting, routed utilization   | slot           | 53.0%, 56.2%           | 60.8%, 63.8%           |
++--------------------------------+----------------+------------------------+------------------------+
+| Setup slack at SS, func        | +10 ps         | +19.5 ps               | +18.4 ps               |
++--------------------------------+----------------+------------------------+------------------------+
+| Hold slack at FF               | 0 ps           | +8.4 ps                | +6.6 ps                |
++--------------------------------+----------------+------------------------+------------------------+
+| Standard cells over the sample | no higher than | 20.798 mW              | 20.598 mW              |
+| phase, TT                      | release 1.3    |                        |                        |
++--------------------------------+----------------+------------------------+------------------------+
+| ACLK insertion, skew           | 350 ps, 80 ps  | 213.2 ps, 40.7 ps      | 207.3 ps, 57.5 ps      |
++--------------------------------+----------------+------------------------+------------------------+
+| TCLK insertion                 | 420 ps         | 362.7 ps               | 347.6 ps               |
++--------------------------------+----------------+------------------------+------------------------+
+| RCLK insertion, worst lane     | 200 ps         | 141.3 ps               | 136.4 ps               |
++--------------------------------+----------------+------------------------+------------------------+
+| RX lane skew, worst lane; over | 35 ps; 30 ps   | 16.8 ps; 49.1 ps       | 4.2 ps; 8.2 ps         |
+| all lanes                      |                |                        |                        |
++--------------------------------+----------------+------------------------+------------------------+
+| TX pin spread against TCLK     | 50 ps          | 19.3 ps                | 19.7 ps                |
++--------------------------------+----------------+------------------------+------------------------+
+| Cell area (layout figures)     | none           | 6,369.6 um2            | 6,275.4 um2            |
++--------------------------------+----------------+------------------------+------------------------+
+| SLVT share                     | 35%            | 6.2%                   | 5.8%                   |
++--------------------------------+----------------+------------------------+------------------------+
+| Hold buffers: all, macro       | none           | 1,497, 1,009, 107      | 276, 48, 96 (and 296   |
+| inputs, scan paths             |                |                        | RX delay cells)        |
++--------------------------------+----------------+------------------------+------------------------+
+| Hand-off model against the     | 9 ps           | within 8.3 ps          | within 4.7 ps          |
+| routed block                   |                |                        |                        |
++--------------------------------+----------------+------------------------+------------------------+

@@ -213,10 +213,11 @@ ECO 1 and the grade, with byte-identical layouts.
 - The RX skew over all lanes rose from 24.4 ps to 49.1 ps (target 60 ps), as
   the three lane trees came out at 121 ps to 141 ps of insertion, and the
   hand-off model's RX hold lies 8.3 ps from the routed block against a 9 ps
-  tolerance. Neither was worked on.
+  tolerance. Section 6 gives the cause of the skew. The build's layout was
+  not changed, and the model's RX hold was not traced.
 - The hold buffers on the macro inputs vary from layout to layout (756 in
-  lp-r, 1,227 and 1,009 in the two layouts after it), with the placement of
-  the gates and the tree; they were not worked on.
+  lp-r, 1,227 and 1,009 in the two layouts after it). Section 6 gives what
+  was found of their cause. The build's layout was not changed.
 - The threshold swaps go by the flow's timing, which gave a setup WNS of
   16.6 ps before them and 12.1 ps after. A path with no swapped cell can
   still lose a picosecond through its neighbours' pins, which the script's
@@ -225,3 +226,59 @@ ECO 1 and the grade, with byte-identical layouts.
   and without its placed copy stops (the restitching refuses to read its
   own output); the placement stage must run again then. This was seen once
   in the working build folder and never happens in a clean build.
+
+6. Causes found after the release
+=================================
+
+Both causes were read on the layout of release run rel18 (commit 3e0211a),
+which was left as it is, before the compact outline (Run Record: Compact
+Outline at 1.1 GHz) was laid out.
+
+The RX lanes were moved by the tree options ``-max_skew 40 -max_slew 50``.
+The tree builder takes each lane's tree below its test clock mux as a
+branch of the aclk tree, so the slew aim reached the lanes. The tree stage
+run again in a scratch copy on the build's own placement rebuilt the build's
+lane trees exactly with both options, and gave 23.9 ps over all lanes with
+``-max_skew 40`` alone (placement estimates). No instance moved between the
+tree stage and the final layout, no clock or RX cell was among the 2,408
+threshold swaps, and the fences were release 1.1's. Lane 1 moved most, by
++26.3 ps of clock minus data, as the following table gives (mean over its
+32 capture flops, func, SS, extracted parasitics).
+
++----------------------------+-------------------------+----------------------------+
+| Lane 1                     | Release 1.1             | Release 1.3                |
++============================+=========================+============================+
+| Tree below the mux         | 1 BUFx12f, 8 BUFx12f    | 1 BUFx12f, 11 BUFx6f,      |
+|                            |                         | 1 BUFx4f                   |
++----------------------------+-------------------------+----------------------------+
+| Root buffer from the mux   | 12 um                   | 34 um, south of the fence  |
++----------------------------+-------------------------+----------------------------+
+| Clock at the flops         | 123.6 ps                | 138.1 ps                   |
++----------------------------+-------------------------+----------------------------+
+| Data at the flops          | 621.5 ps                | 609.7 ps                   |
++----------------------------+-------------------------+----------------------------+
+| Clock minus data           | -504.2 to -492.5 ps     | -479.4 to -462.6 ps        |
++----------------------------+-------------------------+----------------------------+
+
+The data side moved because the mux's aclk input, which clocks the lane in
+shift mode, was tapped from the aclk root net 67 um away instead of a leaf
+net. In shift mode lane 1 was then clocked 8.5 ps earlier than lane 0 at FF,
+and the shift-mode hold repair, which sets the delay chain on every RX input
+since the inputs have a zero input delay there, gave lane 1 shorter chains.
+Lane C lost its root buffer (its mux drives five BUFx6f leaves) and is
+5.9 ps earlier.
+
+On the macro inputs, the macros' leaves arrive 19 ps to 23 ps after the
+flops that launch into them (14 ps at the coefficient macro), and the paths
+without their hold buffers take 66 ps to 72 ps at FF (52 ps at the
+coefficient macro). With the 50 ps hold, 3 ps of uncertainty after the
+common-path credit and the repair's 10 ps margin, each buffered input is
+short by 5 ps to 20 ps, about one BUFx2. The inputs carry 2 to 2.7 buffers
+instead and keep 20 ps to 50 ps of hold slack at FF (35.6 ps on average over
+452 inputs, the same on the tree stage's own database), so most of the
+count is the hold repair going past its target. Why it does was not found.
+The choice of a leaf's parent does not explain the change between layouts
+(the register file with 110 buffers in the build has 34 in release 1.1,
+under a later clock). An earlier macro clock frees buffers in proportion:
+10 ps at FF, about 18 ps at SS, would let 638 of the 1,009 go. The compact
+outline hangs its register files' leaves one level up the tree.

@@ -108,9 +108,18 @@ lp_full3; `make lp-power-base lp-power-spans` rebuild both spans, `build/power/`
   ungated. Its gates would stand in the RCLK domains and move each lane's mean clock arrival away from the
   capture flops; the target was met without them.
 - The RX skew over all lanes rose from 24.4 ps to 49.1 ps (limit 60 ps) and the hand-off model's RX hold lies
-  8.3 ps from the routed block (tolerance 9 ps); both pass with less margin than in release 1.1.
-- The macro-input hold buffers move with the placement (756 to 1,227 in the build's layouts) and were not worked
-  on. The leakage group is 0.0014 mW below release 1.1's.
+  8.3 ps from the routed block (tolerance 9 ps); both pass with less margin than in release 1.1. Cause, found on
+  rel18's layout without changing it: the tree options `-max_skew 40 -max_slew 50` reach the lanes, since the
+  tree builder takes each lane below its test clock mux as a branch of the aclk tree. Lane 1 got eleven small
+  leaves, a root buffer 34 um from its mux and a shift-mode clock tapped from the aclk root, so the shift-mode
+  hold repair gave its inputs shorter delay chains; its clock minus data moved by 26.3 ps. The tree stage run
+  again with `-max_skew 40` alone gave 23.9 ps over all lanes (Run Record: Power Recovery at 1.1 GHz, section 6).
+  The model's RX hold gap was not traced.
+- The macro-input hold buffers move with the placement (756 to 1,227 in the build's layouts). Cause: the macros'
+  leaves arrive 19 ps to 23 ps after the launching flops, so each buffered input is short of its 50 ps hold by
+  about one BUFx2, but the hold repair puts 2 to 2.7 on it and leaves 20 ps to 50 ps of slack at FF; why it goes
+  past its target was not found, and the leaf's parent does not explain the variation (same section). The
+  leakage group is 0.0014 mW below release 1.1's.
 - Registers without a reset behind a new gate (bank words, coefficient read register) take a data value while
   the reset holds their gate open. The sign-off's gate simulation from random and all-one starts passes, but no
   check proves that no such value is read before its next load.
@@ -118,7 +127,10 @@ lp_full3; `make lp-power-base lp-power-spans` rebuild both spans, `build/power/`
   bank word that only the multiply-add writes, which changes no value. A second survivor, bit 2 of the pivot
   counter's next value (first listed as the read-drop counter's), is caught by the case `pivots`, added for it
   and run as a second bench by every sign-off configuration; a release run leaves that bench out, so it still
-  lists the survivor (Run Record: Power Recovery at 1.1 GHz, section 4).
+  lists the survivor (Run Record: Power Recovery at 1.1 GHz, section 4). The same mutation made by hand on the
+  other four event counters was caught on the drop and bad-packet counters and survived on the skip and set
+  counters, which no case read above 2 and 3; the case `counts` (Kirtle-NPA test cases, section 9), a further
+  extra bench of every configuration, catches both.
 - The build's routed netlist is not run through the equivalence checker, which leaves routed netlists
   undecided; it rests on the sign-off's equivalence and RTL checks.
 - The threshold swaps after routing follow the flow's timing; a path without a swapped cell may lose up to a
