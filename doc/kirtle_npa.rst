@@ -1251,8 +1251,12 @@ limit. The remaining macro-input buffers fit the channels' rows.
 13.5 Results
 ------------
 
-The results of the derivative's layout are compared with those of release
-1.3 in the following table. Figures of paths through the macros rest on
+The results of the derivative's layout (commit 6ab43e4, run cp11) are
+compared with those of release 1.3 in the following table. The sign-off
+figures of both come from release run rel19 (a clean clone of commit
+90ee8b3), which measured release 1.3's layout again by the same power check
+over the same window; the clock and layout figures come from the project's
+own checks of the same layouts. Figures of paths through the macros rest on
 their typical-only views and are estimates.
 
 +--------------------------------+----------------+------------------------+------------------------+
@@ -1267,7 +1271,7 @@ their typical-only views and are estimates.
 +--------------------------------+----------------+------------------------+------------------------+
 | Hold slack at FF               | 0 ps           | +8.4 ps                | +6.6 ps                |
 +--------------------------------+----------------+------------------------+------------------------+
-| Standard cells over the sample | no higher than | 20.798 mW              | 20.598 mW              |
+| Standard cells over the sample | no higher than | 20.798 mW              | 20.561 mW              |
 | phase, TT                      | release 1.3    |                        |                        |
 +--------------------------------+----------------+------------------------+------------------------+
 | ACLK insertion, skew           | 350 ps, 80 ps  | 213.2 ps, 40.7 ps      | 207.3 ps, 57.5 ps      |
@@ -1291,3 +1295,28 @@ their typical-only views and are estimates.
 | Hand-off model against the     | 9 ps           | within 8.3 ps          | within 4.7 ps          |
 | routed block                   |                |                        |                        |
 +--------------------------------+----------------+------------------------+------------------------+
+| Leakage group, sample phase    | none           | 1.213 mW               | 1.210 mW               |
++--------------------------------+----------------+------------------------+------------------------+
+| Wire length, wire capacitance  | none           | 259,189 um, 44.7 pF    | 257,627 um, 40.3 pF    |
++--------------------------------+----------------+------------------------+------------------------+
+| Static drop, worst rail        | 2.5%           | 1.62%                  | 1.59%                  |
++--------------------------------+----------------+------------------------+------------------------+
+
+13.6 Verification and sign-off
+------------------------------
+
+The derivative is verified with release 1.3's testbench, unchanged, on its
+RTL and its synthesized and final netlists, in its own sign-off
+configuration (level ``kirtle_npa_compact``) under its locked limits, with
+power measured over release 1.3's sample-phase window. Release 1.3's
+layout, clock, own-check and gate-enable faults are planted on the
+derivative, with the floorplan faults checked against the slot, and two
+faults of its own: a covariance channel four sites narrower than its
+minimum, which the floorplan check must fail, and two RX pins swapped in its
+pin file, which the pin comparison must fail. The equivalence checker proves
+its synthesized and placed netlists against release 1.3's RTL. ``make
+signoff`` builds and signs off releases 1.0, 1.1, 1.2 and 1.3 and the
+derivative, each as a release run, and compares the derivative's standard
+cell power with release 1.3's from the two runs' power checks (``make
+compact-power-compare``). Kirtle-NPA Design Review Record, section 9, names
+the test of each finding of the plan's review.

@@ -71,7 +71,7 @@ utilization in the slot. Global routing ended with no overflow (M2 to M7 at
 compact-congestion-picture`` on the final layout's tree stage) and the
 placed picture show the densest area at the top of the band between the
 two middle pairs, where the accumulator's return path crosses into the
-band, and the global router gave it as the tightest spot::
+band, and the global router gave it as the tightest spot in cp11::
 
     [INFO GRT-9011] Tightest area (67.3, 33.1) (69.5, 35.3) um: 105% of what detailed routing can fill; 0.1% of the die is above 100%.
 
@@ -176,3 +176,109 @@ working folder, rebuilt from the grid stage on from cp7's stages, gave
 another (a86872e6). Some stage takes an input that its stamp does not
 cover. It was not traced, and the working folder was cleared and built
 again from nothing, which gave bec76d4c.
+
+5. Sign-off
+===========
+
+Run cp11_full, the whole sign-off of cp11 in the project folder with
+``--record`` (commit 6ab43e4), ended in SIGNOFF PASS and wrote the
+derivative's 16 rows of ``runs/signoff.csv``::
+
+    PASS  faults       22 of 22 items passed, 428 s
+            note: 5 faults are planted only at a release
+    figures: ... die_area_um2=14426 core_area_um2=13398 cell_area_um2=6261.5 wire_length_um=2.5763e+05 power_mw=85.103 period_ns=0.909 setup_slack_ns=0.018411 hold_slack_ns=0.006573 ...
+    SIGNOFF PASS kirtle_npa_compact: 30 passed; not applicable: frozen, antenna, levels, record
+
+The two faults of the derivative's own rules were planted by hand before
+the release run: the channel four sites narrower failed the floorplan check
+(``FAIL: channel of pair 1 is 16.05 um, it needs 16.16 um``), and the
+swapped pins failed the pin comparison (``pin_order_compare: FAIL, 2
+differences``). The floorplan check also failed a slot given one site
+narrower than the core (``FAIL: core is 131.976 x 101.520 um, the slot is
+131.922 x 101.520 um``), and the power comparison failed on a layout above
+its base.
+
+Run rel19, ``make signoff`` from a clean clone of commit 90ee8b3 placed
+beside the project's checkout, so that the lock check applied, signed off
+the derivative as a release beside releases 1.0 to 1.3 (Release 1.0
+sign-off runs, section 6)::
+
+    PASS  faults       27 of 27 items passed, 764 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kirtle_npa_compact: 31 passed; not applicable: frozen, antenna, levels
+
+All 19 own-check steps of its lane passed, its routed DEF was bec76d4c
+again, and the comparison of the two release runs' power checks over the
+sample phase gave::
+
+    figure (mW)                 release 1.3      compact    change
+    standard cells                   20.798       20.561     -1.1%
+    clock power                       3.642        3.604     -1.0%
+    sequential power                 10.403       10.408     +0.0%
+    combinational power               6.753        6.550     -3.0%
+    leakage power                     1.213        1.210     -0.2%
+    macros                           64.561       64.541     -0.0%
+    power_compare: standard cells 20.561 mW, no higher than 20.798 mW
+
+6. Before and after
+===================
+
+The following table compares the derivative with release 1.3. Sign-off
+figures are from rel19, clock and layout figures from the project's own
+checks of each layout.
+
++--------------------------------+--------------------+--------------------+
+| Figure                         | Release 1.3        | Release 1.4 (cp11) |
++================================+====================+====================+
+| Die, core                      | 16,476 um2,        | 14,426 um2,        |
+|                                | 15,377 um2         | 13,398 um2         |
++--------------------------------+--------------------+--------------------+
+| Starting, routed utilization   | 53.0%, 56.2%       | 60.8%, 63.8%       |
++--------------------------------+--------------------+--------------------+
+| Setup at SS, hold at FF        | +19.5 ps, +8.4 ps  | +18.4 ps, +6.6 ps  |
++--------------------------------+--------------------+--------------------+
+| Standard cells, sample phase   | 20.798 mW          | 20.561 mW          |
++--------------------------------+--------------------+--------------------+
+| Clock, sequential,             | 3.642, 10.403,     | 3.604, 10.408,     |
+| combinational, leakage groups  | 6.753, 1.213 mW    | 6.550, 1.210 mW    |
++--------------------------------+--------------------+--------------------+
+| Cell area (sign-off), SLVT     | 6,352.1 um2, 6.2%  | 6,261.5 um2, 5.8%  |
++--------------------------------+--------------------+--------------------+
+| Wire length, wire capacitance  | 259,189 um,        | 257,627 um,        |
+|                                | 44.7 pF            | 40.3 pF            |
++--------------------------------+--------------------+--------------------+
+| Hold buffers: all, macro       | 1,497, 1,009, 107  | 276, 48, 96        |
+| inputs, scan paths             |                    | (and 296 RX delay  |
+|                                |                    | cells)             |
++--------------------------------+--------------------+--------------------+
+| ACLK skew, RX over all lanes   | 40.7 ps, 49.1 ps   | 57.5 ps, 8.2 ps    |
++--------------------------------+--------------------+--------------------+
+| Static drop, worst rail        | 1.62%              | 1.59%              |
++--------------------------------+--------------------+--------------------+
+| Hand-off model, worst boundary | 8.3 ps             | 4.7 ps (RX hold    |
+| difference                     |                    | 2.8 ps)            |
++--------------------------------+--------------------+--------------------+
+
+The standard cells fell by 0.24 mW, more than the 0.05 mW to 0.18 mW
+expected from the wires alone (section 1). The wire capacitance fell by
+9.8% and the combinational group by 0.20 mW, and the hold buffers fell from
+1,497 to 276 while the RX chains added 296 BUFx2; the clock group fell by
+0.04 mW although the register files' leaves now stand a level higher.
+
+7. Not done, failed or unchecked
+================================
+
+- Run cp7_full failed its static drop (section 4); cp8's tree-stage repair
+  stopped at -52.1 ps. Both were replaced, and neither layout was kept.
+- Why the hold repair goes past its target on the macro inputs was not
+  found. The coefficient macro stays on its leaf and holds most of the 48
+  macro-input buffers.
+- A working folder rebuilt from the grid stage gave a different layout from
+  a clean build (section 4). The stage that reads an input outside its
+  stamp was not traced.
+- The RX chains fix the shift-mode hold of every input in one step; the
+  zero input delay of shift mode that makes that hold need was taken as it
+  stands.
+- The routed netlist was not run through the equivalence checker.
+- The ECO 1 flow was not applied to the derivative; it has no ECO of its
+  own, and its spare cells are placed but unused.

@@ -220,3 +220,39 @@ build's figures equal lp_full3's (setup +19.5 ps, hold +8.4 ps, total power
 out, the build's mutants check listed two survivors, the redundant select
 into bank word 38 and the pivot counter's bit 2; both are within the bars,
 and the second is caught outside release runs.
+
+6. Release 1.4
+==============
+
+``make signoff`` gained a fifth lane for the compact outline (release 1.4),
+which runs its release run and own checks beside the other three, and a
+last step that compares its standard cells' power with release 1.3's from
+the two release runs' power checks. The shared power grid script took the
+mesh pitch and offset as settings with the release's values as defaults,
+so releases 1.0 to 1.3 had to come out as before.
+
+Run rel19, from a clean clone of commit 90ee8b3 placed beside the project's
+checkout (the lock check applied, and passed in all five runs), ran ``make
+signoff`` in 99 minutes (08:59 to 10:38) and exited 0. All five release runs
+ended in SIGNOFF PASS::
+
+    SIGNOFF PASS kirtle_npa: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kirtle_npa_1200: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_lp: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_compact: 31 passed; not applicable: frozen, antenna, levels
+
+The faults check caught 31 of 31 (release 1.0), 7 of 7 (ECO 1), 17 of 17
+(the grade), 25 of 25 (release 1.3) and 27 of 27 (the compact outline, its
+narrow channel, swapped pins and five other release-only faults among
+them), and every record check passed 18 of 18. All 77 own-check steps
+passed (27 in the lane of release 1.0 and ECO 1, 14 in the grade's, 16 in
+release 1.3's, 19 in the compact outline's and the power comparison). The
+routed DEFs of the four earlier layouts were byte-identical to their
+releases' (release 1.0 719ce8e0, ECO 1 f142ee2a, grade f7bc991a, release
+1.3 40841ed1), so the changed grid script left them as they were, and the
+compact outline's was bec76d4c, as in its record run cp11_full. The
+release faults that patch shared flow scripts (R9 on the pin script, D3 on
+both stitching scripts) applied and failed again in all the layouts that
+plant them. The grade's faults check was the longest step (4,017 s), and
+the build folder took 22 GB.

@@ -91,13 +91,37 @@ that the stage did not give the figure.
 |                |         | 1, grade, |                 |        |        |        |          |     |           |
 |                |         | low-power |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| cp1 to cp11    | 8c30b13,| GDS       | 41,117 to       | +12.0  | 0      | -      | 0        | 0   | 6,275 to  |
+|                | 6ab43e4 | (compact  | 42,167          | to     |        |        |          |     | 6,372     |
+|                |         | outline)  |                 | +12.8  |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| cp7_full       | 8c30b13 | sign-off  | 41,117          | +17.9  | 0      | +7.4   | 0        | 0   | 6,269     |
+|                |         | (compact) |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| cp11_full      | 6ab43e4 | sign-off  | 41,148          | +18.4  | 0      | +6.6   | 0        | 0   | 6,262     |
+|                |         | (compact) |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel19          | 90ee8b3 | release   | 41,148          | +18.4  | 0      | +6.6   | 0        | 0   | 6,262     |
+|                |         | sign-off, | (compact)       |        |        |        |          |     |           |
+|                |         | 1.0, ECO  |                 |        |        |        |          |     |           |
+|                |         | 1, grade, |                 |        |        |        |          |     |           |
+|                |         | 1.3,      |                 |        |        |        |          |     |           |
+|                |         | compact   |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+
 2. Records
 ==========
 
 The records of the runs are the following files in this folder:
 ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``route-2.rst``,
 ``route-3.rst``, ``release-1.rst``, ``eco-1.rst``, ``grade-1.rst``
-(the 1.2 GHz grade) and ``power-1.rst`` (the low-power build). The
+(the 1.2 GHz grade), ``power-1.rst`` (the low-power build) and
+``compact-1.rst`` (the compact outline). The compact outline's layouts cp1
+to cp11 were made from uncommitted states on the way to 8c30b13 and
+6ab43e4, and their WNS is the flow's after the threshold swaps (``compact-1.rst``,
+section 4; cp8's -42.0 ps is left out of the range). cp7_full failed its
+static drop and cp11_full passed; rel19 passed all five release runs
+(Release 1.0 sign-off runs, section 6). The
 low-power build's runs lp-a1 to lp-r were made from uncommitted states of
 the build on the way to 70edfcc and judged by their power over the sample
 phase (``power-1.rst``, section 2); lp_full2 failed its RTL and faults

@@ -2,8 +2,8 @@
 
 Kirtle-NPA is the target and noise-predictor adaptation engine of a two-dimensional magnetic recording
 read channel: one flat block, `kirtle_npa`, in ASAP7 at 1.1 GHz, with about 42,500 placed cells and
-nine SRAM macros, a drop-in speed grade of the same block at 1.2 GHz, and a drop-in low-power build at
-1.1 GHz. It takes four samples per reader and the tentative bits of two tracks per cycle on a
+nine SRAM macros, a drop-in speed grade of the same block at 1.2 GHz, a drop-in low-power build at
+1.1 GHz, and a derivative of that build in a 12% smaller outline. It takes four samples per reader and the tentative bits of two tracks per cycle on a
 forwarded-clock RX interface at the west edge, adapts the 2-D target and the noise predictors of 16 bit
 conditions, and streams predictor sets and register responses on a forwarded-clock TX interface at the
 east edge.
@@ -16,9 +16,103 @@ RX lanes at the west edge. `doc/images/kirtle_npa_placed.png` shows the placed c
 `doc/images/kirtle_npa_eco1.png` (written by `make eco-picture`) the nets and spare cells of ECO 1 on the
 layout of run eco1-2, and `doc/images/kirtle_npa_1200.png` (written by `make grade-route-picture`) the routed
 1.2 GHz grade of run grade-2, and `doc/images/kirtle_npa_lp.png` (`make lp-route-picture`) the routed low-power
-build of run lp-g.
+build of run lp-g, and `doc/images/kirtle_npa_compact.png` (`make compact-route-picture`) the routed compact
+outline of run cp11, with its congestion map at global route in `doc/images/kirtle_npa_compact_congestion.png`
+(`make compact-congestion-picture`).
 
 ## Status
+
+**Release 1.4** is the compact outline of the 1.1 GHz block (Kirtle-NPA Specification, section 13): release 1.3's
+function, RTL, constraints, cycles and every target at 909 ps, in an SoC slot of 131.976 um by 101.520 um of core
+(2,444 sites by 376 rows) with 2.16 um margins, a die of 14,426 um2 against release 1.0's 16,476 um2. It is not a
+drop-in: its size, pin positions and LEF are new, while every pin keeps release 1.0's edge, layer and order (`make
+compact-pin-order`). It is built by `make compact-NAME` (`compact/compact.mk`) in `build/compact/` from a copy of
+release 1.3's patched sources, with release 1.3's flow steps, the slot as a core size, the release's M8 straps and
+seven M9 pairs across the narrower core, and a tree stage of its own (`compact/pre_tree.tcl`,
+`compact/post_tree.tcl`): the three RX lane trees are built ahead of the aclk tree on their own options, each
+capture flop and its port buffer sit in the row of their pin, every RX data input gets the same chain of four
+BUFx2, and the register files' clock leaves hang one level up the aclk tree. The layout of commit 6ab43e4 (run
+cp11, routed DEF md5 bec76d4c) is **signed off as a release**: `make signoff` from a clean clone of commit 90ee8b3
+placed beside the project's checkout, so that the lock check applied (run rel19, 99 minutes), ended in SIGNOFF
+PASS for all five release runs — the derivative (31 passed, 27 of 27 planted faults, record 18 of 18), release
+1.0, ECO 1, the grade and release 1.3 — and passed all 77 own-check steps (the power comparison among them), with
+the four earlier layouts' routed DEFs byte-identical to their releases' and the derivative's standard cells at
+20.561 mW against release 1.3's 20.798 mW measured in the same run. The record run cp11_full in the project folder
+(SIGNOFF PASS, 30 passed, 22 of 22 faults outside the release set) wrote the derivative's rows of
+`runs/signoff.csv`. Run Record: Compact Outline at 1.1 GHz (`runs/compact-1.rst`) gives each layout, cp1 to cp11,
+and what it changed; its first whole sign-off (cp7) failed its static drop at 2.86% and 3.00%, which the release's
+M8 straps fixed.
+
+The following table compares release 1.4 with release 1.3. Sign-off figures come from the release run rel19
+(release 1.3's layout measured again in the same run by the same power check), clock and layout figures from
+the project's own checks of the same layout (`make compact-clock-report compact-layout-figures
+compact-check-handoff compact-hold-buffers`). The macros' power and drop, and every path through a macro, rest
+on their typical-only views and are estimates.
+
+| Target | Limit | Release 1.4 | Release 1.3 |
+|---|---|---|---|
+| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, release run (rel19) and record run (cp11_full) | SIGNOFF PASS |
+| Die area | 14,400 to 14,550 um2 (slot) | 14,426 um2 | 16,476 um2 |
+| Starting, routed utilization | slot | 60.8%, 63.8% | 53.0%, 56.2% |
+| Setup slack, SS, func | +10 ps | +18.4 ps (estimate through the macros) | +19.5 ps |
+| Hold slack, FF, both modes | 0 ps | +6.6 ps | +8.4 ps |
+| Standard cells' power, sample phase, TT, same run | no higher than release 1.3 | 20.561 mW (-1.1%) | 20.798 mW |
+| Sign-off groups: clock, sequential, combinational, leakage | none | 3.604, 10.408, 6.550, 1.210 mW | 3.642, 10.403, 6.753, 1.213 mW |
+| Total power, sample phase (estimate) | none | 85.10 mW | 85.36 mW |
+| Cell area (layout figures), SLVT share | 35% SLVT | 6,275.4 um2, 5.8% | 6,369.6 um2, 6.2% |
+| Wire length, wire capacitance | none | 257,627 um, 40.3 pF | 259,189 um, 44.7 pF |
+| ACLK insertion, skew | 350 ps, 80 ps | 207.3 ps, 57.5 ps | 213.2 ps, 40.7 ps |
+| TCLK insertion | 420 ps | 347.6 ps | 362.7 ps |
+| RCLK insertion, worst lane | 200 ps | 136.4 ps | 141.3 ps |
+| RX lane skew, worst lane; over all lanes | 35 ps; 30 ps (60 ps tightened) | 4.2 ps; 8.2 ps | 16.8 ps; 49.1 ps |
+| TX pin spread against `tclk` | 50 ps | 19.7 ps | 19.3 ps |
+| Static IR drop, worst rail | 2.5% | 1.59% (estimate) | 1.62% (estimate) |
+| Hold buffers: all, macro inputs, scan paths | none | 276, 48, 96 (and 296 RX delay cells) | 1,497, 1,009, 107 |
+| Pin edge, order and layer against release 1.0 | equal | equal (new positions and LEF) | equal (same LEF) |
+| Planted faults caught | all | 27 of 27 (rel19) | 25 of 25 |
+| Scan shift through all eight chains | pass | pass (placed and routed netlists) | pass |
+| Hand-off model against the routed block | 9 ps | within 4.7 ps (RX hold 2.8 ps) | within 8.3 ps |
+| Netlists against release 1.3's RTL (equivalence checker) | equivalent | synthesized and placed scan netlists EQUIVALENT | equivalent |
+
+The expected change from the shorter wires, stated before the first layout, was a fall of 0.05 mW to 0.18 mW. The
+wire capacitance fell by 9.8% and the combinational group by 0.20 mW; with fewer hold buffers the standard cells
+fell by 0.24 mW in all. The congestion map at global route (`doc/images/kirtle_npa_compact_congestion.png`) shows
+no overflow; the tightest spot is the band's top between the two middle pairs, where the accumulator's return
+path enters the band (105% of detailed-routing capacity over 0.1% of the die).
+
+### Closed in release 1.4
+
+- The derivative's release run: SIGNOFF PASS in rel19 (`make signoff`, clean clone of 90ee8b3 beside the
+  checkout), beside releases 1.0 to 1.3, all with the lock check applied, and its record run cp11_full.
+- Every target of the specification at 909 ps in the slot, with the RX skew over all lanes tightened to 30 ps
+  (8.2 ps), and the standard cells' power no higher than release 1.3's measured in the same run.
+- Release 1.3's causes, found on its own layout without changing it: the RX lane spread (tree options reaching
+  the lanes, and the shift-mode hold repair setting each input's delay) and the macro-input hold need (leaves
+  about 20 ps late). The other four event counters mutated by hand; the case `counts` catches the skip and set
+  counters' mutants.
+- 27 planted faults in `signoff/kirtle_npa_compact.toml`: release 1.3's layout, clock, own-check and 13
+  gate-enable faults on the derivative, a channel narrower than its minimum and a swapped pin pair.
+- Hand-off views in `handoff/compact/` (LEF, pin file, three timing models, mode and context SDCs, scan
+  description), each pin's edge, order and layer equal to release 1.0's, boundary timing within 4.7 ps, and
+  the new size and pin spans in the integration notes (section 15).
+- Rows C1 to C5 of the compact outline review in the review record (section 9), with their tests.
+- `make signoff` builds and signs off all five layouts within the disk (22 GB of build folder in rel19).
+
+### Open points of release 1.4
+
+- Why the hold repair leaves 20 ps to 50 ps on the macro inputs against its 10 ps target was not found. The
+  coefficient macro stays on its leaf, since one level up it took the ACLK skew to 77.7 ps, and it holds most
+  of the 48 macro-input buffers.
+- A rebuild of the working folder from the grid stage on gave a different layout (DEF a86872e6) from a clean
+  build (bec76d4c), so some stage reads an input that its stamp does not cover. It was not traced; clean builds
+  agree, and the release run built from nothing.
+- The tree-stage repair is sensitive to small changes: with four delay cells on cp7's grid it stopped at
+  -52.1 ps from the same start that other layouts closed from (cp8). cp11 closed at +12.3 ps by the flow's
+  timing and +18.4 ps at sign-off.
+- The RX delay chains add 296 BUFx2 to fix the shift-mode hold of the RX inputs in one matched step; the
+  hold need itself comes from the zero input delay of shift mode, which was not questioned.
+- The routed netlist is not run through the equivalence checker, as in release 1.3.
+- The hand-off model's RX hold gap of release 1.3 (8.3 ps) was not traced; the derivative's is 2.8 ps.
 
 **Release 1.3** is the low-power build of the 1.1 GHz block (Kirtle-NPA Specification, section 12), which
 replaces release 1.1 for new builds: release 1.1's function, `HOLD` included, every cycle at the ports and in
@@ -350,6 +444,8 @@ power. With the macros at exactly the specification's figures the same drop anal
 | `handoff/grade1200/` | hand-off views of the grade that differ from release 1.0's |
 | `lp/` | low-power build (release 1.3): its RTL patch, design file, layout settings and make include |
 | `handoff/lp/` | hand-off views of the low-power build that differ from release 1.0's |
+| `compact/` | compact outline (release 1.4): design file, layout settings, tree-stage hooks and make include |
+| `handoff/compact/` | hand-off views of the compact outline, its LEF abstract and pin file among them |
 | `tests/faults/` | planted faults that the sign-off's fault check applies |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -361,7 +457,7 @@ the flow through placement with its checks, the floorplan check, equivalence of 
 with the RTL, the scan shift and four-state simulations, the early sign-off run on the placed layout, a
 picture, and for ECO 1 the patched model's tests, the patched cases check, the sign-off command's lock, design,
 bench, coverage and mutants on the patched RTL, and its four-state run, and the early sign-off runs on the
-placed layouts of the 1.2 GHz grade and of the low-power build.
+placed layouts of the 1.2 GHz grade, of the low-power build and of the compact outline.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed with their
 versions in `tools/README.rst`. Build results go to `build/`.
@@ -381,7 +477,12 @@ in `build/grade1200/`. The low-power build is the third lane beside them, as a r
 `signoff/kirtle_npa_lp.toml` with its hand-off views, their checks, the own checks of its layout, its hold buffer
 count and its power breakdown; `make lp-NAME` runs any of the project's targets NAME for it in `build/lp/`, and
 `make lp-power-base lp-power-spans` measure release 1.1's layout and the build's over the sample phase and the
-whole workload run.
+whole workload run. The compact outline is the fourth lane, as a release run of
+`signoff/kirtle_npa_compact.toml` with its hand-off views, their checks, the comparison of its pins with release
+1.0's (`make compact-pin-order`), the own checks of its layout, its hold buffer count, the equivalence of its
+synthesized and placed netlists with release 1.3's RTL and its power breakdown; `make compact-NAME` runs any of
+the project's targets NAME for it in `build/compact/`. Once every lane has ended, `make compact-power-compare`
+compares its standard cells' power with release 1.3's from the two release runs' power checks.
 
 `make handoff` builds the hand-off views into `build/handoff/`: GDS, LEF abstract, slow, typical and fast
 timing models, routed netlist, SPEF, hand-off and context SDCs, pin order and scan chain description.
