@@ -118,7 +118,7 @@ signoff-early: $(FLOW_PLACED_DEF)
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := model-test cases-check signoff-function synth place-def check-place \
+CI_STEPS := config-sections model-test cases-check signoff-function synth place-def check-place \
             check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture \
             eco-model-test eco-cases-check eco-function eco-four-state \
             grade-signoff-early lp-signoff-early compact-signoff-early

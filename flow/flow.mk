@@ -65,9 +65,17 @@ picture:       $(FLOW_PICTURE)
 # of the settings and the stamp of the stage before it. A stamp is rewritten
 # only when the hash changes, so a stage reruns when its inputs change in
 # content, never when they are merely touched, and every later stage follows.
-config_section = awk -v want='$(1)' \
-  'ruled && /^\# /{section = substr($$0, 3)} {ruled = /^\# -+$$/} section == want' \
-  $(FLOW_CONFIG_FILES)
+config_section = awk -v want='$(1)' -f scripts/config_section.awk $(FLOW_CONFIG_FILES)
+
+# The sections that the stamps above read. A setting outside them would
+# change a layout without rerunning its stage.
+STAMPED_SECTIONS := Design and kit|Routing layers|Floorplan|Power grid|Global placement|Resizing and detailed placement
+CONFIG_SECTION_FILES ?= flow/config.mk $(filter-out flow/config.mk,$(wildcard */config.mk))
+
+.PHONY: config-sections
+
+config-sections:
+	awk -v check='$(STAMPED_SECTIONS)' -f scripts/config_section.awk $(CONFIG_SECTION_FILES)
 
 define update_stamp
 	@mkdir -p $(FLOW_STAMPS)
