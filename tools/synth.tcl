@@ -25,8 +25,7 @@ read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
 read_lef -library $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
                   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
                   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
-                  $lef_dir/fakeregfile_64x64.lef \
-                  $lef_dir/fakeram7_128x64.lef
+                  {*}[lmap macro $::env(MACRO_NAMES) {string cat $lef_dir/$macro.lef}]
 
 # ============================================================================
 # Cells

@@ -31,8 +31,10 @@ ASAP7_VT       := LVT RVT SLVT
 CELL_GROUPS    := SEQ INVBUF SIMPLE AO OA
 CELL_LIBS      := $(foreach vt,$(ASAP7_VT),$(foreach group,$(CELL_GROUPS), \
                     $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
-MACRO_LIBS     := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib \
-                  $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
+# The macro masters, one entry each. A layout that maps every store onto one
+# master names it once.
+MACRO_NAMES    ?= fakeregfile_64x64 fakeram7_128x64
+MACRO_LIBS     := $(foreach macro,$(MACRO_NAMES),$(ASAP7_LIB_DIR)/$(macro).lib)
 SYNTH_LIBS     := $(strip $(CELL_LIBS) $(MACRO_LIBS))
 
 # ============================================================================
@@ -57,7 +59,7 @@ SYNTH_STAGES   := $(SYNTH_DIR)/stages
 UNITS_DIR      := $(SYNTH_DIR)/units
 SLVT_MAX_PCT   := 35
 
-export ASAP7_DIR SYNTH_LIBS
+export ASAP7_DIR SYNTH_LIBS MACRO_NAMES
 
 .PHONY: synth synth-units vt-share equiv equiv-scan equiv-layout sim cell-models
 
@@ -169,7 +171,7 @@ equiv-layout: $(SCAN_NETLIST) $(LAYOUT_GOLDEN)
 # The RTL instantiates kit cells (clock gates, clock muxes, the TCLK buffer),
 # whose models come from the platform's RVT library files.
 SIM_TOP        ?= tb_$(TOP)
-SIM_FILES      ?= $(RTL_FILES) models/fakeregfile_64x64.sv models/fakeram7_128x64.sv \
+SIM_FILES      ?= $(RTL_FILES) $(MACRO_MODELS) \
                   tb/tb_output_checks.sv tb/tb_kirtle_npa.sv
 SIM_CELLS      := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SIM_SEED       ?= 1
@@ -197,7 +199,7 @@ $(CELL_MODELS):
 # ============================================================================
 
 CHECKS_DIR         ?= $(BUILD)/checks
-MACRO_MODELS       := models/fakeregfile_64x64.sv models/fakeram7_128x64.sv
+MACRO_MODELS       := $(foreach macro,$(MACRO_NAMES),models/$(macro).sv)
 
 .PHONY: four-state scan-shift
 
