@@ -61,7 +61,7 @@ SLVT_MAX_PCT   := 35
 
 export ASAP7_DIR SYNTH_LIBS MACRO_NAMES
 
-.PHONY: synth synth-units vt-share equiv equiv-scan equiv-layout sim cell-models
+.PHONY: synth synth-units vt-share equiv equiv-scan equiv-layout equiv-rtl sim cell-models
 
 synth: $(SYNTH_NETLIST)
 
@@ -163,6 +163,49 @@ equiv-layout: $(SCAN_NETLIST) $(LAYOUT_GOLDEN)
 	    -e "s|@THREADS@|$(TOOLS_THREADS)|" \
 	    tools/eqcheck/layout.yaml > $(EQUIV_DIR)/layout/job.yaml
 	cd $(EQUIV_DIR)/layout && $(EQUIV_EXE) --config job.yaml
+
+# A derivative's RTL against the RTL of the release that it came from, with
+# the modules of EQUIV_RTL_BOXES as black boxes on both sides. The caller
+# names the release's file list. The checker takes no word-level candidate,
+# so both designs are lowered to generic gates by one script, registers kept
+# by name, and the registers are paired. Neither side reaches a macro, so
+# the standard cells are the only libraries.
+EQUIV_RTL_GOLDEN_LIST ?=
+EQUIV_RTL_BOXES       ?= npa_regfile_64x64 npa_ram_128x64
+EQUIV_RTL_DIR          = $(EQUIV_DIR)/rtl
+
+# $(1) side, $(2) file list
+define equiv_rtl_side
+	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(CELL_LIBS),--lib $(lib)) \
+	  $(foreach box,$(EQUIV_RTL_BOXES),--blackbox $(box)) -F $(2) \
+	  -o $(EQUIV_RTL_DIR)/in/$(1).v --findings $(EQUIV_RTL_DIR)/in/$(1).findings
+	$(SYNTH_EXE) tools/eqcheck/rtl_gates.tcl $(TOP) $(2) $(EQUIV_RTL_DIR)/in/$(1).gates.v \
+	  '$(EQUIV_RTL_BOXES)' '$(strip $(CELL_LIBS))' $(TOOLS_THREADS)
+	{ grep -E '^($(UNKNOWN_KINDS)) ' $(EQUIV_RTL_DIR)/in/$(1).findings | sed 's|$(dir $(2))||g'; \
+	  grep -oE "[0-9]+'[bh][0-9a-fxz]*[xz][0-9a-fxz]*|\\\$$shiftx" $(EQUIV_RTL_DIR)/in/$(1).v; } \
+	  | sort | uniq -c > $(EQUIV_RTL_DIR)/$(1).unknowns
+endef
+
+# The lowering fixes every unknown value of the text by one rule, so the
+# golden holds no x and the pairing allows no don't-care. An unknown value
+# that only the candidate holds would then pass by its fixed value. Both
+# references must therefore hold the same unknowns: the findings, which name
+# each kind once a module, and the x constants and shifts that can read
+# past an end, counted by width.
+equiv-rtl: $(RTL_LIST) $(EQUIV_RTL_GOLDEN_LIST)
+	@test -n "$(EQUIV_RTL_GOLDEN_LIST)" || { echo "equiv-rtl: no EQUIV_RTL_GOLDEN_LIST given"; exit 1; }
+	rm -rf $(EQUIV_RTL_DIR) && mkdir -p $(EQUIV_RTL_DIR)/in
+	$(call equiv_rtl_side,golden,$(EQUIV_RTL_GOLDEN_LIST))
+	$(call equiv_rtl_side,candidate,$(RTL_LIST))
+	diff $(EQUIV_RTL_DIR)/golden.unknowns $(EQUIV_RTL_DIR)/candidate.unknowns \
+	  || { echo "equiv-rtl: the unknown values of the two texts differ"; exit 1; }
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBS@|$(call yaml_list,$(CELL_LIBS))|" \
+	    -e "s|@CLOCKS@|$(call yaml_list,$(EQUIV_CLOCKS))|" \
+	    -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	    -e "s|@THREADS@|$(TOOLS_THREADS)|" \
+	    tools/eqcheck/rtl.yaml > $(EQUIV_RTL_DIR)/job.yaml
+	cd $(EQUIV_RTL_DIR) && $(EQUIV_EXE) --config job.yaml
 
 # ============================================================================
 # Simulation
