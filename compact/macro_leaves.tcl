@@ -8,8 +8,9 @@
 # buffers most inputs. Each macro leaf moves from its parent net to the net
 # that drives the parent's buffer, one buffer stage earlier. That buffer
 # stands among the leaves that the parent was chosen for, so the moved leaf
-# keeps a short wire. Only the macros named in MACRO_LEAVES_UP move. Net and
-# arrival helpers are those of the tree stage's own script.
+# keeps a short wire. Only the macros named in MACRO_LEAVES_UP move, by
+# master or by instance pattern. Net and arrival helpers are those of the
+# tree stage's own script.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -23,7 +24,14 @@ foreach buffer [$block getInsts] {
   }
   set macro [[lindex [lsearch -all -inline -not [[[$buffer findITerm Y] getNet] getITerms] \
                         [$buffer findITerm Y]] 0] getInst]
-  if {[[$macro getMaster] getName] ni [split $::env(MACRO_LEAVES_UP) ,]} {
+  set wanted 0
+  foreach pattern [split $::env(MACRO_LEAVES_UP) ,] {
+    if {[string match $pattern [[$macro getMaster] getName]]
+        || [string match $pattern [string map {\\ {}} [$macro getName]]]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
     continue
   }
   set input  [$buffer findITerm A]

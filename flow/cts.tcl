@@ -31,9 +31,12 @@ foreach iterm [$aclk_net getITerms] {
   $iterm disconnect
 }
 
+# Two clock pins on each register file and one on the single-port RAM,
+# unless a layout with other macros gives its own count
+set expected_pins [expr {[info exists ::env(MACRO_CLOCK_PINS)] ? $::env(MACRO_CLOCK_PINS) : 17}]
 utl::report "Macro clock pins taken off aclk: [llength $::macro_clock_pins]"
-if {[llength $::macro_clock_pins] != 17} {
-  utl::error FLW 901 "Expected 17 macro clock pins on aclk, found [llength $::macro_clock_pins]."
+if {[llength $::macro_clock_pins] != $expected_pins} {
+  utl::error FLW 901 "Expected $expected_pins macro clock pins on aclk, found [llength $::macro_clock_pins]."
 }
 
 # ----------------------------------------------------------------------------

@@ -19,10 +19,13 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 set band_top 0.0
 set coef_top 0.0
 foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
   set top [expr {[[$inst getBBox] yMax] / double($dbu)}]
-  switch [[$inst getMaster] getName] {
-    fakeregfile_64x64 { set band_top [expr {max($band_top, $top)}] }
-    fakeram7_128x64   { set coef_top $top }
+  switch -regexp [$inst getName] {
+    {^u_cov_accum[./]}  { set band_top [expr {max($band_top, $top)}] }
+    {^u_coef_store[./]} { set coef_top $top }
   }
 }
 set halo_y $::env(MACRO_ROWS_HALO_Y)
@@ -159,9 +162,15 @@ foreach {name lane} $lanes {
   set stack_height [expr {$stack_height + $height}]
 }
 
+# The stack is centred between the band and the core's top. A drop-in with
+# a taller band sets the stack's top (FENCE_STACK_TOP, die coordinates),
+# so that its RX pins stand where the release's do.
 set west_bottom [expr {$band_top + $halo_y}]
 set stack_top   [expr {($west_bottom + $core_uy + $stack_height) / 2.0}]
 set stack_top   [expr {$row_height * floor($stack_top / $row_height)}]
+if {[info exists ::env(FENCE_STACK_TOP)] && $::env(FENCE_STACK_TOP) ne ""} {
+  set stack_top $::env(FENCE_STACK_TOP)
+}
 if {$stack_top - $stack_height < $west_bottom || $stack_top > $core_uy} {
   utl::error FLW 923 "RX fences ($stack_height um) do not fit above the macro band."
 }
@@ -184,6 +193,12 @@ set tx_height  [fence_height tx [members_area $tx_members] $fence_depth $fence_d
 set tx_bottom  [expr {$coef_top + $halo_y}]
 set tx_centre  [expr {($tx_bottom + $core_uy) / 2.0}]
 set tx_lower   [expr {max($tx_bottom, $row_height * round(($tx_centre - $tx_height / 2.0) / $row_height))}]
+if {[info exists ::env(TX_FENCE_LOWER)] && $::env(TX_FENCE_LOWER) ne ""} {
+  set tx_lower $::env(TX_FENCE_LOWER)
+  if {$tx_lower < $tx_bottom} {
+    utl::error FLW 925 "TX fence from $tx_lower um overlaps the coefficient macro's halo ($tx_bottom um)."
+  }
+}
 set tx_upper   [expr {min($core_uy, $tx_lower + $tx_height)}]
 set tx_lx      [expr {$core_ux - $site_width * round($fence_depth / $site_width)}]
 make_fence tx INCLUSIVE $tx_members $tx_lx $tx_lower $core_ux $tx_upper

@@ -35,9 +35,10 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
-    switch [$master getName] {
-      fakeregfile_64x64 { lappend regfiles $inst }
-      fakeram7_128x64   { lappend coef_rams $inst }
+    # The stores are told apart by instance, since both may take one master
+    switch -regexp [$inst getName] {
+      {^u_cov_accum[./]}  { lappend regfiles $inst }
+      {^u_coef_store[./]} { lappend coef_rams $inst }
       default { utl::error FLW 901 "Unexpected macro [$inst getName] ([$master getName])." }
     }
   } else {
@@ -177,10 +178,39 @@ utl::info FLW 906 [format "Covariance band %.2f um high, %.2f um channels betwee
 # ----------------------------------------------------------------------------
 # It stands at the east edge above the last pair, with a gap of one channel
 # width so that the mouth of the last channel stays open, and its pins face
-# west across its own channel.
+# west across its own channel. A drop-in whose band is taller sets its
+# height (COEF_MACRO_Y, die coordinates), so that the TX fence above it
+# keeps the release's place.
 set coef_x [expr {$core_lx + [snap_down [expr {$core_width - $coef_width}] $site_width]}]
 set coef_y [expr {$core_ly + [snap_up [expr {$regfile_height + $channel}] $macro_y_step]}]
+if {[info exists ::env(COEF_MACRO_Y)] && $::env(COEF_MACRO_Y) ne ""} {
+  set coef_y $::env(COEF_MACRO_Y)
+  if {abs([snap_up [expr {$coef_y - $core_ly}] $macro_y_step] - ($coef_y - $core_ly)) > 1e-6
+      || $coef_y < $core_ly + $regfile_height} {
+    utl::error FLW 911 "COEF_MACRO_Y $coef_y is off the macro grid or inside the band."
+  }
+}
 place_macro_at [lindex $coef_rams 0] $coef_x $coef_y R0
+
+# ----------------------------------------------------------------------------
+# Pin access
+# ----------------------------------------------------------------------------
+# A macro whose supply stripes come close to its pin edge needs its pins
+# where the router can drop a via onto them. MACRO_SHIFT_SITES moves the
+# macros whose names match each pattern by that many sites in x.
+if {[info exists ::env(MACRO_SHIFT_SITES)]} {
+  foreach {pattern sites} $::env(MACRO_SHIFT_SITES) {
+    foreach inst [concat $regfiles $coef_rams] {
+      if {[regexp $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $sites * [$site getWidth]}] $y
+        $inst setPlacementStatus FIRM
+        utl::info FLW 912 [format "%s moved %d sites in x for pin access." [$inst getName] $sites]
+      }
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Legality

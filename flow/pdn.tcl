@@ -54,7 +54,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 #
 # Its halo is narrower in y than the rows' halo, so that the core's M5 straps
 # still reach the rails in the row next to a macro.
-define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeram7_128x64} \
+set macro_cells [expr {[info exists ::env(PDN_MACRO_CELLS)] ? $::env(PDN_MACRO_CELLS)
+                                                          : {fakeregfile_64x64 fakeram7_128x64}}]
+define_pdn_grid -name macros -macro -cells $macro_cells \
   -voltage_domains CORE -halo {1.08 0.54 1.08 0.54} -grid_over_boundary
 
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3

@@ -130,7 +130,7 @@ proc nearest_level {y} {
 set core [$block getCoreArea]
 set band_top [$core yMin]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_cov_accum[./]} [$inst getName]]} {
     set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
   }
 }

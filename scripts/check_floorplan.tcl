@@ -115,9 +115,9 @@ set halo_y   [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicro
 set regfiles {}
 set coef     {}
 foreach inst $macros {
-  switch [[$inst getMaster] getName] {
-    fakeregfile_64x64 { lappend regfiles $inst }
-    fakeram7_128x64   { lappend coef $inst }
+  switch -regexp [$inst getName] {
+    {^u_cov_accum[./]}  { lappend regfiles $inst }
+    {^u_coef_store[./]} { lappend coef $inst }
   }
   if {[$inst getOrient] ni {R0 MY}} {
     fail "macro [$inst getName] has orientation [$inst getOrient], only N or MY keep its pins on M4"

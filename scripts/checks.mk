@@ -9,7 +9,7 @@ CHECKS_DIR     ?= $(BUILD)/checks
 # in the tool that wrote it.
 CHECK_LEFS     := $(wildcard $(ASAP7_DIR)/lef/asap7_tech_1x_*.lef) \
                   $(foreach vt,L R SL,$(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
-                  $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+                  $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(macro).lef)
 
 .PHONY: clock-report layout-figures
 

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
 # pin_order_compare.py
-# Pin order, edge and layer of a pin file against a base
+# Pin order, edge, layer and position of a pin file against a base
 # ============================================================================
 
 import argparse
 import sys
 
 FIELDS = ("edge", "index", "port", "direction", "layer")
+POSITION_TOLERANCE = 0.0005
 LANES = {"rx0": "lane 0", "rclk0": "lane 0", "rxc": "lane C", "rclkc": "lane C",
          "rx1": "lane 1", "rclk1": "lane 1"}
 
@@ -45,6 +46,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
     parser.add_argument("pins")
+    parser.add_argument("--positions", action="store_true",
+                        help="every pin must also stand at the base's position")
     args = parser.parse_args()
 
     base = read_pins(args.base)
@@ -53,11 +56,15 @@ def main():
     if len(base) != len(pins):
         print(f"FAIL: {len(pins)} pins against {len(base)} in the base")
         failures += 1
-    for (want, _), (have, _) in zip(base, pins):
+    for (want, want_at), (have, have_at) in zip(base, pins):
         if want != have:
             differ = ", ".join(f"{name} {have[i]} for {want[i]}"
                                for i, name in enumerate(FIELDS) if want[i] != have[i])
             print(f"FAIL: pin {want[2]}: {differ}")
+            failures += 1
+        elif args.positions and max(abs(a - b) for a, b in zip(want_at, have_at)) > POSITION_TOLERANCE:
+            print(f"FAIL: pin {want[2]} at ({have_at[0]:.3f}, {have_at[1]:.3f}) um, "
+                  f"the base has ({want_at[0]:.3f}, {want_at[1]:.3f}) um")
             failures += 1
 
     print(f"{'edge':6} {'group':8} {'base span (um)':>22} {'span (um)':>22}")
@@ -69,7 +76,8 @@ def main():
     if failures:
         print(f"pin_order_compare: FAIL, {failures} differences")
         return 1
-    print(f"pin_order_compare: {len(pins)} pins keep the base's edge, order, direction and layer")
+    kept = "edge, order, direction, layer and position" if args.positions else "edge, order, direction and layer"
+    print(f"pin_order_compare: {len(pins)} pins keep the base's {kept}")
     return 0
 
 

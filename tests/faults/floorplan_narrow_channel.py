@@ -13,10 +13,11 @@ import re
 import sys
 
 # The east macro of the second pair moves west by four sites (0.216 um),
-# which leaves its channel 0.1 um under the tapped row and halos.
+# which leaves the compact outline's channel 0.1 um under the tapped row and
+# halos. A layout with wider channels gives its own shift in nm.
 MACRO = "u_cov_accum.g_macro[3].u_regfile.u_macro"
-SHIFT = 216
 LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/compact/flow"
+SHIFT = int(sys.argv[2]) if len(sys.argv) > 2 else 216
 PLACED_DEF = f"{LAYOUT}/kirtle_npa_placed.def"
 
 with open(PLACED_DEF) as file:

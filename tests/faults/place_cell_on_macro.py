@@ -6,13 +6,15 @@
 
 # Deliberate test bug, planted by the sign-off fault check only. It damages
 # the placed layout of the copy it runs in, from the project's root. The
-# layout folder may be given as the argument, release 1.0's by default.
+# layout folder may be given as the first argument, release 1.0's by
+# default, and the macro as the second, by master or instance name, for a
+# layout whose stores share one master.
 
 import re
 import sys
 
 CELL = "u_tx.fetch_addr[0]"
-MACRO_MASTER = "fakeram7_128x64"
+MACRO = sys.argv[2] if len(sys.argv) > 2 else "fakeram7_128x64"
 LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
 PLACED_DEF = f"{LAYOUT}/kirtle_npa_placed.def"
 
@@ -30,12 +32,12 @@ for number, line in enumerate(lines):
     match = component.match(line)
     if not match:
         continue
-    if match.group(3) == MACRO_MASTER:
+    if MACRO in (match.group(3), match.group(2).replace("\\", "")):
         macro = int(match.group(4)), int(match.group(5))
     elif match.group(2).replace("\\", "").startswith(CELL + "$"):
         cell = number, match
 if macro is None or cell is None:
-    sys.exit(f"place_cell_on_macro: {CELL} or a {MACRO_MASTER} is missing from {PLACED_DEF}")
+    sys.exit(f"place_cell_on_macro: {CELL} or a {MACRO} is missing from {PLACED_DEF}")
 
 number, match = cell
 name = match.group(2).replace("\\", "")
@@ -44,4 +46,4 @@ lines[number] = f"{match.group(1)}{x} {y}{match.group(6)}"
 
 with open(PLACED_DEF, "w") as file:
     file.writelines(lines)
-print(f"place_cell_on_macro: {name} placed at ({x} {y}) on the {MACRO_MASTER}")
+print(f"place_cell_on_macro: {name} placed at ({x} {y}) on the {MACRO}")
