@@ -21,6 +21,8 @@ include eco/eco.mk
 include grade1200/grade.mk
 include lp/lp.mk
 include compact/compact.mk
+include regfile/regfile.mk
+include regfile/lockstep.mk
 
 # ============================================================================
 # Model and bench
@@ -75,6 +77,14 @@ COMPACT_SIGNOFF_STEPS := compact-gds compact-route-def compact-route-picture com
                          compact-scan-shift-routed compact-hold-buffers compact-equiv compact-equiv-scan \
                          compact-power-breakdown
 
+REGFILE_SIGNOFF_STEPS := regfile-gds regfile-route-def regfile-route-picture regfile-place-def \
+                         regfile-place-netlist regfile-handoff regfile-check-handoff \
+                         regfile-pin-positions regfile-lockstep regfile-signoff-full \
+                         regfile-check-place regfile-check-floorplan regfile-clock-report \
+                         regfile-layout-figures regfile-four-state regfile-scan-shift \
+                         regfile-scan-shift-routed regfile-hold-buffers regfile-equiv \
+                         regfile-equiv-scan regfile-equiv-rtl regfile-power-breakdown
+
 RELEASE_SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
                          signoff-full clock-report layout-figures four-state scan-shift-routed \
                          $(ECO_SIGNOFF_STEPS)
@@ -83,16 +93,19 @@ SIGNOFF_LOGS := $(BUILD)/signoff_steps
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	scripts/ci_steps.sh eco-src grade-src lp-src compact-src
+	scripts/ci_steps.sh eco-src grade-src lp-src compact-src regfile-src
 	scripts/ci_steps.sh $(RELEASE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
 	  scripts/ci_steps.sh $(GRADE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
 	  scripts/ci_steps.sh $(LP_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lp.log 2>&1 & lp=$$!; \
+	  scripts/ci_steps.sh $(REGFILE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/regfile.log 2>&1 & regfile=$$!; \
 	  scripts/ci_steps.sh $(COMPACT_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/compact.log 2>&1; compact=$$?; \
 	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; \
-	  scripts/ci_steps.sh compact-power-compare > $(SIGNOFF_LOGS)/power.log 2>&1; power=$$?; \
+	  wait $$regfile; regfile=$$?; \
+	  scripts/ci_steps.sh compact-power-compare regfile-power-compare > $(SIGNOFF_LOGS)/power.log 2>&1; \
+	  power=$$?; \
 	  cat $(SIGNOFF_LOGS)/releases.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/lp.log \
-	    $(SIGNOFF_LOGS)/compact.log $(SIGNOFF_LOGS)/power.log; \
-	  test $$releases = 0 -a $$grade = 0 -a $$lp = 0 -a $$compact = 0 -a $$power = 0
+	    $(SIGNOFF_LOGS)/compact.log $(SIGNOFF_LOGS)/regfile.log $(SIGNOFF_LOGS)/power.log; \
+	  test $$releases = 0 -a $$grade = 0 -a $$lp = 0 -a $$compact = 0 -a $$regfile = 0 -a $$power = 0
 
 # A release run: every check, the release faults included, and nothing may
 # stand open. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -121,7 +134,8 @@ signoff-early: $(FLOW_PLACED_DEF)
 CI_STEPS := config-sections model-test cases-check signoff-function synth place-def check-place \
             check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture \
             eco-model-test eco-cases-check eco-function eco-four-state \
-            grade-signoff-early lp-signoff-early compact-signoff-early
+            grade-signoff-early lp-signoff-early compact-signoff-early \
+            regfile-lockstep regfile-signoff-early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
