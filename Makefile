@@ -135,7 +135,7 @@ CI_STEPS := config-sections model-test cases-check signoff-function synth place-
             check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture \
             eco-model-test eco-cases-check eco-function eco-four-state \
             grade-signoff-early lp-signoff-early compact-signoff-early \
-            regfile-lockstep regfile-signoff-early
+            regfile-lockstep regfile-signoff-early regfile-check-floorplan regfile-pin-positions
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -426,3 +426,48 @@ any slack figure, the disk and time of a fifth release run, or whether
 release faults that patch shared flow scripts still apply. The
 derivative's global route, its sign-off and the release run of all five
 layouts cover them.
+
+10. Register-file derivative review
+===================================
+
+The plan's section on the register-file derivative and its limits were
+reviewed with the requirements, the released block and the kit's macro
+views, through ordinary operation, limits, mode changes and budgets. Each
+finding was checked against the released floorplan, fence, tree, spare and
+floorplan-check scripts. The review found the new macro's pins and Liberty
+view, the wrappers' cycle behaviour, the die (16,475.9 um2), the 54.8%
+starting utilization, the channels, the two M8 pairs over the taller band,
+one leaf for both clock pins of a macro and the derate fault sound. The
+following table lists the findings. Their fixes are part of Kirtle-NPA
+Specification, section 14.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| M1  | high   | One channel width above the band puts   | The coefficient macro is set at 45.36 um | ``make regfile-pin-positions`` (every pin's |
+|     |        | the coefficient macro's top at 89.76 um,| (``COEF_MACRO_Y``), top 78.96 um, over   | position against release 1.0's on the       |
+|     |        | inside release 1.0's TX fence, which    | the last pair's east macro. The TX fence | placed layout), the LEF and pin file equal  |
+|     |        | would move up with it and take the TX   | keeps release 1.0's box                  | to release 1.0's in the sign-off's          |
+|     |        | pins 9.6 um north.                      | (``TX_FENCE_LOWER``, 81.27 um).          | ``rebuilt`` check, and the TX pin spread in |
+|     |        |                                         |                                          | ``make regfile-clock-report``               |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| M2  | high   | The lane stack is centred above the     | The stack keeps release 1.0's top        | ``make regfile-pin-positions`` and its      |
+|     |        | band, so with the band's top at         | (``FENCE_STACK_TOP``, 88.83 um) and      | planted fault (the stack one row up), the   |
+|     |        | 35.76 um every RX pin would move about  | heights. The spare spacing that follows  | sign-off's ``rebuilt`` check, and the spare |
+|     |        | 2.7 um north.                           | from the band (15.04 um) is stated.      | count in ``make regfile-layout-figures``    |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| M3  | low    | The tree stage stops on its fixed count | Every fixed count or master of the       | The derivative's tree stage (18 pins), and  |
+|     |        | of 17 macro clock pins, and the grid,   | macros is a setting whose default is the | releases 1.0 to 1.4 rebuilt with the new    |
+|     |        | synthesis, checks and one fault name    | release's value, and the stores are told | scripts to byte-identical routed DEFs and   |
+|     |        | the old masters.                        | apart by instance path.                  | signed off in the release run               |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| M4  | low    | The slot exception of release 1.4 would | No exception. The derivative's 54.9%     | ``make regfile-check-floorplan`` in CI and  |
+|     |        | move the floorplan check's target to    | passes the release's floorplan check     | in the release run                          |
+|     |        | 60% and fail 54.8%.                     | (54%), and the figure is reported.       |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+The review did not check congestion at the last channel's mouth under the
+lowered coefficient macro, any slack or hold-buffer figure, the power
+margin, release 1.4's stamp fault, or the time of a sixth release run. The
+derivative's global route, its sign-off and the release run of all six
+layouts cover them, and its run record gives the results.

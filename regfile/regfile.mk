@@ -98,12 +98,16 @@ $(addprefix regfile-,$(REGFILE_TARGETS)): regfile-%: $(REGFILE_STAMP)
 	+$(REGFILE_MAKE) $(REGFILE_MAKE_FLAGS) $*
 
 # The placed layout holds the chains of the first stitching, whose file the
-# restitching after the tree keeps as scan_chains_placed.txt.
+# restitching after the tree keeps as scan_chains_placed.txt. Before the
+# tree (as in CI) the chain file is still the first stitching's.
 .PHONY: regfile-check-floorplan regfile-scan-shift
+
+REGFILE_PLACED_CHAINS = $(or $(wildcard $(REGFILE_BUILD)/flow/scan_chains_placed.txt), \
+                             $(REGFILE_BUILD)/flow/scan_chains.txt)
 
 regfile-check-floorplan: $(REGFILE_STAMP)
 	+$(REGFILE_MAKE) $(REGFILE_MAKE_FLAGS) check-floorplan \
-	  SCAN_CHAINS_FILE=$(abspath $(REGFILE_BUILD)/flow/scan_chains_placed.txt)
+	  SCAN_CHAINS_FILE=$(abspath $(strip $(REGFILE_PLACED_CHAINS)))
 
 regfile-scan-shift: $(REGFILE_STAMP)
 	+$(REGFILE_MAKE) $(REGFILE_MAKE_FLAGS) scan-shift \
