@@ -19,3 +19,12 @@ LP_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50
 # the slew aim they keep a root buffer under each mux and leaves of equal
 # size, as in release 1.1.
 COMPACT_LANE_CTS_OPTIONS := -max_skew 40
+
+# The register-file derivative's tree and tree-stage repair. With its
+# taller band the builder filled leaf clusters up to 64 sinks on BUFx12f
+# (35 on average, against 20 on BUFx4f in release 1.3), and the clock group
+# drew 0.21 mW more than release 1.3's. Clusters of at most 24 sinks, the
+# size of the gate copies' groups, give leaves of release 1.3's kind. The
+# repair otherwise also pads macro inputs that already meet its margin.
+REGFILE_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50 -sink_clustering_size 24
+REGFILE_REPAIR_OPTIONS  := -hold_missed_only
