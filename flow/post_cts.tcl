@@ -208,9 +208,10 @@ read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 
+# A layout may give the repair further options (REPAIR_TIMING_OPTIONS).
 estimate_parasitics -placement
 repair_design_helper
-repair_timing_helper
+repair_timing_helper {*}[expr {[info exists ::env(REPAIR_TIMING_OPTIONS)] ? [split $::env(REPAIR_TIMING_OPTIONS) ,] : ""}]
 detailed_placement
 
 estimate_parasitics -placement

@@ -50,6 +50,7 @@ REGFILE_LANE_DELAY ?= BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx
 REGFILE_TREE_SETTINGS = PRE_CTS_TCL=$(abspath $(COMPACT_HOME)/pre_tree.tcl) \
                         FLOW_CTS_TCL=$(abspath flow/cts.tcl) \
                         MACRO_CLOCK_PINS=18 \
+                        REPAIR_TIMING_OPTIONS=$(subst $(space),$(comma),$(REGFILE_REPAIR_OPTIONS)) \
                         LANE_CLOCK_BUFFERS=$(subst $(space),$(comma),$(CLOCK_BUFFERS)) \
                         LANE_CTS_OPTIONS=$(subst $(space),$(comma),$(COMPACT_LANE_CTS_OPTIONS)) \
                         SCAN_RESTITCH_TCL=$(abspath $(COMPACT_HOME)/post_tree.tcl) \
@@ -57,7 +58,7 @@ REGFILE_TREE_SETTINGS = PRE_CTS_TCL=$(abspath $(COMPACT_HOME)/pre_tree.tcl) \
                         MACRO_LEAVES_UP=$(REGFILE_MACRO_UP) \
                         LANE_DELAY_CELLS=$(subst $(space),$(comma),$(strip $(REGFILE_LANE_DELAY)))
 
-REGFILE_FLOW_SETTINGS ?= PNR_CTS_OPTIONS="$(LP_PNR_CTS_OPTIONS)" \
+REGFILE_FLOW_SETTINGS ?= PNR_CTS_OPTIONS="$(REGFILE_PNR_CTS_OPTIONS)" \
                          CTS_LAYOUT_SETTINGS="$(REGFILE_TREE_SETTINGS)" \
                          CTS_LAYOUT_SCRIPTS="$(COMPACT_HOME)/pre_tree.tcl $(COMPACT_HOME)/post_tree.tcl \
                            $(COMPACT_HOME)/macro_leaves.tcl \
@@ -138,10 +139,12 @@ REGFILE_PINS_BASE   ?= handoff/$(TOP)_pins.txt
 
 .PHONY: regfile-pin-positions
 
-regfile-pin-positions: $(REGFILE_STAMP)
-	+$(REGFILE_MAKE) $(REGFILE_MAKE_FLAGS) place-def
-	@mkdir -p $(dir $(REGFILE_PLACED_PINS))
-	tclsh flow/pin_order.tcl $(REGFILE_BUILD)/flow/$(TOP)_placed.def $(REGFILE_PLACED_PINS)
+# The placed DEF comes from make regfile-place-def, run before.
+$(REGFILE_PLACED_PINS): $(REGFILE_BUILD)/flow/$(TOP)_placed.def flow/pin_order.tcl
+	@mkdir -p $(@D)
+	tclsh flow/pin_order.tcl $< $@ || { rm -f $@; exit 1; }
+
+regfile-pin-positions: $(REGFILE_PLACED_PINS)
 	python3 scripts/pin_order_compare.py --positions $(REGFILE_PINS_BASE) $(REGFILE_PLACED_PINS)
 
 # ----------------------------------------------------------------------------
