@@ -440,3 +440,43 @@ model lies within 4.7 ps of its routed block. The eight chains keep their
 ports, their lengths within one flop and the shift rate of section 7. Their
 flop order is the derivative's own, so scan patterns are made from its scan
 description. Its drop stays within the block's share of section 8.
+
+16. Register-file derivative
+============================
+
+Release 1.5 is release 1.3 with every memory a ``fakeregfile_128x64``
+(Kirtle-NPA Specification, section 14). Nothing changes at the pins. Its
+function, every latency in cycles, the clocks, the budgets at the pins and
+the ``rst_n`` bound are those of release 1.3, and it is a drop-in for
+release 1.0's slot: the die, the LEF abstract, the pins and their positions
+are release 1.0's, and ``kirtle_npa.lef`` and ``kirtle_npa_pins.txt`` in
+``handoff/`` serve it too (the sign-off compares the derivative's with
+them). ``make regfile-handoff`` writes the views into
+``build/regfile/handoff/`` from the derivative's routed layout, and all of
+them but the layout, netlist and parasitics are committed in
+``handoff/regfile/``. The following table lists what a chip top changes.
+
+==================================  ============================================
+Item                                Change for a chip top
+==================================  ============================================
+Macro list                          Nine ``fakeregfile_128x64``, the
+                                    ``u_cov_accum.g_macro[0..7].u_regfile``
+                                    and ``u_coef_store.u_ram`` instances; no
+                                    ``fakeregfile_64x64`` or
+                                    ``fakeram7_128x64``.
+GDS                                 The register files are empty cells in the
+                                    GDS, so the chip GDS takes
+                                    ``fakeregfile_128x64``'s layout from the
+                                    memory library.
+Power                               The drop analysis loads each macro with
+                                    its Liberty power and 1.5 mW, the
+                                    coefficient macro included (13.5 mW for
+                                    the nine).
+Timing models, mode and context     The derivative's own, in
+SDCs, scan description              ``handoff/regfile/``.
+==================================  ============================================
+
+The boundary timing of section 5.2 runs at 909 ps with the 9 ps tolerance.
+The eight chains keep their ports, their lengths within one flop and the
+shift rate of section 7. Their flop order is the derivative's own, so scan
+patterns are made from its scan description.

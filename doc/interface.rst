@@ -429,3 +429,12 @@ In release 1.2 about 67 ps of the TX setup margin remain once the
 uncertainty and the difference between the latest data pin and ``tclk`` at
 the pins (about 16 ps at SS) are taken off. Kirtle-NPA Specification,
 section 11, derives the figures of the grade.
+
+9. Register-file derivative
+===========================
+
+Release 1.5 maps every memory onto a 128-word two-port register file
+(Kirtle-NPA Specification, section 14). Its ports, RX stream, packets,
+registers, read-back and TX frames are those of release 1.3 (revision 1.1
+of this document), and every latency given in cycles and the timing at the
+pins of releases 1.0 and 1.1 in section 8 are unchanged.

@@ -7,7 +7,7 @@
 Kirtle-NPA Specification
 ==============================
 
-:Revision: 1.3
+:Revision: 1.5
 
 The revisions of this specification are as follows.
 
@@ -21,6 +21,10 @@ The revisions of this specification are as follows.
 | 1.2      | 1.2 GHz speed grade, release 1.2 (section 11)        |
 +----------+------------------------------------------------------+
 | 1.3      | power recovery at 1.1 GHz, release 1.3 (section 12)  |
++----------+------------------------------------------------------+
+| 1.4      | compact outline, release 1.4 (section 13)            |
++----------+------------------------------------------------------+
+| 1.5      | register-file derivative, release 1.5 (section 14)   |
 +----------+------------------------------------------------------+
 
 1. Design
@@ -1319,4 +1323,181 @@ signoff`` builds and signs off releases 1.0, 1.1, 1.2 and 1.3 and the
 derivative, each as a release run, and compares the derivative's standard
 cell power with release 1.3's from the two runs' power checks (``make
 compact-power-compare``). Kirtle-NPA Design Review Record, section 9, names
+the test of each finding of the plan's review.
+
+14. Register-file derivative at 1.1 GHz
+=======================================
+
+Release 1.5 is a derivative of release 1.3 for an SoC whose memory library
+offers this block's memories only as a 128-word by 64-bit two-port register
+file, ``fakeregfile_128x64`` (8.36 um by 33.6 um, pins on its west edge on
+M4). Its Liberty view gives the same timing and power per pin as the
+64-word file's. All nine macros are that file. The derivative is a drop-in
+for release 1.0's slot: release 1.0's die, LEF abstract, pins and pin
+positions, with release 1.3's function, every cycle at the ports and in the
+read-back, the modes, the clocks and the port budgets. The testbench is
+release 1.3's, unchanged. Releases 1.0 to 1.4 keep their layouts, which
+stay byte-identical.
+
+14.1 Memories
+-------------
+
+The two stores map onto the new macro as the following table gives.
+
++---------------------+-----------------------+-----------------------------------------+
+| Store               | Release 1.3           | Release 1.5                             |
++=====================+=======================+=========================================+
+| Covariance, eight   | ``fakeregfile_64x64`` | ``fakeregfile_128x64``, rows 0 to 63,   |
+| macros              |                       | address bit 6 tied low on both ports    |
++---------------------+-----------------------+-----------------------------------------+
+| Coefficient, one    | ``fakeram7_128x64``,  | ``fakeregfile_128x64``, all 128 words;  |
+| macro               | single port           | the arbiter's one access drives both    |
+|                     |                       | ports                                   |
++---------------------+-----------------------+-----------------------------------------+
+
+Only the bodies of the two wrappers change, in a patch applied after
+release 1.3's. Their names and ports stay, because they name the logical
+memories. The covariance wrapper passes its read and write ports through
+with bit 6 of both addresses tied low. The coefficient wrapper enables the
+read port on a read access (``enable`` and not ``write_en``) and the write
+port on a write access, with one address on both and both clock pins on
+the one clock. Its read data holds until the next read, as the single-port
+RAM's did, and the arbiter never reads and writes in one cycle. The logic
+outside the wrappers is release 1.3's RTL.
+
+The upper halves of the covariance macros are unused: 8 x 8.36 um x 5.6 um,
+about 375 um2 of macro area, and no timing. The coefficient macro's second
+clock pin is an eighteenth macro clock pin on the ACLK tree. The drop
+analysis sets power by macro type, so the coefficient macro takes the
+1.5 mW of a two-port macro, which is stricter than the 1.0 mW that the
+requirements give a single-port macro (13.5 mW for the nine, against
+13.0 mW).
+
+14.2 Floorplan
+--------------
+
+The core is release 1.0's, 141.318 um by 108.810 um, given as a size. It
+holds 5,918 um2 of cells (flops at the size of their scan twins) and
+9 x 8.36 x 33.6 = 2,528 um2 of macros, a starting utilization of 54.9%,
+which passes the release's floorplan check at 54% with no exception. The
+band keeps four pairs in bit-slice order and release 1.0's channels. It is
+33.6 um tall, so its top rises by 5.6 um to 35.76 um, and the adders above
+each slice and the straps over the band move up with it. The places that
+the flow derives from the band's top are given instead, so that every pin
+stays where release 1.0 has it:
+
+- The coefficient macro stands at the east edge over the last pair's east
+  macro at y 45.36 um, its pins facing west (top 78.96 um, halo to
+  80.04 um). One channel width above the band would put its top at
+  89.76 um, inside the TX fence. At 8.36 um wide it leaves the last
+  channel's mouth open.
+- The lane stack keeps release 1.0's boxes, 53.19 um to 88.83 um with lane
+  edges at 68.31 um and 73.71 um. Centred above the taller band it would
+  move every RX pin 2.7 um north.
+- The TX fence keeps release 1.0's box, 81.27 um to 102.06 um.
+
+The new macro's supply stripes start 48 nm inside its pin edge, where the
+64-word file's start at 96 nm, so a west-facing pin can be reached only
+where an M4 via lands within it. At release 1.0's x places the pins of
+covariance macros 3 and 7 and of the coefficient macro left 713 router
+faults. Those three macros stand two sites (0.108 um) further west, which
+leaves the channels at 18.59, 18.42, 18.53 and 18.48 um between pin edges.
+
+14.3 Power grid, spares and trees
+---------------------------------
+
+The grid is that of section 8: rails on M1 and M2, straps on M5 to M7 over
+the core and denser ones over the macros, and the M8 and M9 mesh. The
+release's M8 pitch puts two pairs over the taller band (5.16 um and
+26.76 um). The drop analysis loads each of the nine macros with its
+Liberty power and 1.5 mW.
+
+The 420 spare cells keep release 1.0's 6 by 5 groups over the rows north
+of the band. The grid's rows are spaced from the band's top, so they stand
+15.04 um apart against release 1.0's 16.16 um, and 23.55 um apart in x.
+
+The trees follow release 1.4 (section 13.4). The three lane trees are built
+first on their own options, each capture flop and its port buffer sit in
+their pin's row, and every RX data input gets a chain of four BUFx2. The
+covariance macros' leaves hang one level up the ACLK tree, and the
+coefficient macro keeps its leaf, with both of its clock pins on it.
+
+14.4 Results
+------------
+
+The following table compares the derivative's layout with release 1.3's.
+Sign-off figures of the derivative come from its record run rf_full2
+(commit bf3f456) and those of release 1.3 from release run rel19. Clock and layout figures come from the
+project's own checks. Figures of paths through the macros, and the macros'
+power and drop, rest on their typical-only views and are estimates.
+
++--------------------------------+----------------+------------------------+------------------------+
+| Figure                         | Target         | Release 1.3            | Release 1.5            |
++================================+================+========================+========================+
+| Die area                       | 16,400 to      | 16,476 um2             | 16,476 um2, LEF and    |
+|                                | 16,550 um2     |                        | pins release 1.0's     |
++--------------------------------+----------------+------------------------+------------------------+
+| Starting, routed utilization   | 54% check      | 53.0%, 56.2%           | 54.9%, 57.7%           |
++--------------------------------+----------------+------------------------+------------------------+
+| Setup slack at SS, func        | +10 ps         | +19.5 ps               | +20.8 ps               |
++--------------------------------+----------------+------------------------+------------------------+
+| Hold slack at FF               | 0 ps           | +8.4 ps                | +6.9 ps                |
++--------------------------------+----------------+------------------------+------------------------+
+| Standard cells over the sample | no higher than | 20.798 mW              | 20.691 mW              |
+| phase, TT                      | release 1.3    |                        |                        |
++--------------------------------+----------------+------------------------+------------------------+
+| Macros over the sample phase   | none           | 64.56 mW               | 68.05 mW               |
+| (estimate)                     |                |                        |                        |
++--------------------------------+----------------+------------------------+------------------------+
+| ACLK insertion, skew           | 350 ps, 80 ps  | 213.2 ps, 40.7 ps      | 205.4 ps, 34.5 ps      |
++--------------------------------+----------------+------------------------+------------------------+
+| TCLK insertion                 | 420 ps         | 362.7 ps               | 361.5 ps               |
++--------------------------------+----------------+------------------------+------------------------+
+| RCLK insertion, worst lane     | 200 ps         | 141.3 ps               | 138.6 ps               |
++--------------------------------+----------------+------------------------+------------------------+
+| RX lane skew, worst lane; over | 35 ps; 30 ps   | 16.8 ps; 49.1 ps       | 7.6 ps; 17.1 ps        |
+| all lanes                      |                |                        |                        |
++--------------------------------+----------------+------------------------+------------------------+
+| TX pin spread against TCLK     | 50 ps          | 19.3 ps                | 24.4 ps                |
++--------------------------------+----------------+------------------------+------------------------+
+| Cell area (layout figures)     | none           | 6,369.6 um2            | 6,306.1 um2            |
++--------------------------------+----------------+------------------------+------------------------+
+| SLVT share                     | 35%            | 6.2%                   | 7.5%                   |
++--------------------------------+----------------+------------------------+------------------------+
+| Hold buffers: all, macro       | none           | 1,497, 1,009, 107      | 466, 195, 79 (and 296  |
+| inputs, scan paths             |                |                        | RX delay cells)        |
++--------------------------------+----------------+------------------------+------------------------+
+| Hand-off model against the     | 9 ps           | within 8.3 ps          | within 2.4 ps          |
+| routed block                   |                |                        |                        |
++--------------------------------+----------------+------------------------+------------------------+
+| Leakage group, sample phase    | none           | 1.213 mW               | 1.216 mW               |
++--------------------------------+----------------+------------------------+------------------------+
+| Wire length, wire capacitance  | none           | 259,189 um, 44.7 pF    | 259,289 um, 40.8 pF    |
++--------------------------------+----------------+------------------------+------------------------+
+| Static drop, worst rail        | 2.5%           | 1.62%                  | 1.50%                  |
++--------------------------------+----------------+------------------------+------------------------+
+
+14.5 Verification and sign-off
+------------------------------
+
+The derivative is verified with release 1.3's testbench, unchanged, on its
+RTL and its synthesized and final netlists, in its own sign-off
+configuration (level ``kirtle_npa_regfile``) under its locked limits, with
+power measured over release 1.3's sample-phase window. A lockstep bench
+(``make regfile-lockstep``) drives each old and new wrapper with one random
+access stream of 20,000 cycles (reads, writes, a read and a write of one
+row in one cycle, idle cycles and pauses) and compares their read data in
+every cycle. It runs as an extra bench of the sign-off, so that it counts
+for mutants. The equivalence checker proves the derivative's RTL against
+release 1.3's with both wrappers as black boxes (``make
+regfile-equiv-rtl``), and its synthesized and placed netlists against its
+RTL. Release 1.3's layout, clock, own-check and gate-enable faults are
+planted on the derivative, and three faults of its own: a coefficient
+wrapper that reads on a write access, which the lockstep bench must fail,
+constraints whose typical-view derate names the old macros, and the lane
+stack one row above release 1.0's box, which the pin position comparison
+must fail. ``make signoff`` builds and signs off releases 1.0 to 1.4 and the
+derivative, each as a release run, and compares the derivative's standard
+cell power with release 1.3's from the two runs' power checks (``make
+regfile-power-compare``). Kirtle-NPA Design Review Record, section 10, names
 the test of each finding of the plan's review.

@@ -108,6 +108,23 @@ that the stage did not give the figure.
 |                |         | 1.3,      |                 |        |        |        |          |     |           |
 |                |         | compact   |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| stamp1 to      | 6c67a76 | GDS       | -               | -      | -      | -      | -        | -   | -         |
+| stamp3         |         | (compact, |                 |        |        |        |          |     |           |
+|                |         | stamps)   |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rf1, rf2a,     | 14e652d | GDS       | -               | -      | -      | -      | 0        | 713 |  -        |
+| rf2b, rf2-1 to |         | (register |                 |        |        |        |          | to 0|           |
+| rf2-4          |         | file)     |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rf3, rf_full1  | 14e652d | GDS,      | 39,751          | +19.4  | 0      | +4.9   | 1        | 0   | 6,277     |
+|                |         | sign-off  |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rf4, rfC_power | -       | GDS,      | -               | +12.0  | -      | -      | 0        | 0   | -         |
+|                |         | power     |                 | (flow) |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rf5, rfD_power,| bf3f456 | GDS,      | 39,872          | +20.8  | 0      | +6.9   | 0        | 0   | 6,285     |
+| rf_full2       |         | sign-off  |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
@@ -116,7 +133,17 @@ The records of the runs are the following files in this folder:
 ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``route-2.rst``,
 ``route-3.rst``, ``release-1.rst``, ``eco-1.rst``, ``grade-1.rst``
 (the 1.2 GHz grade), ``power-1.rst`` (the low-power build) and
-``compact-1.rst`` (the compact outline). The compact outline's layouts cp1
+``compact-1.rst`` (the compact outline) and ``regfile-1.rst`` (the
+register-file derivative). stamp1 to stamp3 rebuilt copies of the compact
+outline's working folder to show release 1.4's stamp fault and its fix
+(``regfile-1.rst``, section 1); their DEFs are given there. rf1 to rf2-4
+were made from uncommitted states on the way to 14e652d and judged by the
+router's faults alone (713, 585, 494, 310, 0, 92 and 0); rf4, from an
+uncommitted state, is rf3 with leaf clusters of at most 24 sinks, judged by
+its power (rfC_power, ``--only power``). rf_full1 passed and its layout missed the
+power target by 0.002 mW; rf_full2 passed and wrote the derivative's rows.
+The overflow of rf3 is one track over the adjusted capacity of one gcell
+edge, within its free tracks. The compact outline's layouts cp1
 to cp11 were made from uncommitted states on the way to 8c30b13 and
 6ab43e4, and their WNS is the flow's after the threshold swaps (``compact-1.rst``,
 section 4; cp8's -42.0 ps is left out of the range). cp7_full failed its

@@ -79,3 +79,19 @@ kirtle_npa_lp,setup_slack_ns,0.019488
 kirtle_npa_lp,synth_cells,35750
 kirtle_npa_lp,timed_endpoints,42153
 kirtle_npa_lp,wire_length_um,259189
+kirtle_npa_regfile,bench_solve_cycles,3782
+kirtle_npa_regfile,bench_vector_shortfall,0
+kirtle_npa_regfile,cell_area_um2,6285.19
+kirtle_npa_regfile,core_area_um2,15376.8
+kirtle_npa_regfile,die_area_um2,16476
+kirtle_npa_regfile,excepted_endpoints,226
+kirtle_npa_regfile,exceptions,13
+kirtle_npa_regfile,hold_slack_ns,0.006936
+kirtle_npa_regfile,max_delays_ns,0.909
+kirtle_npa_regfile,multicycles,1
+kirtle_npa_regfile,period_ns,0.909
+kirtle_npa_regfile,power_mw,88.7371
+kirtle_npa_regfile,setup_slack_ns,0.020809
+kirtle_npa_regfile,synth_cells,35715
+kirtle_npa_regfile,timed_endpoints,42167
+kirtle_npa_regfile,wire_length_um,259289

@@ -3,7 +3,8 @@
 Kirtle-NPA is the target and noise-predictor adaptation engine of a two-dimensional magnetic recording
 read channel: one flat block, `kirtle_npa`, in ASAP7 at 1.1 GHz, with about 42,500 placed cells and
 nine SRAM macros, a drop-in speed grade of the same block at 1.2 GHz, a drop-in low-power build at
-1.1 GHz, and a derivative of that build in a 12% smaller outline. It takes four samples per reader and the tentative bits of two tracks per cycle on a
+1.1 GHz, a derivative of that build in a 12% smaller outline, and a derivative in release 1.0's slot whose
+memories are all 128-word two-port register files. It takes four samples per reader and the tentative bits of two tracks per cycle on a
 forwarded-clock RX interface at the west edge, adapts the 2-D target and the noise predictors of 16 bit
 conditions, and streams predictor sets and register responses on a forwarded-clock TX interface at the
 east edge.
@@ -18,9 +19,94 @@ layout of run eco1-2, and `doc/images/kirtle_npa_1200.png` (written by `make gra
 1.2 GHz grade of run grade-2, and `doc/images/kirtle_npa_lp.png` (`make lp-route-picture`) the routed low-power
 build of run lp-g, and `doc/images/kirtle_npa_compact.png` (`make compact-route-picture`) the routed compact
 outline of run cp11, with its congestion map at global route in `doc/images/kirtle_npa_compact_congestion.png`
-(`make compact-congestion-picture`).
+(`make compact-congestion-picture`), and `doc/images/kirtle_npa_regfile.png` (`make regfile-route-picture`) the
+routed register-file derivative of run rf5, with its congestion map at global route in
+`doc/images/kirtle_npa_regfile_congestion.png` (`make regfile-congestion-picture`).
 
 ## Status
+
+**Release 1.5** is the register-file derivative of the 1.1 GHz block (Kirtle-NPA Specification, section 14): release
+1.3's function, every cycle at the ports and in the read-back, modes, clocks and port budgets, with all nine
+memories mapped onto the 128-word by 64-bit two-port register file `fakeregfile_128x64`, as a drop-in for release
+1.0's slot (its die, LEF abstract, pins and pin positions). One patch, `regfile/01_wrappers.patch`, applied after
+release 1.3's, changes only the bodies of the two memory wrappers; a lockstep bench (`make regfile-lockstep`)
+compares old and new wrappers cycle by cycle, and the equivalence checker proves the derivative's RTL against
+release 1.3's with both wrappers boxed (`make regfile-equiv-rtl`). It is built by `make regfile-NAME`
+(`regfile/regfile.mk`) in `build/regfile/`, with release 1.0's core and fence boxes given as settings, the
+coefficient macro at 45.36 um under the TX fence, three west-facing macros two sites west for pin access,
+release 1.4's trees with leaf clusters of at most 24 sinks, and a tree-stage repair that pads only the ends that
+miss its margin. The layout of commit bf3f456 (run rf5, routed DEF md5 a44d1a73) passed its whole sign-off in
+the record run rf_full2 (SIGNOFF PASS, 30 passed, 24 of 24 faults outside the release set), which wrote its rows
+of `runs/signoff.csv`. The release run of all six layouts (`make signoff` from a clean clone beside the checkout) is stated below once it has ended. Run Record: Register-File Derivative at 1.1 GHz (`runs/regfile-1.rst`)
+gives the stamp fault of release 1.4, each layout, rf1 to rf5, and the hold repair's cause.
+
+The following table compares release 1.5 with release 1.3. Sign-off figures come from the record run rf_full2
+and, for release 1.3, from rel19 (release 1.3 is measured again by the release run); clock and layout figures from the project's own checks of the
+same layouts (`make regfile-clock-report regfile-layout-figures regfile-check-handoff regfile-hold-buffers`). The
+macros' power and drop, and every path through a macro, rest on their typical-only views and are estimates.
+
+| Target | Limit | Release 1.5 | Release 1.3 |
+|---|---|---|---|
+| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, record run (rf_full2) | SIGNOFF PASS |
+| Die area; LEF and pin file | 16,400 to 16,550 um2; release 1.0's | 16,476 um2; equal to release 1.0's | 16,476 um2; release 1.0's |
+| Pin positions against release 1.0 (placed layout) | equal | all 116 equal | equal |
+| Starting, routed utilization | 54% check | 54.9%, 57.7% | 53.0%, 56.2% |
+| Setup slack, SS, func | +10 ps | +20.8 ps (estimate through the macros) | +19.5 ps |
+| Hold slack, FF, both modes | 0 ps | +6.9 ps | +8.4 ps |
+| Standard cells' power, sample phase, TT | no higher than release 1.3 | 20.691 (-0.5%) mW | 20.798 mW |
+| Sign-off groups: clock, sequential, combinational, leakage | none | 3.746, 10.383, 6.562, 1.216 mW | 3.642, 10.403, 6.753, 1.213 mW |
+| Macro power, sample phase (estimate) | none | 68.05 mW (nine register files) | 64.56 mW |
+| Cell area (layout figures), SLVT share | 35% SLVT | 6,306.1 um2, 7.5% | 6,369.6 um2, 6.2% |
+| Wire length, wire capacitance | none | 259,289 um, 40.8 pF | 259,189 um, 44.7 pF |
+| ACLK insertion, skew | 350 ps, 80 ps | 205.4 ps, 34.5 ps | 213.2 ps, 40.7 ps |
+| TCLK insertion | 420 ps | 361.5 ps | 362.7 ps |
+| RCLK insertion, worst lane | 200 ps | 138.6 ps | 141.3 ps |
+| RX lane skew, worst lane; over all lanes | 35 ps; 30 ps (60 ps tightened) | 7.6 ps; 17.1 ps | 16.8 ps; 49.1 ps |
+| TX pin spread against `tclk` | 50 ps | 24.4 ps | 19.3 ps |
+| Static IR drop, worst rail, 1.5 mW in each macro | 2.5% | 1.50% (estimate) | 1.62% (estimate) |
+| Hold buffers: all, macro inputs, scan paths | none | 466, 195, 79 (and 296 RX delay cells) | 1,497, 1,009, 107 |
+| Planted faults caught | all | 24 of 24 outside the release set (rf_full2); 6 more at a release | 25 of 25 |
+| Scan shift through all eight chains | pass | pass (placed and routed netlists) | pass |
+| Hand-off model against the routed block | 9 ps | within 2.4 ps | within 8.3 ps |
+| Equivalence | equivalent | RTL against release 1.3's (wrappers boxed), synthesized and placed netlists against its RTL: EQUIVALENT | equivalent |
+
+The congestion map at global route (`doc/images/kirtle_npa_regfile_congestion.png`) shows no overflow; the
+hottest area is the band's top over the middle pairs, where the accumulator's sums come back into the band, and
+the last channel's mouth under the lowered coefficient macro is no busier than the rows above the band.
+
+### Closed in release 1.5
+
+- Release 1.4's stamp fault: the settings parser dropped every line after a section's first comment, so the
+  grid, floorplan and routing-layer settings were outside their stamps. Fixed (`scripts/config_section.awk`,
+  CI step `make config-sections`) and shown: a working folder of the compact outline set back to cp7's
+  settings and forward again now gives bec76d4c, where the old parser gave a86872e6.
+- The hold repair's overshoot on macro inputs, found on the derivative's first layout: the repair also pads
+  inputs that already meet its margin (93 inputs), and puts its first buffer at the driver, where it gains
+  2 to 6 ps, so a second and third follow. Both views (repair and sign-off) agree within 5 ps; corners,
+  parasitics, the SDC and the Liberty were ruled out. The derivative repairs only missed ends.
+- Every fixed count, master and derived place of the macros in the shared scripts is a setting whose default is
+  the release's value (M3); releases 1.0 to 1.4 were rebuilt with the new scripts and kept their routed DEFs.
+- The derivative's layout at release 1.0's slot, pins and pin positions, with every target met, and its
+  sign-off configuration with 30 planted faults: release 1.3's, rebased, and the coefficient wrapper reading on a
+  write access, the derate without the new macro, and the lane stack one row off release 1.0's box.
+- Rows M1 to M4 of the derivative's review in the review record (section 10), with their tests.
+
+### Open points of release 1.5
+
+- The repair still puts its first buffer at the driver of a macro input that misses, so those inputs end near
+  23 ps against the 10 ps aim (195 macro-input buffers). A buffer placed beside the pin before the repair was
+  not tried.
+- Mutant 22 of the sign-off's draw (the read enable of a covariance macro stuck at 1) survives: the accumulator
+  registers its read word every cycle and uses it only after a real read, so no output changes. The lockstep
+  bench fails the same change in the wrapper, but the sign-off draws it inside the top, where that bench does
+  not run.
+- The lockstep bench cannot see a remap of address bit 6 applied alike to both ports, nor which clock leaf a
+  macro's two clock pins share; the tree stage hangs both on one leaf by construction, and no check reads it.
+- The 1.5 mW that the drop analysis gives the coefficient macro is stricter than the requirements' 1.0 mW for a
+  single-port macro, because the analysis sets power by macro type.
+- The routed netlist is not run through the equivalence checker; the sign-off's equiv and rtl checks cover it.
+- The hand-off's netlist, parasitics and GDS are built and checked but not committed, as for the earlier
+  releases, and the register files are empty cells in the GDS.
 
 **Release 1.4** is the compact outline of the 1.1 GHz block (Kirtle-NPA Specification, section 13): release 1.3's
 function, RTL, constraints, cycles and every target at 909 ps, in an SoC slot of 131.976 um by 101.520 um of core
@@ -427,7 +513,7 @@ power. With the macros at exactly the specification's figures the same drop anal
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file; `rtl/kirtle_npa.f` lists them |
-| `models/` | behavioural models of the two SRAM macros |
+| `models/` | behavioural models of the three SRAM and register-file macros |
 | `model/` | bit-exact reference model, solver reference and case generator |
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/gen_cases.py` |
 | `tb/` | top-level self-checking testbench, four-state and scan shift benches; `tb/unit/` unit benches |
@@ -446,6 +532,8 @@ power. With the macros at exactly the specification's figures the same drop anal
 | `handoff/lp/` | hand-off views of the low-power build that differ from release 1.0's |
 | `compact/` | compact outline (release 1.4): design file, layout settings, tree-stage hooks and make include |
 | `handoff/compact/` | hand-off views of the compact outline, its LEF abstract and pin file among them |
+| `regfile/` | register-file derivative (release 1.5): wrapper patch, design file, constraints, layout settings, lockstep bench and make includes |
+| `handoff/regfile/` | hand-off views of the register-file derivative that differ from release 1.0's |
 | `tests/faults/` | planted faults that the sign-off's fault check applies |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -457,7 +545,10 @@ the flow through placement with its checks, the floorplan check, equivalence of 
 with the RTL, the scan shift and four-state simulations, the early sign-off run on the placed layout, a
 picture, and for ECO 1 the patched model's tests, the patched cases check, the sign-off command's lock, design,
 bench, coverage and mutants on the patched RTL, and its four-state run, and the early sign-off runs on the
-placed layouts of the 1.2 GHz grade, of the low-power build and of the compact outline.
+placed layouts of the 1.2 GHz grade, of the low-power build and of the compact outline, and for the
+register-file derivative its lockstep bench of the memory wrappers, the early sign-off run on its placed
+layout, its floorplan check and the comparison of its pins' positions with release 1.0's. A first step
+(`make config-sections`) fails on a layout setting outside the sections that the stage stamps read.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed with their
 versions in `tools/README.rst`. Build results go to `build/`.
@@ -481,8 +572,14 @@ whole workload run. The compact outline is the fourth lane, as a release run of
 `signoff/kirtle_npa_compact.toml` with its hand-off views, their checks, the comparison of its pins with release
 1.0's (`make compact-pin-order`), the own checks of its layout, its hold buffer count, the equivalence of its
 synthesized and placed netlists with release 1.3's RTL and its power breakdown; `make compact-NAME` runs any of
-the project's targets NAME for it in `build/compact/`. Once every lane has ended, `make compact-power-compare`
-compares its standard cells' power with release 1.3's from the two release runs' power checks.
+the project's targets NAME for it in `build/compact/`. The register-file derivative is the fifth lane, as a
+release run of `signoff/kirtle_npa_regfile.toml` with its hand-off views, their checks, the comparison of its
+pins' positions with release 1.0's (`make regfile-pin-positions`), its lockstep bench, the own checks of its
+layout, the scan shift of its placed and routed netlists, its hold buffer count, the equivalence of its
+synthesized and placed netlists with its RTL and of its RTL with release 1.3's (`make regfile-equiv-rtl`) and
+its power breakdown; `make regfile-NAME` runs any of the project's targets NAME for it in `build/regfile/`.
+Once every lane has ended, `make compact-power-compare regfile-power-compare` compare the two derivatives'
+standard cells' power with release 1.3's from the release runs' power checks.
 
 `make handoff` builds the hand-off views into `build/handoff/`: GDS, LEF abstract, slow, typical and fast
 timing models, routed netlist, SPEF, hand-off and context SDCs, pin order and scan chain description.
