@@ -165,11 +165,22 @@ regfile-power-compare:
 	python3 scripts/power_compare.py $(BUILD)/signoff/$(TOP)_lp/report.json \
 	  $(BUILD)/signoff/$(TOP)_regfile/report.json --labels "release 1.3" "register-file derivative"
 
+# The sign-off's power check over the sample phase (the derivative's own
+# configuration) and over the whole workload run (a configuration with no
+# window), each with the breakdown by unit and cell class, for the
+# derivative and for release 1.3's layout.
+REGFILE_RUN_SIGNOFF := signoff/$(TOP)_regfile_run.toml
+
 regfile-power-spans: $(REGFILE_STAMP) $(LP_STAMP)
 	+$(LP_MAKE) route-def route-netlist
 	+$(REGFILE_MAKE) route-def route-netlist
 	$(call lp_power_spans,regfile_base,$(LP_HOME)/design.json,$(LP_BUILD)/flow,$(LP_BUILD)/flow/results/1_2_yosys.v)
-	$(call lp_power_spans,regfile,$(REGFILE_HOME)/design.json,$(REGFILE_BUILD)/flow,$(REGFILE_BUILD)/flow/results/1_2_yosys.v)
+	signoff run $(REGFILE_SIGNOFF) --only power --out $(BUILD)/signoff/regfile_window -j 4
+	signoff run $(REGFILE_RUN_SIGNOFF) --only power --out $(BUILD)/signoff/regfile_run -j 4
+	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(BUILD)/signoff/regfile_window \
+	  POWER_NETLIST=$(REGFILE_BUILD)/flow/$(TOP)_routed.v POWER_DIR=$(LP_POWER_DIR)/regfile_window
+	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(BUILD)/signoff/regfile_run \
+	  POWER_NETLIST=$(REGFILE_BUILD)/flow/$(TOP)_routed.v POWER_DIR=$(LP_POWER_DIR)/regfile_run
 
 # ----------------------------------------------------------------------------
 # Equivalence with release 1.3

@@ -180,6 +180,25 @@ coverage is 99.0% of lines and 98.8% of branches, and the mutants 93.3%
 over all modules and 100% in control logic. rf3's sign-off (rf_full1, the
 layout before rf4's changes) had passed as well, at +19.4 ps and +4.9 ps.
 
+The power over both spans was measured on rf5 and on release 1.3's layout
+by the sign-off's power check (``--only power``). Release 1.3's two runs
+(regfile_base_window, regfile_base_run) ran through ``make
+regfile-power-spans``; that target then failed on the derivative, whose
+macro the release's configurations do not declare, and the derivative's two
+runs (regfile_window, regfile_run) were made by hand with the commands that
+the corrected target now runs, the whole run through
+``signoff/kirtle_npa_regfile_run.toml``.
+
++------------------------------+--------------------+--------------------+
+| Standard cells, TT           | Release 1.3        | Release 1.5 (rf5)  |
++==============================+====================+====================+
+| Sample phase (60.1 ns to     | 20.798 mW          | 20.691 mW          |
+| 11,472.8 ns)                 |                    |                    |
++------------------------------+--------------------+--------------------+
+| Whole workload run           | 19.693 mW          | 19.613 mW          |
+| (13,296.4 ns)                |                    |                    |
++------------------------------+--------------------+--------------------+
+
 The three release-only faults of the derivative were planted by hand on a
 copy before the release run: the channel 45 sites narrower failed the
 floorplan check (``FAIL: channel of pair 1 is 15.99 um, it needs
