@@ -1427,7 +1427,9 @@ coefficient macro keeps its leaf, with both of its clock pins on it.
 
 The following table compares the derivative's layout with release 1.3's.
 Sign-off figures of the derivative come from its record run rf_full2
-(commit bf3f456) and those of release 1.3 from release run rel19. Clock and layout figures come from the
+(commit bf3f456) and those of release 1.3 from release run rel19. Release
+run rel20 (a clean clone of commit aebb5ea) signed off both layouts again
+with the same figures, release 1.3's power measured by the same check. Clock and layout figures come from the
 project's own checks. Figures of paths through the macros, and the macros'
 power and drop, rest on their typical-only views and are estimates.
 

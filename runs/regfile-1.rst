@@ -180,6 +180,16 @@ coverage is 99.0% of lines and 98.8% of branches, and the mutants 93.3%
 over all modules and 100% in control logic. rf3's sign-off (rf_full1, the
 layout before rf4's changes) had passed as well, at +19.4 ps and +4.9 ps.
 
+Release run rel20 (``make signoff`` from a clean clone of commit aebb5ea
+beside the checkout) built rf5 again to the same DEF (a44d1a73) and signed
+it off as a release beside releases 1.0 to 1.4, with all 22 of its own-check
+steps passing::
+
+    PASS  faults       30 of 30 items passed, 2838 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kirtle_npa_regfile: 31 passed; not applicable: frozen, antenna, levels
+    power_compare: standard cells 20.691 mW, no higher than 20.798 mW
+
 The power over both spans was measured on rf5 and on release 1.3's layout
 by the sign-off's power check (``--only power``). Release 1.3's two runs
 (regfile_base_window, regfile_base_run) ran through ``make

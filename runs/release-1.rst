@@ -256,3 +256,44 @@ release faults that patch shared flow scripts (R9 on the pin script, D3 on
 both stitching scripts) applied and failed again in all the layouts that
 plant them. The grade's faults check was the longest step (4,017 s), and
 the build folder took 22 GB.
+
+7. Release 1.5
+==============
+
+``make signoff`` gained a sixth lane for the register-file derivative
+(release 1.5), which runs its release run and own checks beside the other
+lanes, and its power comparison with release 1.3 joined the last step. The
+shared floorplan, fence, spare, grid, tree-stage and floorplan-check
+scripts took the macros' counts, masters and derived places as settings,
+and the stage stamps took a new settings parser, so releases 1.0 to 1.4
+had to come out as before.
+
+Run rel20, from a clean clone of commit aebb5ea placed beside the project's
+checkout (the lock check applied, and passed in all six runs), ran ``make
+signoff`` in 102 minutes (14:11 to 15:52) and exited 0. All six release
+runs ended in SIGNOFF PASS::
+
+    SIGNOFF PASS kirtle_npa: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kirtle_npa_1200: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_lp: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_regfile: 31 passed; not applicable: frozen, antenna, levels
+
+The faults check caught 31 of 31 (release 1.0), 7 of 7 (ECO 1), 17 of 17
+(the grade), 25 of 25 (release 1.3), 27 of 27 (the compact outline) and 30
+of 30 (the derivative, its channel, swapped pins, lane stack and three other
+release-only faults among them), and every record check passed 18 of 18.
+All 100 own-check steps passed (27 in the lane of release 1.0 and ECO 1,
+14 in the grade's, 16 in release 1.3's, 19 in the compact outline's, 22 in
+the derivative's and the two power comparisons). The routed DEFs of the five
+earlier layouts were byte-identical to their releases' (release 1.0
+719ce8e0, ECO 1 f142ee2a, grade f7bc991a, release 1.3 40841ed1, release 1.4
+bec76d4c), and the derivative's was a44d1a73, as in its record run
+rf_full2. The release faults that patch shared flow scripts (R9 on the pin
+script, D3 on both stitching scripts) patch none that this release changed,
+and applied and failed again in all the layouts that plant them. The
+derivative's standard cells drew 20.691 mW against release 1.3's 20.798 mW,
+both measured in this run (``make regfile-power-compare``). The
+grade's faults check was again the longest step (3,806 s, the derivative's
+2,838 s), and the build folder took 27 GB.

@@ -125,6 +125,13 @@ that the stage did not give the figure.
 | rf5, rfD_power,| bf3f456 | GDS,      | 39,872          | +20.8  | 0      | +6.9   | 0        | 0   | 6,285     |
 | rf_full2       |         | sign-off  |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel20          | aebb5ea | release   | 39,872          | +20.8  | 0      | +6.9   | 0        | 0   | 6,285     |
+|                |         | sign-off, | (register       |        |        |        |          |     |           |
+|                |         | 1.0 to    | file)           |        |        |        |          |     |           |
+|                |         | 1.4,      |                 |        |        |        |          |     |           |
+|                |         | register  |                 |        |        |        |          |     |           |
+|                |         | file      |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
@@ -141,7 +148,8 @@ were made from uncommitted states on the way to 14e652d and judged by the
 router's faults alone (713, 585, 494, 310, 0, 92 and 0); rf4, from an
 uncommitted state, is rf3 with leaf clusters of at most 24 sinks, judged by
 its power (rfC_power, ``--only power``). rf_full1 passed and its layout missed the
-power target by 0.002 mW; rf_full2 passed and wrote the derivative's rows.
+power target by 0.002 mW; rf_full2 passed and wrote the derivative's rows;
+rel20 passed all six release runs (Release 1.0 sign-off runs, section 7).
 The overflow of rf3 is one track over the adjusted capacity of one gcell
 edge, within its free tracks. The compact outline's layouts cp1
 to cp11 were made from uncommitted states on the way to 8c30b13 and

@@ -37,23 +37,24 @@ coefficient macro at 45.36 um under the TX fence, three west-facing macros two s
 release 1.4's trees with leaf clusters of at most 24 sinks, and a tree-stage repair that pads only the ends that
 miss its margin. The layout of commit bf3f456 (run rf5, routed DEF md5 a44d1a73) passed its whole sign-off in
 the record run rf_full2 (SIGNOFF PASS, 30 passed, 24 of 24 faults outside the release set), which wrote its rows
-of `runs/signoff.csv`. The release run of all six layouts (`make signoff` from a clean clone beside the checkout) is stated below once it has ended. Run Record: Register-File Derivative at 1.1 GHz (`runs/regfile-1.rst`)
+of `runs/signoff.csv`. The layout is **signed off as a release**: `make signoff` from a clean clone of commit aebb5ea placed beside the project's checkout, so that the lock check applied (run rel20, 102 minutes), ended in SIGNOFF PASS for all six release runs — the derivative (31 passed, 30 of 30 planted faults, record 18 of 18), release 1.0, ECO 1, the grade, release 1.3 and release 1.4 — and passed all 100 own-check steps (both power comparisons among them), with the five earlier layouts' routed DEFs byte-identical to their releases' (719ce8e0, f142ee2a, f7bc991a, 40841ed1, bec76d4c) and the derivative's standard cells at 20.691 mW against release 1.3's 20.798 mW measured in the same run. Run Record: Register-File Derivative at 1.1 GHz (`runs/regfile-1.rst`)
 gives the stamp fault of release 1.4, each layout, rf1 to rf5, and the hold repair's cause.
 
 The following table compares release 1.5 with release 1.3. Sign-off figures come from the record run rf_full2
-and, for release 1.3, from rel19 (release 1.3 is measured again by the release run); clock and layout figures from the project's own checks of the
+and, for release 1.3, from rel19 (release 1.3's layout measured again in rel20 by the same power check, with the same figures); clock and layout figures from the project's own checks of the
 same layouts (`make regfile-clock-report regfile-layout-figures regfile-check-handoff regfile-hold-buffers`). The
 macros' power and drop, and every path through a macro, rest on their typical-only views and are estimates.
 
 | Target | Limit | Release 1.5 | Release 1.3 |
 |---|---|---|---|
-| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, record run (rf_full2) | SIGNOFF PASS |
+| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, release run (rel20) and record run (rf_full2) | SIGNOFF PASS |
 | Die area; LEF and pin file | 16,400 to 16,550 um2; release 1.0's | 16,476 um2; equal to release 1.0's | 16,476 um2; release 1.0's |
 | Pin positions against release 1.0 (placed layout) | equal | all 116 equal | equal |
 | Starting, routed utilization | 54% check | 54.9%, 57.7% | 53.0%, 56.2% |
 | Setup slack, SS, func | +10 ps | +20.8 ps (estimate through the macros) | +19.5 ps |
 | Hold slack, FF, both modes | 0 ps | +6.9 ps | +8.4 ps |
-| Standard cells' power, sample phase, TT | no higher than release 1.3 | 20.691 (-0.5%) mW | 20.798 mW |
+| Standard cells' power, sample phase, TT | no higher than release 1.3 | 20.691 mW (-0.5%) | 20.798 mW |
+| Standard cells' power, whole workload run, TT | none | 19.613 mW | 19.693 mW |
 | Sign-off groups: clock, sequential, combinational, leakage | none | 3.746, 10.383, 6.562, 1.216 mW | 3.642, 10.403, 6.753, 1.213 mW |
 | Macro power, sample phase (estimate) | none | 68.05 mW (nine register files) | 64.56 mW |
 | Cell area (layout figures), SLVT share | 35% SLVT | 6,306.1 um2, 7.5% | 6,369.6 um2, 6.2% |
@@ -65,7 +66,7 @@ macros' power and drop, and every path through a macro, rest on their typical-on
 | TX pin spread against `tclk` | 50 ps | 24.4 ps | 19.3 ps |
 | Static IR drop, worst rail, 1.5 mW in each macro | 2.5% | 1.50% (estimate) | 1.62% (estimate) |
 | Hold buffers: all, macro inputs, scan paths | none | 466, 195, 79 (and 296 RX delay cells) | 1,497, 1,009, 107 |
-| Planted faults caught | all | 24 of 24 outside the release set (rf_full2); 6 more at a release | 25 of 25 |
+| Planted faults caught | all | 30 of 30 (rel20) | 25 of 25 |
 | Scan shift through all eight chains | pass | pass (placed and routed netlists) | pass |
 | Hand-off model against the routed block | 9 ps | within 2.4 ps | within 8.3 ps |
 | Equivalence | equivalent | RTL against release 1.3's (wrappers boxed), synthesized and placed netlists against its RTL: EQUIVALENT | equivalent |
@@ -75,6 +76,13 @@ hottest area is the band's top over the middle pairs, where the accumulator's su
 the last channel's mouth under the lowered coefficient macro is no busier than the rows above the band.
 
 ### Closed in release 1.5
+
+- The derivative's release run: SIGNOFF PASS in rel20 (`make signoff`, clean clone of aebb5ea beside the checkout),
+  beside releases 1.0 to 1.4, all with the lock check applied, and its record run rf_full2.
+- Every target at 909 ps in release 1.0's slot: die, LEF and pin file equal to release 1.0's, every pin at its
+  position, setup +20.8 ps and hold +6.9 ps, the RX skew over all lanes at 17.1 ps against the tightened 30 ps, and
+  the standard cells' power below release 1.3's over the sample phase (20.691 against 20.798 mW) and over the whole
+  run (19.613 against 19.693 mW).
 
 - Release 1.4's stamp fault: the settings parser dropped every line after a section's first comment, so the
   grid, floorplan and routing-layer settings were outside their stamps. Fixed (`scripts/config_section.awk`,
