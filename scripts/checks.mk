@@ -86,3 +86,20 @@ power-breakdown:
 	@python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
 	  --csv $(POWER_DIR)/breakdown.csv > $(POWER_DIR)/breakdown.txt; status=$$?; \
 	  cat $(POWER_DIR)/breakdown.txt; exit $$status
+
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# The tree stage hangs both clock pins of a two-port macro on one leaf. The
+# routed DEF is read, so that a pin moved by any later stage shows.
+MACRO_CLOCK_DEF  ?= $(FLOW_ROUTED_DEF)
+TWO_PORT_CLOCKS  ?= fakeregfile_64x64:rclk:wclk fakeregfile_128x64:rclk:wclk
+
+.PHONY: macro-clock-pins eco-macro-clock-pins
+
+macro-clock-pins:
+	@python3 scripts/macro_clock_pins.py $(MACRO_CLOCK_DEF) $(TWO_PORT_CLOCKS)
+
+eco-macro-clock-pins:
+	@$(MAKE) --no-print-directory macro-clock-pins MACRO_CLOCK_DEF=$(ECO_ROUTED_DEF)

@@ -262,3 +262,12 @@ name = "grade_shift_reset_bound_909"
 patch = "tests/faults/grade_shift_reset_bound_909.patch"
 fails = "sdc:limits/shift"
 needs = ["build/grade1200/flow/kirtle_npa_routed.def"]
+
+# Write clock pin of covariance macro 6 moved to the next clock net of the
+# routed DEF
+[[fault]]
+name = "grade_macro_clock_pin_moved"
+build = "python3 tests/faults/macro_clock_pin_moved.py build/grade1200/flow/kirtle_npa_routed.def"
+command = "make grade-macro-clock-pins"
+says = "macro_clock_pins: FAIL"
+needs = ["build/grade1200/flow/kirtle_npa_routed.def"]
