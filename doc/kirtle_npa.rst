@@ -1503,3 +1503,71 @@ derivative, each as a release run, and compares the derivative's standard
 cell power with release 1.3's from the two runs' power checks (``make
 regfile-power-compare``). Kirtle-NPA Design Review Record, section 10, names
 the test of each finding of the plan's review.
+
+14.6 Macro accesses
+-------------------
+
+Every access of the nine macros is scheduled, so the enables at the macro
+pins are known in every cycle. An enable that is high in a cycle acts on the
+rising ``aclk`` edge at the end of that cycle. Cycles are counted as in
+sections 3.2 to 3.4. A sample word at stream position p enters C0 in cycle
+p+3, and the close is cycle t+4 after a window's last sample word at t. The
+eight covariance macros take the same enables in every cycle, as the
+following table gives.
+
++-------------------------------+--------------------------+--------------------------+
+| Access                        | ``ren_in`` high in       | ``wen_in`` high in       |
++===============================+==========================+==========================+
+| Vector accumulated            | its C0                   | its C4, four cycles      |
+|                               |                          | after C0                 |
++-------------------------------+--------------------------+--------------------------+
+| Window row read, condition c  | close + 6 + 240c         | none                     |
++-------------------------------+--------------------------+--------------------------+
+| History row read, condition c | close + 7 + 240c         | none                     |
++-------------------------------+--------------------------+--------------------------+
+| History row write,            | none                     | close + 130 + 240c       |
+| condition c                   |                          |                          |
++-------------------------------+--------------------------+--------------------------+
+
+A vector whose C0 falls in cycle 0, 1 or 120 of a slot is dropped, and
+neither of its accesses takes place. The history row write takes the C4 of
+the vector dropped in cycle 120. Both enables are low in every other cycle.
+A window holds at least 4,096 sample words and the 16 slots of a solve end
+within 3,846 cycles of its close, so the slots of two solves never overlap.
+
+The reset is synchronous. The covariance accesses scheduled for a cycle in
+which ``rst_a`` is high take place, and the reset cancels every later access
+of what began before it. A vector with a reset cycle among its C0 to C3 is not
+written, a sample word whose cycle p+2 is a reset cycle gives no vector, and
+the slots of a solve end with the first reset cycle.
+
+The coefficient macro makes at most one access per cycle. The arbiter takes
+the requests of the cycle in the order of the following table. A read access
+enables only the read port and a write access only the write port, with one
+address on both.
+
++----------+--------------------------------------+--------+------------+------------+
+| Priority | Request in the cycle                 | Access | ``ren_in`` | ``wen_in`` |
++==========+======================================+========+============+============+
+| 1        | solver, ``sv_req`` with ``sv_we``    | write  | 0          | 1          |
++----------+--------------------------------------+--------+------------+------------+
+| 1        | solver, ``sv_req`` without ``sv_we`` | read   | 1          | 0          |
++----------+--------------------------------------+--------+------------+------------+
+| 2        | stream, ``st_req`` with no stream    | read   | 1          | 0          |
+|          | read in flight                       |        |            |            |
++----------+--------------------------------------+--------+------------+------------+
+| 3        | register read, ``cr_req``            | read   | 1          | 0          |
++----------+--------------------------------------+--------+------------+------------+
+| none     | no request, or ``rst_a`` high        | none   | 0          | 0          |
++----------+--------------------------------------+--------+------------+------------+
+
+A stream read request is held until its data is valid, two cycles after its
+access, and it is in flight for those two cycles, in which the stream gets no
+access. A register read request is held until the cycle of its access.
+
+An own simulation (``make regfile-access-monitor``) compares the enables of
+all nine macros with this schedule in every cycle of the cases workload,
+forwarding, align, reads, resets, skips, hold_resets and pivots. It takes
+the vectors from the word kind at the accumulator's input, the slots from
+the window close, and the coefficient accesses from the requests at the
+arbiter.

@@ -329,6 +329,23 @@ name = "compact_entry_fill_term"
 build = "make compact-src && python3 tests/faults/lp_gate_term.py lp_entry_fill_term build/compact/src/rtl"
 fails = "bench"
 
+# TX takes the coefficient read register in the cycle of its load, before
+# the first load after a reset, which the load monitor must fail
+[[fault]]
+name = "compact_read_before_load"
+build = "make compact-src && python3 tests/faults/lp_read_before_load.py build/compact/src/rtl"
+command = "make compact-load-monitor"
+says = "read by the TX stream, not loaded since the reset"
+
+# Write clock pin of covariance macro 6 moved to the next clock net of the
+# routed DEF
+[[fault]]
+name = "compact_macro_clock_pin_moved"
+build = "python3 tests/faults/macro_clock_pin_moved.py build/compact/flow/kirtle_npa_routed.def"
+command = "make compact-macro-clock-pins"
+says = "macro_clock_pins: FAIL"
+needs = ["build/compact/flow/kirtle_npa_routed.def"]
+
 # Power over the sample phase of the workload run, release 1.3's window:
 # from the first sample word (RX word 49 of the workload case) at the pins
 # to the end of the last (word 12,603), by the bench's drive times at seed 1.

@@ -310,6 +310,23 @@ name = "lp_entry_fill_term"
 build = "make lp-src && python3 tests/faults/lp_gate_term.py lp_entry_fill_term"
 fails = "bench"
 
+# TX takes the coefficient read register in the cycle of its load, before
+# the first load after a reset, which the load monitor must fail
+[[fault]]
+name = "lp_read_before_load"
+build = "make lp-src && python3 tests/faults/lp_read_before_load.py build/lp/src/rtl"
+command = "make lp-load-monitor"
+says = "read by the TX stream, not loaded since the reset"
+
+# Write clock pin of covariance macro 6 moved to the next clock net of the
+# routed DEF
+[[fault]]
+name = "lp_macro_clock_pin_moved"
+build = "python3 tests/faults/macro_clock_pin_moved.py build/lp/flow/kirtle_npa_routed.def"
+command = "make lp-macro-clock-pins"
+says = "macro_clock_pins: FAIL"
+needs = ["build/lp/flow/kirtle_npa_routed.def"]
+
 # Power over the sample phase of the workload run: from the first sample
 # word (RX word 49 of the workload case) at the pins to the end of the last
 # (word 12,603), by the bench's drive times at seed 1 (reset released at

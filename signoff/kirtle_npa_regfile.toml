@@ -364,6 +364,42 @@ name = "regfile_derate_old_macros"
 patch = "tests/faults/rf_derate_old_macros.patch"
 fails = "sdc"
 
+# ============================================================================
+# Faults of the own monitors
+# ============================================================================
+# Covariance macro read enable tied to 1 in the wrapper, the mutants check's
+# survivor 22 on all eight macros. The locked testbench passes it, because
+# the accumulator uses its read word only after a real read.
+[[fault]]
+name = "regfile_cov_read_enable_stuck"
+build = "make regfile-src && python3 tests/faults/rf_cov_read_enable_stuck.py build/regfile/src/rtl"
+command = "make regfile-access-monitor"
+says = "ren_in 1, expected 0 (no read scheduled)"
+
+# Covariance macro write enable held one cycle after each write
+[[fault]]
+name = "regfile_write_enable_long"
+build = "make regfile-src && python3 tests/faults/rf_write_enable_long.py build/regfile/src/rtl"
+command = "make regfile-access-monitor"
+says = "wen_in 1, expected 0 (no write scheduled)"
+
+# TX takes the coefficient read register in the cycle of its load, before
+# the first load after a reset
+[[fault]]
+name = "regfile_read_before_load"
+build = "make regfile-src && python3 tests/faults/lp_read_before_load.py build/regfile/src/rtl"
+command = "make regfile-load-monitor"
+says = "read by the TX stream, not loaded since the reset"
+
+# Write clock pin of covariance macro 6 moved to the next clock net of the
+# routed DEF
+[[fault]]
+name = "regfile_macro_clock_pin_moved"
+build = "python3 tests/faults/macro_clock_pin_moved.py build/regfile/flow/kirtle_npa_routed.def"
+command = "make regfile-macro-clock-pins"
+says = "macro_clock_pins: FAIL"
+needs = ["build/regfile/flow/kirtle_npa_routed.def"]
+
 # Power over the sample phase of the workload run, release 1.3's window:
 # from the first sample word (RX word 49 of the workload case) at the pins
 # to the end of the last (word 12,603), by the bench's drive times at seed 1.
