@@ -828,5 +828,156 @@ def case_counts():
 CASES.append(case_counts)
 
 
+def unseen(case, word):
+    """A word that the hunting lanes discard. The model takes nothing but IDLE
+    words before an aligning marker, so it is given one in its place."""
+    case.words.append(word.encode())
+    case.model.push(npa.RxWord())
+
+
+def unseen_sample(case):
+    tbit, y0, y1 = case.signal.word(case.signal.draw_bits(1))
+    unseen(case, npa.RxWord(valid=1, tbit=tbit, y0=y0, y1=y1))
+
+
+# Words after a LANE_RESET write. The first ones may still leave the aligner
+# before the hold starts, so they are IDLE. The late marker is captured just
+# after the lane's own reset ends but no more than 21 cycles after the edge
+# that samples the write, so only the read-side hold keeps it from being used.
+GAP_IDLE = 3
+PULSE_MARKER = 11
+LATE_MARKER = 27
+
+
+def case_lane_reset_words():
+    """Samples, packets and markers between each lane reset and its marker,
+    none of which may be used, and reads after the marker that show it."""
+    case = Case("lane_reset_words", seed=1818)
+    case.start()
+    case.samples(200)
+
+    for turn, lanes in enumerate((1, 2, 4, 7)):
+        tap = npa.REG_TAP_BASE + 3 * turn
+        early = [npa.packet_word(npa.OP_WRITE, tap, 0x155),
+                 npa.packet_word(npa.OP_READ, tap, 0),
+                 npa.packet_word(npa.OP_WRITE, npa.REG_WINDOW_LEN, 5000),
+                 npa.packet_word(0x7, npa.REG_STEP, 3),
+                 npa.packet_word(npa.OP_WRITE, npa.REG_PHASE, 3),
+                 npa.packet_word(npa.OP_READ, npa.REG_STATUS, 0),
+                 npa.packet_word(npa.OP_WRITE, npa.REG_DEFAULT_VAR, 0x0280),
+                 npa.packet_word(npa.OP_WRITE, tap + 2, 0x2AA)]
+        late = [npa.packet_word(npa.OP_READ, tap + 1, 0),
+                npa.packet_word(npa.OP_WRITE, tap + 1, 0x0AA)]
+
+        # gap up to the marker that is used
+        case.write(npa.REG_LANE_RESET, lanes)
+        case.idle(GAP_IDLE)
+        for offset in range(GAP_IDLE + 1, npa.LANE_MARKER_GAP):
+            if offset in (PULSE_MARKER, LATE_MARKER):
+                unseen(case, npa.marker_word())
+            elif offset > LATE_MARKER and late:
+                unseen(case, late.pop(0))
+            elif offset > PULSE_MARKER and offset % 2 == 0 and early:
+                unseen(case, early.pop(0))
+            else:
+                unseen_sample(case)
+        case.marker()
+
+        # the first word after the marker, then every register the gap named
+        case.read(npa.REG_ID)
+        case.read(npa.REG_LANE_RESET)
+        case.read(npa.REG_STATUS)
+        case.lead_in()
+        for address in (tap, tap + 1, tap + 2, npa.REG_WINDOW_LEN, npa.REG_STEP,
+                        npa.REG_PHASE, npa.REG_DEFAULT_VAR, npa.REG_BAD_PKT_COUNT):
+            case.queue_read(address, earliest=case.position + 4)
+        case.samples(150)
+
+    # hits of the sample words, none from a gap
+    for address in [hit_address(0, cond) for cond in range(npa.CONDITIONS)] \
+            + [npa.REG_WINDOW_COUNT, npa.REG_STATUS]:
+        case.queue_read(address, earliest=case.position + 4)
+    settle(case)
+    return case
+
+
+# Like the pivot and counter cases, it follows the list that the ECO's case
+# patch rewrites
+CASES.append(case_lane_reset_words)
+
+
+# Reads at the allowed rate take every TX slot, so a header that is due inside
+# a burst finds a response word ahead of the idle word before it. Each burst
+# spans the header with a wide margin. In the RTL the header of the first set
+# after a reset is on TX about 157 words after the first sample word, and that
+# of a later set about 28 words after the end of its solve.
+FIRST_SET_READS = (60, 260)
+LATER_SET_READS = (-40, 120)
+STEADY_REGISTERS = (npa.REG_ID, npa.REG_WINDOW_LEN, npa.REG_LAMBDA, npa.REG_STEP,
+                    npa.REG_PHASE, npa.REG_DEFAULT_VAR, npa.REG_TAP_BASE,
+                    npa.REG_TAP_BASE + 7)
+
+
+def read_burst(case, reference, span, shift):
+    """Reads at the allowed rate over span, counted from reference and moved
+    on by shift words."""
+    first, last = span
+    begin = reference + first + shift
+    if begin <= case.position:
+        raise ValueError("a read burst must start after the current word")
+    for index in range((last - first) // READ_SPACING):
+        address = STEADY_REGISTERS[index % len(STEADY_REGISTERS)]
+        case.queue_read(address, earliest=begin + READ_SPACING * index)
+
+
+def open_epoch(case, default_var):
+    case.marker()
+    case.write(npa.REG_STEP, 12)
+    case.write(npa.REG_DEFAULT_VAR, default_var)
+    case.set_taps(TARGET_TAPS)
+    case.idle(2)
+    case.lead_in()
+
+
+def case_resp_before_header():
+    """A read burst over the header of the first set after the start and after
+    three resets, and of the sets after two solves, each burst starting at
+    another word of the read spacing."""
+    case = Case("resp_before_header", seed=1919)
+    model = case.model
+
+    # epoch 0: the first set, then the sets of windows 0 and 1
+    case.idle(32)
+    open_epoch(case, 0x0140)
+    read_burst(case, case.position, FIRST_SET_READS, 0)
+    for window, shift in ((0, 1), (1, 2)):
+        case.samples(model.window.length - model.window.count)
+        solve_end = model.windows[window].last + 4 + npa.solver.SOLVE_CYCLES + 1
+        read_burst(case, solve_end, LATER_SET_READS, shift)
+        case.samples(2)
+
+    # idle words up to the reset, so that window 2 does not close
+    case.flush_reads()
+    reads = (LATER_SET_READS[1] - LATER_SET_READS[0]) // READ_SPACING
+    end = solve_end + npa.SWAP_SETTLE + npa.STREAM_CYCLES + npa.RESPONSE_CYCLES * reads
+    case.idle(end + npa.RESET_QUIET - case.position)
+
+    # epochs 1 to 3: the first set after each reset
+    for epoch in range(1, 4):
+        case.reset_mark()
+        case.idle(case.rst_len + RESET_IDLE)
+        open_epoch(case, 0x0140 + 0x40 * epoch)
+        first = case.position
+        case.samples(1)
+        read_burst(case, first, FIRST_SET_READS, epoch)
+        settle(case)
+    return case
+
+
+# Like the other added cases, it follows the list that the ECO's case patch
+# rewrites
+CASES.append(case_resp_before_header)
+
+
 if __name__ == "__main__":
     main()

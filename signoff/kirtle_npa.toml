@@ -212,6 +212,12 @@ command = "make sim SIM_TOP=tb_npa_rx_frontend SIM_FILES='$(RTL_FILES) $(MACRO_M
 says = "expected kind"
 
 [[fault]]
+name = "r7_no_read_hold_case"
+patch = "tests/faults/r7_no_read_hold.patch"
+command = "make case-run-lane_reset_words"
+says = "expected address word 2000, got 2011"
+
+[[fault]]
 name = "r8_short_slot"
 patch = "tests/faults/r8_short_slot.patch"
 fails = "bench:run/test=workload,seed=1"
@@ -256,6 +262,12 @@ name = "s5_no_gap_before_header"
 patch = "tests/faults/s5_no_gap_before_header.patch"
 command = "make sim SIM_TOP=tb_npa_regs_tx SIM_FILES='$(RTL_FILES) $(MACRO_MODELS) tb/unit/tb_npa_regs_tx.sv'"
 says = "header without an idle word before it"
+
+[[fault]]
+name = "s5_no_gap_before_header_case"
+patch = "tests/faults/s5_no_gap_before_header.patch"
+command = "make tx-framing"
+says = "header a000 follows a response word"
 
 [[fault]]
 name = "s6_close_overrides_write"
@@ -312,3 +324,12 @@ command = "make check-handoff"
 says = "fast Liberty lacks port rxc_pkt"
 needs = ["build/handoff/kirtle_npa.gds", "build/handoff/kirtle_npa.v",
          "build/handoff/kirtle_npa.spef", "build/flow/kirtle_npa_routed.def"]
+
+# Write clock pin of covariance macro 6 moved to the next clock net of the
+# routed DEF
+[[fault]]
+name = "macro_clock_pin_moved"
+build = "python3 tests/faults/macro_clock_pin_moved.py build/flow/kirtle_npa_routed.def"
+command = "make macro-clock-pins"
+says = "macro_clock_pins: FAIL"
+needs = ["build/flow/kirtle_npa_routed.def"]
