@@ -190,3 +190,20 @@ needs = ["build/eco/flow/kirtle_npa_routed.v", "build/eco/flow/scan_chains.txt",
 name = "eco_readback_no_select"
 build = "python3 tests/faults/eco_readback_rtl.py"
 fails = "bench:run/test=hold,seed=13,case_dir=cases"
+
+# The HOLD position cases run outside the design's twelve bench runs, so the
+# fault's command runs them on the planted RTL.
+[[fault]]
+name = "eco_hold_load_early"
+build = "make eco-src && python3 tests/faults/eco_hold_early.py build/eco/src/rtl"
+command = "make -k eco-hold-case-runs"
+says = "hold_offsets: failed"
+
+# Write clock pin of covariance macro 6 moved to the next clock net of the
+# routed DEF
+[[fault]]
+name = "eco_macro_clock_pin_moved"
+build = "python3 tests/faults/macro_clock_pin_moved.py build/eco/flow/kirtle_npa_routed.def"
+command = "make eco-macro-clock-pins"
+says = "macro_clock_pins: FAIL"
+needs = ["build/eco/flow/kirtle_npa_routed.def"]
