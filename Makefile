@@ -18,11 +18,14 @@ include flow/route.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/hold_cases.mk
 include grade1200/grade.mk
 include lp/lp.mk
 include compact/compact.mk
 include regfile/regfile.mk
 include regfile/lockstep.mk
+include scripts/case_runs.mk
+include tests/monitors/monitors.mk
 
 # ============================================================================
 # Model and bench
@@ -58,24 +61,27 @@ signoff-function:
 # fails on any step that failed.
 ECO_SIGNOFF_STEPS := eco-src eco-synth eco-gds eco-def eco-netlist eco-picture eco-handoff \
                      eco-check-handoff eco-signoff-full eco-check-floorplan eco-clock-report \
-                     eco-layout-figures eco-four-state eco-scan-shift eco-paths
+                     eco-layout-figures eco-four-state eco-scan-shift eco-paths eco-macro-clock-pins \
+                     eco-case-runs eco-hold-case-runs eco-tx-framing
 
 GRADE_SIGNOFF_STEPS := grade-gds grade-route-def grade-route-picture grade-place-def grade-place-netlist \
                        grade-handoff grade-check-handoff grade-signoff-full grade-check-place \
                        grade-check-floorplan grade-clock-report grade-layout-figures grade-four-state \
-                       grade-scan-shift-routed
+                       grade-scan-shift-routed grade-macro-clock-pins grade-case-runs grade-tx-framing
 
 LP_SIGNOFF_STEPS := lp-gds lp-route-def lp-route-picture lp-place-def lp-place-netlist \
                     lp-handoff lp-check-handoff lp-signoff-full lp-check-place lp-check-floorplan \
                     lp-clock-report lp-layout-figures lp-four-state lp-scan-shift-routed \
-                    lp-hold-buffers lp-power-breakdown
+                    lp-hold-buffers lp-power-breakdown lp-macro-clock-pins lp-case-runs \
+                    lp-tx-framing lp-load-monitor
 
 COMPACT_SIGNOFF_STEPS := compact-gds compact-route-def compact-route-picture compact-place-def \
                          compact-place-netlist compact-handoff compact-check-handoff compact-pin-order \
                          compact-signoff-full compact-check-place compact-check-floorplan \
                          compact-clock-report compact-layout-figures compact-four-state \
                          compact-scan-shift-routed compact-hold-buffers compact-equiv compact-equiv-scan \
-                         compact-power-breakdown
+                         compact-power-breakdown compact-macro-clock-pins compact-case-runs \
+                         compact-tx-framing compact-load-monitor
 
 REGFILE_SIGNOFF_STEPS := regfile-gds regfile-route-def regfile-route-picture regfile-place-def \
                          regfile-place-netlist regfile-handoff regfile-check-handoff \
@@ -83,10 +89,13 @@ REGFILE_SIGNOFF_STEPS := regfile-gds regfile-route-def regfile-route-picture reg
                          regfile-check-place regfile-check-floorplan regfile-clock-report \
                          regfile-layout-figures regfile-four-state regfile-scan-shift \
                          regfile-scan-shift-routed regfile-hold-buffers regfile-equiv \
-                         regfile-equiv-scan regfile-equiv-rtl regfile-power-breakdown
+                         regfile-equiv-scan regfile-equiv-rtl regfile-power-breakdown \
+                         regfile-macro-clock-pins regfile-case-runs regfile-tx-framing \
+                         regfile-load-monitor regfile-access-monitor
 
 RELEASE_SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
                          signoff-full clock-report layout-figures four-state scan-shift-routed \
+                         macro-clock-pins case-runs tx-framing \
                          $(ECO_SIGNOFF_STEPS)
 
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
@@ -135,7 +144,9 @@ CI_STEPS := config-sections model-test cases-check signoff-function synth place-
             check-floorplan place-netlist equiv-scan scan-shift four-state signoff-early picture \
             eco-model-test eco-cases-check eco-function eco-four-state \
             grade-signoff-early lp-signoff-early compact-signoff-early \
-            regfile-lockstep regfile-signoff-early regfile-check-floorplan regfile-pin-positions
+            regfile-lockstep regfile-signoff-early regfile-check-floorplan regfile-pin-positions \
+            case-runs eco-case-runs eco-hold-case-runs tx-framing regfile-access-monitor \
+            regfile-load-monitor lp-load-monitor
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -67,7 +67,8 @@ GRADE_TARGETS := synth synth-units place-def place-netlist picture check-place c
                  cts grt route final gds route-def route-netlist route-picture \
                  clock-report layout-figures four-state scan-shift scan-shift-routed \
                  handoff check-handoff equiv equiv-scan signoff-function \
-                 signoff-early signoff-full placed-paths
+                 signoff-early signoff-full placed-paths \
+                 macro-clock-pins case-runs tx-framing
 
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS))
 

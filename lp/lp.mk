@@ -68,7 +68,8 @@ LP_TARGETS := synth synth-units place-def place-netlist picture check-place \
               cts grt route final gds route-def route-netlist route-picture \
               clock-report layout-figures four-state scan-shift-routed \
               handoff check-handoff equiv equiv-scan signoff-function \
-              signoff-early signoff-full placed-paths
+              signoff-early signoff-full placed-paths \
+              macro-clock-pins case-runs tx-framing load-monitor
 
 .PHONY: $(addprefix lp-,$(LP_TARGETS))
 

@@ -87,7 +87,8 @@ REGFILE_TARGETS := synth synth-units place-def place-netlist picture check-place
                    floorplan place-gp place cts grt route final gds route-def route-netlist \
                    route-picture clock-report layout-figures four-state scan-shift-routed \
                    handoff check-handoff equiv equiv-scan signoff-function \
-                   signoff-early signoff-full placed-paths congestion-picture
+                   signoff-early signoff-full placed-paths congestion-picture \
+                   macro-clock-pins case-runs tx-framing load-monitor access-monitor
 
 .PHONY: $(addprefix regfile-,$(REGFILE_TARGETS))
 
