@@ -176,9 +176,13 @@ gives the fault of each finding and what catches it.
 +-----+-------------------------------------+--------------------------------------------------------------+
 | R7  | ``r7_lane_reset_sticky``            | bench run ``resets``, seed 7                                 |
 |     +-------------------------------------+--------------------------------------------------------------+
-|     | ``r7_no_read_hold``                 | RX front-end unit bench. The bench cases send only idle      |
-|     |                                     | words between a lane reset and its marker, so the top-level  |
-|     |                                     | bench cannot see the missing hold.                           |
+|     | ``r7_no_read_hold``                 | RX front-end unit bench. The design's bench runs send only   |
+|     |                                     | idle words between a lane reset and its marker, so they      |
+|     |                                     | cannot see the missing hold.                                 |
+|     +-------------------------------------+--------------------------------------------------------------+
+|     | ``r7_no_read_hold_case``            | case ``lane_reset_words`` (samples, packets and markers      |
+|     |                                     | between each lane reset and its marker), run on the locked   |
+|     |                                     | bench by ``make case-runs`` (release 1.6)                    |
 +-----+-------------------------------------+--------------------------------------------------------------+
 | R8  | ``r8_short_slot``                   | bench run ``workload``, seed 1 (``SOLVE_CYCLES`` and sets)   |
 +-----+-------------------------------------+--------------------------------------------------------------+
@@ -199,8 +203,13 @@ gives the fault of each finding and what catches it.
 | S4  | ``s4_async_reset_assert``           | bench run ``resets``, seed 7 (``tclk`` must toggle on the    |
 |     |                                     | two ACLK edges after ``rst_n`` falls)                        |
 +-----+-------------------------------------+--------------------------------------------------------------+
-| S5  | ``s5_no_gap_before_header``         | TX unit bench. No bench case launches a response just before |
-|     |                                     | a header, so the top-level TX checker cannot see it.         |
+| S5  | ``s5_no_gap_before_header``         | TX unit bench. The locked bench flags a header only where no |
+|     |                                     | idle word lies between it and the header before, so it       |
+|     |                                     | cannot see the fault with any case that the model accepts.   |
+|     +-------------------------------------+--------------------------------------------------------------+
+|     | ``s5_no_gap_before_header_case``    | TX framing check ``make tx-framing`` (the idle word before   |
+|     |                                     | every header at the ports), case ``resp_before_header`` and  |
+|     |                                     | run ``resets``, seed 7 (release 1.6)                         |
 +-----+-------------------------------------+--------------------------------------------------------------+
 | S6  | ``s6_close_overrides_write``        | bench run ``taps``, seed 10                                  |
 |     +-------------------------------------+--------------------------------------------------------------+
@@ -471,3 +480,49 @@ lowered coefficient macro, any slack or hold-buffer figure, the power
 margin, release 1.4's stamp fault, or the time of a sixth release run. The
 derivative's global route, its sign-off and the release run of all six
 layouts cover them, and its run record gives the results.
+
+11. Test closure review
+=======================
+
+The plan's section on the test closure (release 1.6) was reviewed with the
+requirements, the released block and the machine's tool notes, through
+ordinary operation, limits, mode changes and budgets. Each finding was
+checked against the sign-off command's own descriptions of its checks and
+the released configurations. The review found sound the six routed DEF
+checksums, the bench lists of the design files, the rule that extra benches
+count for coverage and mutants but not at a release run, the faults of R7
+and S5, mutant 22, the clock-pin gap, the untried ``HOLD`` positions, the
+locked bench's case files, and the free disk. The following table lists the
+findings. Their fixes are part of Kirtle-NPA Specification, section 15.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| V1  | high   | Own equivalence runs of the routed      | No own proof of routed netlists. The     | The ``equiv`` and ``rtl`` items of each     |
+|     |        | netlists would repeat the sign-off's    | sign-off's ``equiv`` check proves each   | release run (run rel21, and before it       |
+|     |        | ``equiv`` check, which proves the       | final netlist against the synthesized    | rel20)                                      |
+|     |        | netlist of the routed DEF against the   | one and its ``rtl`` check matches it to  |                                             |
+|     |        | synthesized one in every release run.   | the RTL. ``make eco-equiv`` stays listed |                                             |
+|     |        |                                         | as ending undecided.                     |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| V2  | high   | A routed proof as a release step fails  | No such step. The new own checks are     | The release run's time in its record        |
+|     |        | ``make signoff`` whenever it ends       | timed against the release run's time.    | (Run Record: Test Closure, section 5)       |
+|     |        | undecided, and took 12 to 13 minutes a  |                                          |                                             |
+|     |        | layout.                                 |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| V3  | high   | Checks on internal signals bound into   | The macro-access and unloaded-register   | Each simulation's failing run on its bad    |
+|     |        | the sign-off's bench would fail or be   | checks are own simulations outside the   | input (Run Record: Test Closure, section    |
+|     |        | lost on the synthesized and final       | sign-off's bench, each planted as a      | 2); gatesim unchanged in the release runs   |
+|     |        | netlists, whose flat names lack the     | fault with its own command. The design   |                                             |
+|     |        | RTL's modules and registers.            | files' bench lists stay.                 |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| V4  | medium | Own proofs that a survivor changes no   | Survivors stay listed as the mutants     | The mutants items of the release runs, and  |
+|     |        | output would repeat the proof that the  | check reports them, with the own test    | ``make regfile-access-monitor`` for mutant  |
+|     |        | mutants check makes before it counts a  | that catches the same change where there | 22                                          |
+|     |        | survivor.                               | is one.                                  |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+The review did not check whether new extra benches would push CI's
+mutants checks past its time, nor where each case runs to stay within it.
+Every new case runs as an own simulation, outside the sign-off's benches,
+so the bench, coverage and mutants checks run the same benches as before.

@@ -7,7 +7,7 @@
 Kirtle-NPA Specification
 ==============================
 
-:Revision: 1.5
+:Revision: 1.6
 
 The revisions of this specification are as follows.
 
@@ -25,6 +25,8 @@ The revisions of this specification are as follows.
 | 1.4      | compact outline, release 1.4 (section 13)            |
 +----------+------------------------------------------------------+
 | 1.5      | register-file derivative, release 1.5 (section 14)   |
++----------+------------------------------------------------------+
+| 1.6      | test closure, release 1.6 (sections 14.6 and 15)     |
 +----------+------------------------------------------------------+
 
 1. Design
@@ -1571,3 +1573,58 @@ forwarding, align, reads, resets, skips, hold_resets and pivots. It takes
 the vectors from the word kind at the accumulator's input, the slots from
 the window close, and the coefficient accesses from the requests at the
 arbiter.
+
+15. Test closure, release 1.6
+=============================
+
+Release 1.6 is release 1.5 with the test gaps of releases 1.0 to 1.5
+closed on their six layouts. It changes no RTL, model, constraint, flow
+setting or layout. The routed DEFs stay byte-identical (release 1.0
+719ce8e0, ECO 1 f142ee2a, grade f7bc991a, release 1.3 40841ed1, release 1.4
+bec76d4c, release 1.5 a44d1a73), and so do the locked testbench, the
+limits and the design files' bench lists.
+
+The sign-off's bench may not reach inside the design, and its bench files
+also run on the flat netlists. A check on internal signals is therefore a
+simulation of the project's own, which holds the locked bench and watches
+it. The new checks are given in the following table. Each runs in the lane
+of ``make signoff`` of every layout that it applies to and is planted as a
+fault whose command runs it, since the design's bench holds its twelve
+runs and an extra bench does not run at a release run.
+
++---------------------------------+-------------------------------------------+--------------------------+
+| Check                           | Rule                                      | Layouts                  |
++=================================+===========================================+==========================+
+| ``make macro-clock-pins``       | both clock pins of each two-port macro on | all six                  |
+|                                 | one net of the routed DEF                 |                          |
++---------------------------------+-------------------------------------------+--------------------------+
+| ``make regfile-access-monitor`` | every enable of the nine macros in every  | release 1.5              |
+|                                 | cycle as section 14.6 schedules it        |                          |
++---------------------------------+-------------------------------------------+--------------------------+
+| ``make load-monitor``           | no bank word and no coefficient read      | releases 1.3 to 1.5      |
+|                                 | register read before its first load after |                          |
+|                                 | a reset                                   |                          |
++---------------------------------+-------------------------------------------+--------------------------+
+| ``make case-runs``              | case ``lane_reset_words``: words between a| all six                  |
+|                                 | lane reset and its marker are not used    |                          |
++---------------------------------+-------------------------------------------+--------------------------+
+| ``make tx-framing``             | an idle TX word before every set header,  | all six                  |
+|                                 | case ``resp_before_header`` among others  |                          |
++---------------------------------+-------------------------------------------+--------------------------+
+| ``make eco-hold-case-runs``     | ``HOLD`` written at t-2 and earlier, near | ECO 1                    |
+|                                 | lane resets and beside markers            |                          |
++---------------------------------+-------------------------------------------+--------------------------+
+
+A register of the load monitor's groups is loaded at the clock edge of its
+gate that ends a cycle in which one of its writers is active, and read in a
+cycle in which its value is selected into logic that can reach state or
+outputs. The reset leaves every group unloaded. A gate edge without a
+writer, or a writer without an edge, also fails the check.
+
+The sign-off's ``equiv`` check proves each routed netlist against the
+synthesized one, and its ``rtl`` check matches it to the RTL, in every
+release run, so no equivalence run of the project's own is made on routed
+netlists. A survivor of the sign-off's mutants check stays listed as that
+check reports it, with the own test that catches the same change where
+there is one. Kirtle-NPA Design Review Record, section 11, names the test
+of each finding of the plan's review.

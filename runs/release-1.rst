@@ -297,3 +297,41 @@ derivative's standard cells drew 20.691 mW against release 1.3's 20.798 mW,
 both measured in this run (``make regfile-power-compare``). The
 grade's faults check was again the longest step (3,806 s, the derivative's
 2,838 s), and the build folder took 27 GB.
+
+8. Release 1.6
+==============
+
+``make signoff`` gained release 1.6's own checks in every lane: the macro
+clock-pin check of each routed DEF, the extra cases, the TX framing check,
+the load monitor (release 1.3, the compact outline and the derivative), the
+derivative's access monitor and ECO 1's ``HOLD`` cases. The configurations
+gained 14 planted faults, one for each new check in each layout that runs
+it. No layout step changed, so all six layouts had to come out as before.
+
+Run rel21, from a clean clone of commit 8093eda placed beside the project's
+checkout (the lock check applied, and passed in all six runs), ran ``make
+signoff`` in 91 minutes (18:25 to 19:57) and exited 0. All six release
+runs ended in SIGNOFF PASS::
+
+    SIGNOFF PASS kirtle_npa: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kirtle_npa_1200: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_lp: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_regfile: 31 passed; not applicable: frozen, antenna, levels
+
+The faults check caught 34 of 34 (release 1.0), 9 of 9 (ECO 1), 18 of 18
+(the grade), 27 of 27 (release 1.3), 29 of 29 (the compact outline) and 34
+of 34 (the derivative), and every record check passed 18 of 18. All 123
+own-check steps passed (34 in the lane of release 1.0 and ECO 1, 17 in the
+grade's, 20 in release 1.3's, 23 in the compact outline's, 27 in the
+derivative's and the two power comparisons). The routed DEFs were
+byte-identical to their releases' (719ce8e0, f142ee2a, f7bc991a, 40841ed1,
+bec76d4c, a44d1a73). The mutants checks left the survivors of rel20
+(mutants 0 and 99 in the three layouts of release 1.3's RTL, and mutant 22
+in the derivative). The derivative's standard cells drew 20.691 mW and
+the compact outline's 20.561 mW against release 1.3's 20.798 mW, all
+measured in this run. The grade's faults check was again the longest step
+(3,423 s, the derivative's 2,552 s), the new steps took 1 to 8 s each, and
+the build folder took 27 GB. The run took 11 minutes less than rel20 with
+more checks, within the spread of the machine's load.

@@ -132,6 +132,13 @@ that the stage did not give the figure.
 |                |         | register  |                 |        |        |        |          |     |           |
 |                |         | file      |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel21          | 8093eda | release   | 39,872          | +20.8  | 0      | +6.9   | 0        | 0   | 6,285     |
+|                |         | sign-off, | (register       |        |        |        |          |     |           |
+|                |         | all six   | file)           |        |        |        |          |     |           |
+|                |         | layouts,  |                 |        |        |        |          |     |           |
+|                |         | test      |                 |        |        |        |          |     |           |
+|                |         | closure   |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
@@ -140,8 +147,8 @@ The records of the runs are the following files in this folder:
 ``synth-1.rst``, ``place-1.rst``, ``route-1.rst``, ``route-2.rst``,
 ``route-3.rst``, ``release-1.rst``, ``eco-1.rst``, ``grade-1.rst``
 (the 1.2 GHz grade), ``power-1.rst`` (the low-power build) and
-``compact-1.rst`` (the compact outline) and ``regfile-1.rst`` (the
-register-file derivative). stamp1 to stamp3 rebuilt copies of the compact
+``compact-1.rst`` (the compact outline), ``regfile-1.rst`` (the
+register-file derivative) and ``closure-1.rst`` (the test closure). stamp1 to stamp3 rebuilt copies of the compact
 outline's working folder to show release 1.4's stamp fault and its fix
 (``regfile-1.rst``, section 1); their DEFs are given there. rf1 to rf2-4
 were made from uncommitted states on the way to 14e652d and judged by the
@@ -149,7 +156,8 @@ router's faults alone (713, 585, 494, 310, 0, 92 and 0); rf4, from an
 uncommitted state, is rf3 with leaf clusters of at most 24 sinks, judged by
 its power (rfC_power, ``--only power``). rf_full1 passed and its layout missed the
 power target by 0.002 mW; rf_full2 passed and wrote the derivative's rows;
-rel20 passed all six release runs (Release 1.0 sign-off runs, section 7).
+rel20 passed all six release runs (Release 1.0 sign-off runs, section 7). rel21 repeated them with release 1.6's checks on the same six layouts
+(section 8 of the same record); its row gives the derivative's figures.
 The overflow of rf3 is one track over the adjusted capacity of one gcell
 edge, within its free tracks. The compact outline's layouts cp1
 to cp11 were made from uncommitted states on the way to 8c30b13 and

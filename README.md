@@ -25,6 +25,58 @@ routed register-file derivative of run rf5, with its congestion map at global ro
 
 ## Status
 
+**Release 1.6** is release 1.5's six layouts with the test closure (Kirtle-NPA Specification, section 15): the
+test gaps that the earlier records listed are closed by own checks and cases, each planted as a fault and seen
+to fail on its bad input, with no RTL, model, constraint, flow setting or layout changed. The routed DEFs of
+releases 1.0 to 1.5 are byte-identical (719ce8e0, f142ee2a, f7bc991a, 40841ed1, bec76d4c, a44d1a73), and so
+are the locked bench, the limits and the design files' bench lists. `make signoff` from a clean clone of commit
+8093eda placed beside the project's checkout, so that the lock check applied (run rel21, 91 minutes), ended in
+SIGNOFF PASS for all six release runs and passed all 123 own-check steps. Run Record: Test Closure, Release 1.6
+(`runs/closure-1.rst`) gives each check's failing and passing runs.
+
+The following table gives each gap, its check and the result in rel21. Every new check runs in the lane of
+`make signoff` of each layout that it applies to, and the planted faults of the six configurations went from
+137 to 151.
+
+| Gap (release) | Check | Seen to fail on | rel21 |
+|---|---|---|---|
+| Routed netlists never through the project's equivalence runs (1.0 to 1.5) | the sign-off's `equiv` (routed netlist against the synthesized one) and `rtl` (against the RTL) checks of each release run | ECO 1's rewiring faults (`equiv`) | all six pass: every register (8,045 or 8,046) and all 1,226 macro inputs proved against synthesis; 7,987 to 7,992 of 8,067 or 8,068 registers proved against the RTL, 80 product-array points over 64 random runs |
+| Both clock pins of a two-port macro on one net, read by nothing (1.0 to 1.5) | `make macro-clock-pins` on each routed DEF | macro 6's `wclk` moved to the next clock net | 8 of 8, and 9 of 9 for the derivative, in all six lanes |
+| Mutant 22, a covariance read enable stuck at 1 (1.5) | `make regfile-access-monitor`: every enable of the nine macros in every cycle against the schedule of Specification section 14.6 | that change (2,152 misses, the locked bench passes); a write enable held one cycle long (107 misses) | pass, eight cases |
+| Registers without reset behind a clock gate read before a load (1.3 to 1.5) | `make load-monitor` (56 bank words, coefficient read register) | TX taking the read register in the cycle of its load | pass in the lanes of 1.3, 1.4 and 1.5 |
+| R7's read-side hold, unit bench only (1.0) | case `lane_reset_words` (`make case-runs`) | R7's fault (66 errors) and the sticky lane reset | pass in all six lanes |
+| S5's idle word before a header, unit bench only (1.0) | case `resp_before_header` with `make tx-framing` at the ports | S5's fault (a MISS at each of 6 headers; the locked bench passes) | pass in all six lanes |
+| `HOLD` untried at t-2 and earlier, near lane resets, beside markers (ECO 1) | cases `hold_offsets`, `hold_lanes` (`make eco-hold-case-runs`) | `HOLD` acting one cycle early (83 and 20 errors) | pass |
+
+### Closed in release 1.6
+
+- Every gap in the table above, with its planted fault caught in rel21: 34 of 34 (release 1.0), 9 of 9 (ECO 1),
+  18 of 18 (the grade), 27 of 27 (release 1.3), 29 of 29 (release 1.4) and 34 of 34 (release 1.5).
+- The schedule of every macro access, per cycle and per pin, in Specification section 14.6.
+- Rows V1 to V4 of the test closure review in the review record (section 11), with their tests.
+- The new cases run as own simulations, so the bench, coverage and mutants checks run the same benches as
+  before; CI's own simulations add about 26 seconds (CI in a clean clone of 8093eda: 32 of 32 steps in 14.6 minutes).
+
+### Open points of release 1.6
+
+- Three survivors of the mutants check stay listed as it reports them (rel21, as rel20): mutant 0, a redundant
+  select of bank word 38, which has no own test and changes no value; mutant 22, now failed by the access
+  monitor; and mutant 99, bit 2 of the pivot counter's next value, caught by the case `pivots` outside release
+  runs.
+- The access monitor runs on the derivative only (release 1.3's coefficient macro has other pins), takes the
+  window close as its input and checks enables, not addresses or data. The load monitor is a simulation of eight
+  cases, not a proof.
+- S5 is caught by the own TX framing check, not by the design's bench, which flags a header without an idle word
+  only where no idle word lies between two headers; the reference model refuses every stimulus that would make
+  that happen.
+- The model takes only IDLE words before an aligning marker, so `lane_reset_words` gives it IDLE words in place
+  of the words it sends in each gap. Lane resets between t and t+4 with `HOLD` set are not tried, because the
+  model refuses a lane reset from a close until its solve has ended.
+- The case `resets` fails at `+settle_late=512` (seeds 1 to 8), far above the bench's default of 16; not traced.
+- `make eco-equiv` still ends undecided on routed netlists, as listed for ECO 1.
+- The hold repair's first buffer at the driver of a macro input stays, because moving it changes the layouts.
+- The hand-off's netlist, parasitics and GDS are built and checked but not committed, as for earlier releases.
+
 **Release 1.5** is the register-file derivative of the 1.1 GHz block (Kirtle-NPA Specification, section 14): release
 1.3's function, every cycle at the ports and in the read-back, modes, clocks and port budgets, with all nine
 memories mapped onto the 128-word by 64-bit two-port register file `fakeregfile_128x64`, as a drop-in for release
@@ -105,14 +157,14 @@ the last channel's mouth under the lowered coefficient macro is no busier than t
   23 ps against the 10 ps aim (195 macro-input buffers). A buffer placed beside the pin before the repair was
   not tried.
 - Mutant 22 of the sign-off's draw (the read enable of a covariance macro stuck at 1) survives: the accumulator
-  registers its read word every cycle and uses it only after a real read, so no output changes. The lockstep
-  bench fails the same change in the wrapper, but the sign-off draws it inside the top, where that bench does
-  not run.
-- The lockstep bench cannot see a remap of address bit 6 applied alike to both ports, nor which clock leaf a
-  macro's two clock pins share; the tree stage hangs both on one leaf by construction, and no check reads it.
+  registers its read word every cycle and uses it only after a real read, so no output changes. Release 1.6's
+  access monitor (`make regfile-access-monitor`) fails the same change.
+- The lockstep bench cannot see a remap of address bit 6 applied alike to both ports. Which net a macro's two
+  clock pins share is read by release 1.6's `make macro-clock-pins`.
 - The 1.5 mW that the drop analysis gives the coefficient macro is stricter than the requirements' 1.0 mW for a
   single-port macro, because the analysis sets power by macro type.
-- The routed netlist is not run through the equivalence checker; the sign-off's equiv and rtl checks cover it.
+- The routed netlist is not run through the equivalence checker; each release run's equiv and rtl checks prove it
+  (release 1.6).
 - The hand-off's netlist, parasitics and GDS are built and checked but not committed, as for the earlier
   releases, and the register files are empty cells in the GDS.
 
@@ -205,7 +257,8 @@ path enters the band (105% of detailed-routing capacity over 0.1% of the die).
   timing and +18.4 ps at sign-off.
 - The RX delay chains add 296 BUFx2 to fix the shift-mode hold of the RX inputs in one matched step; the
   hold need itself comes from the zero input delay of shift mode, which was not questioned.
-- The routed netlist is not run through the equivalence checker, as in release 1.3.
+- The routed netlist is not run through the equivalence checker, as in release 1.3; each release run's equiv and
+  rtl checks prove it (release 1.6).
 - The hand-off model's RX hold gap of release 1.3 (8.3 ps) was not traced; the derivative's is 2.8 ps.
 
 **Release 1.3** is the low-power build of the 1.1 GHz block (Kirtle-NPA Specification, section 12), which
@@ -309,8 +362,9 @@ lp_full3; `make lp-power-base lp-power-spans` rebuild both spans, `build/power/`
   past its target was not found, and the leaf's parent does not explain the variation (same section). The
   leakage group is 0.0014 mW below release 1.1's.
 - Registers without a reset behind a new gate (bank words, coefficient read register) take a data value while
-  the reset holds their gate open. The sign-off's gate simulation from random and all-one starts passes, but no
-  check proves that no such value is read before its next load.
+  the reset holds their gate open. The sign-off's gate simulation from random and all-one starts passes. Release
+  1.6's load monitor (`make lp-load-monitor`) shows in simulation that no such value is read before its first
+  load; it is not a proof.
 - One mutant of the new logic survives the locked bench: a redundant select of the multiply-add result into a
   bank word that only the multiply-add writes, which changes no value. A second survivor, bit 2 of the pivot
   counter's next value (first listed as the read-drop counter's), is caught by the case `pivots`, added for it
@@ -485,8 +539,8 @@ power. With the macros at exactly the specification's figures the same drop anal
 
 ### Open points
 
-- R7's read-side hold and S5's idle word before a header are caught only by unit benches, because no bench
-  case sends words between a lane reset and its marker or a response just before a header. R9's fault
+- R7's read-side hold and S5's idle word before a header were caught only by unit benches; release 1.6's
+  cases `lane_reset_words` and `resp_before_header` with the TX framing check catch them at the top. R9's fault
   covers only the pin half of the fix, and the timing and clock-report covers of R2, the slow-corner timing
   of R8, the four-state cover of R1 and the crossings cover of S4 have no fault of their own.
 - The clock report judges lane placement only through timing: a lane flop moved after the tree, with its
@@ -509,7 +563,7 @@ power. With the macros at exactly the specification's figures the same drop anal
 - The mutant draw put only two of 50 mutants into the new logic (both caught). A restart wrongly gated by
   `HOLD` is caught by run `hold` alone, and only because its held window runs at step 4; a one-cycle-late
   `HOLD` load is caught by `hold_positions` alone. Writes at t-2 and earlier, lane resets near a close and a
-  `HOLD` write beside a marker are not tried.
+  `HOLD` write beside a marker are tried by release 1.6's cases `hold_offsets` and `hold_lanes`.
 - The ECO runs replace the second `align`, `resets` and `skips` runs of release 1.0, since a bench holds twelve
   runs; those now run at one lane phase each in the ECO configuration.
 - The queue's old bit-4 inverter is left with its input only, as an unloaded cell.
@@ -543,6 +597,7 @@ power. With the macros at exactly the specification's figures the same drop anal
 | `regfile/` | register-file derivative (release 1.5): wrapper patch, design file, constraints, layout settings, lockstep bench and make includes |
 | `handoff/regfile/` | hand-off views of the register-file derivative that differ from release 1.0's |
 | `tests/faults/` | planted faults that the sign-off's fault check applies |
+| `tests/monitors/` | own simulations that hold the locked bench and watch the design (release 1.6) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building and testing
@@ -555,8 +610,11 @@ picture, and for ECO 1 the patched model's tests, the patched cases check, the s
 bench, coverage and mutants on the patched RTL, and its four-state run, and the early sign-off runs on the
 placed layouts of the 1.2 GHz grade, of the low-power build and of the compact outline, and for the
 register-file derivative its lockstep bench of the memory wrappers, the early sign-off run on its placed
-layout, its floorplan check and the comparison of its pins' positions with release 1.0's. A first step
-(`make config-sections`) fails on a layout setting outside the sections that the stage stamps read.
+layout, its floorplan check and the comparison of its pins' positions with release 1.0's, and release 1.6's own
+simulations on RTL: the extra cases of release 1.0 and ECO 1 (`make case-runs eco-case-runs eco-hold-case-runs`),
+the TX framing check (`make tx-framing`) and the derivative's and release 1.3's monitors (`make
+regfile-access-monitor regfile-load-monitor lp-load-monitor`). A first step (`make config-sections`) fails on a
+layout setting outside the sections that the stage stamps read.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed with their
 versions in `tools/README.rst`. Build results go to `build/`.
@@ -587,7 +645,11 @@ layout, the scan shift of its placed and routed netlists, its hold buffer count,
 synthesized and placed netlists with its RTL and of its RTL with release 1.3's (`make regfile-equiv-rtl`) and
 its power breakdown; `make regfile-NAME` runs any of the project's targets NAME for it in `build/regfile/`.
 Once every lane has ended, `make compact-power-compare regfile-power-compare` compare the two derivatives'
-standard cells' power with release 1.3's from the release runs' power checks.
+standard cells' power with release 1.3's from the release runs' power checks. Each lane also runs release 1.6's checks of its
+layout and RTL: both clock pins of each two-port macro on one net of the routed DEF (`make macro-clock-pins`),
+the extra cases (`make case-runs`, and `make eco-hold-case-runs` for ECO 1), the TX framing check (`make
+tx-framing`), the load monitor of the gated registers without reset (release 1.3, the compact outline and the
+derivative) and the derivative's access monitor.
 
 `make handoff` builds the hand-off views into `build/handoff/`: GDS, LEF abstract, slow, typical and fast
 timing models, routed netlist, SPEF, hand-off and context SDCs, pin order and scan chain description.
