@@ -28,3 +28,8 @@ COMPACT_LANE_CTS_OPTIONS := -max_skew 40
 # repair otherwise also pads macro inputs that already meet its margin.
 REGFILE_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50 -sink_clustering_size 24
 REGFILE_REPAIR_OPTIONS  := -hold_missed_only
+
+# The hold recovery of the low-power build (release 1.7): its tree-stage
+# repair, as the register-file derivative's, keeps nothing in hand at ends
+# that already meet the repair's margin.
+LPR_REPAIR_OPTIONS := -hold_missed_only
