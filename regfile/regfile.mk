@@ -70,6 +70,7 @@ REGFILE_MAKE = $(MAKE) --no-print-directory \
                BUILD=$(REGFILE_BUILD) \
                RTL_LIST=$(REGFILE_SRC)/rtl/$(TOP).f \
                MACRO_NAMES=$(REGFILE_MACROS) \
+               TWO_PORT_MACROS=9 \
                SDC_FUNC=$(REGFILE_SDC_DIR)/$(TOP)_func.sdc \
                SDC_SHIFT=$(REGFILE_SDC_DIR)/$(TOP)_shift.sdc \
                FLOW_SDC=$(REGFILE_SDC_DIR)/$(TOP)_func.sdc \

@@ -92,14 +92,19 @@ power-breakdown:
 # ============================================================================
 
 # The tree stage hangs both clock pins of a two-port macro on one leaf. The
-# routed DEF is read, so that a pin moved by any later stage shows.
+# routed DEF is read, so that a pin moved by any later stage shows. The
+# number of two-port macros is checked too, because a layout that has lost
+# one would otherwise pass on the rest.
 MACRO_CLOCK_DEF  ?= $(FLOW_ROUTED_DEF)
 TWO_PORT_CLOCKS  ?= fakeregfile_64x64:rclk:wclk fakeregfile_128x64:rclk:wclk
+TWO_PORT_MACROS  ?= 8
 
 .PHONY: macro-clock-pins eco-macro-clock-pins
 
 macro-clock-pins:
-	@python3 scripts/macro_clock_pins.py $(MACRO_CLOCK_DEF) $(TWO_PORT_CLOCKS)
+	@python3 scripts/macro_clock_pins.py $(MACRO_CLOCK_DEF) $(TWO_PORT_CLOCKS) \
+	  --expect $(TWO_PORT_MACROS)
 
 eco-macro-clock-pins:
 	@$(MAKE) --no-print-directory macro-clock-pins MACRO_CLOCK_DEF=$(ECO_ROUTED_DEF)
+

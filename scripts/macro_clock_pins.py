@@ -50,6 +50,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("pairs", nargs="+", help="MASTER:PIN:PIN of each two-port macro")
+    parser.add_argument("--expect", type=int, required=True,
+                        help="number of two-port macros in the layout")
     args = parser.parse_args()
 
     pairs = {}
@@ -105,10 +107,15 @@ def main():
         else:
             print(f"  {instance:48s} {first} {second} on {nets_of[0]}")
 
-    verdict = "FAIL" if misses else "PASS"
+    wrong_count = len(macros) != args.expect
+    if wrong_count:
+        print(f"macro_clock_pins: FAIL: {len(macros)} two-port macros in the layout, "
+              f"{args.expect} expected")
+
+    verdict = "FAIL" if misses or wrong_count else "PASS"
     print(f"macro_clock_pins: {verdict}: {len(macros) - misses} of {len(macros)} two-port macros "
           f"with both clock pins on one net")
-    return 1 if misses else 0
+    return 1 if misses or wrong_count else 0
 
 
 if __name__ == "__main__":

@@ -333,3 +333,11 @@ build = "python3 tests/faults/macro_clock_pin_moved.py build/flow/kirtle_npa_rou
 command = "make macro-clock-pins"
 says = "macro_clock_pins: FAIL"
 needs = ["build/flow/kirtle_npa_routed.def"]
+
+# Covariance macro 7 removed from the components and nets of the routed DEF
+[[fault]]
+name = "macro_removed"
+build = "python3 tests/faults/macro_removed.py build/flow/kirtle_npa_routed.def"
+command = "make macro-clock-pins"
+says = "macro_clock_pins: FAIL"
+needs = ["build/flow/kirtle_npa_routed.def"]

@@ -400,6 +400,14 @@ command = "make regfile-macro-clock-pins"
 says = "macro_clock_pins: FAIL"
 needs = ["build/regfile/flow/kirtle_npa_routed.def"]
 
+# Covariance macro 7 removed from the components and nets of the routed DEF
+[[fault]]
+name = "regfile_macro_removed"
+build = "python3 tests/faults/macro_removed.py build/regfile/flow/kirtle_npa_routed.def"
+command = "make regfile-macro-clock-pins"
+says = "macro_clock_pins: FAIL"
+needs = ["build/regfile/flow/kirtle_npa_routed.def"]
+
 # Power over the sample phase of the workload run, release 1.3's window:
 # from the first sample word (RX word 49 of the workload case) at the pins
 # to the end of the last (word 12,603), by the bench's drive times at seed 1.
