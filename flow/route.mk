@@ -21,11 +21,13 @@ STAGE_SETTINGS   = NUM_CORES=$(ROUTE_CORES) \
 
 # The 10 ps hold margin covers the step from placement estimates to
 # extracted wires, which cost up to 4 ps of hold at the fast corner.
+HOLD_MARGIN     := 10
+
 CTS_SETTINGS     = PRE_CTS_TCL=$(abspath flow/cts.tcl) \
                    POST_CTS_TCL=$(abspath flow/post_cts.tcl) \
                    CTS_ARGS='-buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx12f_ASAP7_75t_L $(PNR_CTS_OPTIONS)' \
                    SKIP_CTS_REPAIR_TIMING=1 \
-                   HOLD_SLACK_MARGIN=10 \
+                   HOLD_SLACK_MARGIN=$(HOLD_MARGIN) \
                    SETUP_SLACK_MARGIN=0 \
                    $(CTS_LAYOUT_SETTINGS)
 

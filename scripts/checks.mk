@@ -108,3 +108,37 @@ macro-clock-pins:
 eco-macro-clock-pins:
 	@$(MAKE) --no-print-directory macro-clock-pins MACRO_CLOCK_DEF=$(ECO_ROUTED_DEF)
 
+# ============================================================================
+# Cells added for hold
+# ============================================================================
+
+# Every cell that the layout adds for hold from the tree stage on, counted by
+# its role on the net against the placed netlist. The macro inputs' hold
+# slacks at the fast corner, from the routed DEF and its parasitics, give
+# each repaired input's overshoot of the repair's margin. HOLD_CEILINGS may
+# hold ceilings for the count (--max-total N --max-macro N).
+HOLD_DIR        := $(CHECKS_DIR)/hold
+HOLD_PLACED     ?= $(FLOW_SCAN_NETLIST)
+HOLD_ROUTED     ?= $(FLOW_ROUTED_NETLIST)
+HOLD_LAYOUT     ?= $(FLOW_RESULTS)/6_final
+HOLD_CEILINGS   ?=
+HOLD_LABEL      ?= $(TOP)
+HOLD_FAST_LIBS   = $(subst _SS_nldm_,_FF_nldm_,$(CELL_LIBS)) $(MACRO_LIBS)
+
+.PHONY: macro-hold hold-cells tree-leaves
+
+macro-hold:
+	@mkdir -p $(HOLD_DIR)
+	@HOLD_DEF=$(HOLD_LAYOUT).def HOLD_SPEF=$(HOLD_LAYOUT).spef HOLD_LEFS="$(CHECK_LEFS)" \
+	HOLD_LIBS="$(strip $(HOLD_FAST_LIBS))" HOLD_SDC="$(SDC_FUNC)" \
+	  $(VIEW_EXE) -no_init -threads $(TOOLS_THREADS) -exit scripts/macro_hold.tcl \
+	  > $(HOLD_DIR)/macro_hold.log 2>&1; status=$$?; \
+	  grep '^macro_hold:' $(HOLD_DIR)/macro_hold.log; test $$status = 0
+
+hold-cells: macro-hold
+	python3 scripts/hold_cells.py count $(HOLD_PLACED) $(HOLD_ROUTED) --lib $(SYNTH_LIBS) \
+	  --pin-slacks $(HOLD_DIR)/macro_hold.log --margin $(HOLD_MARGIN) --label "$(HOLD_LABEL)" \
+	  --json $(HOLD_DIR)/hold_cells.json $(HOLD_CEILINGS)
+
+tree-leaves:
+	python3 scripts/tree_leaves.py $(HOLD_ROUTED) --lib $(SYNTH_LIBS) --label "$(HOLD_LABEL)"
