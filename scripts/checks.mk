@@ -123,6 +123,7 @@ HOLD_ROUTED     ?= $(FLOW_ROUTED_NETLIST)
 HOLD_LAYOUT     ?= $(FLOW_RESULTS)/6_final
 HOLD_CEILINGS   ?=
 HOLD_LABEL      ?= $(TOP)
+HOLD_CLOCKS     ?= aclk rclk0 rclkc rclk1
 HOLD_FAST_LIBS   = $(subst _SS_nldm_,_FF_nldm_,$(CELL_LIBS)) $(MACRO_LIBS)
 
 .PHONY: macro-hold hold-cells tree-leaves
@@ -138,7 +139,7 @@ macro-hold:
 hold-cells: macro-hold
 	python3 scripts/hold_cells.py count $(HOLD_PLACED) $(HOLD_ROUTED) --lib $(SYNTH_LIBS) \
 	  --pin-slacks $(HOLD_DIR)/macro_hold.log --margin $(HOLD_MARGIN) --label "$(HOLD_LABEL)" \
-	  --json $(HOLD_DIR)/hold_cells.json $(HOLD_CEILINGS)
+	  --clock-ports $(HOLD_CLOCKS) --json $(HOLD_DIR)/hold_cells.json $(HOLD_CEILINGS)
 
 tree-leaves:
 	python3 scripts/tree_leaves.py $(HOLD_ROUTED) --lib $(SYNTH_LIBS) --label "$(HOLD_LABEL)"

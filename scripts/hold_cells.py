@@ -18,11 +18,12 @@
 #   macro input  reaching only macro input pins
 #   scan path    reaching only scan inputs (SI) and scan outputs
 #   other        anything else
-# A cell whose output reaches only clock pins is part of a clock tree and
-# is not counted. Pin directions and clock pins come from the Liberty
+# A cell whose output reaches only clock pins, or whose input is fed from a
+# clock port (a lane clock's root buffer ahead of its test clock mux), is
+# part of a clock tree and is not counted. Pin directions and clock pins come from the Liberty
 # files.
 #
-#   count   PLACED ROUTED --lib L... [--max-total N] [--max-macro N]
+#   count   PLACED ROUTED --lib L... [--clock-ports P...] [--max-total N] [--max-macro N]
 #           [--pin-slacks FILE --margin PS] [--json OUT] [--label TEXT]
 #   compare BASE.json NEW.json [--total-ratio R] [--macro-ratio R]
 #           [--base-total N --base-macro N]
@@ -213,7 +214,7 @@ def source(name, cells, drivers, ports, liberty):
     return ("none", "")
 
 
-def classify(name, cells, drivers, loads, ports, liberty, macros):
+def classify(name, cells, drivers, loads, ports, liberty, macros, clock_ports=()):
     ends = reached(name, cells, loads, ports, liberty)
     if not ends:
         return "unloaded"
@@ -228,6 +229,8 @@ def classify(name, cells, drivers, loads, ports, liberty, macros):
     if all(is_clock(end) for end in ends):
         return "clock"
     kind, where = source(name, cells, drivers, ports, liberty)
+    if kind == "port" and where.lstrip("\\") in clock_ports:
+        return "clock"
     if kind == "port" and RX_PORT.match(where.lstrip("\\")):
         return "RX input"
     if all(load != "port" and cells[load][0] in macros for load, _ in ends):
@@ -251,7 +254,7 @@ def count(args):
     macro_pins = Counter()
     tree = 0
     for name in added:
-        kind = classify(name, cells, drivers, loads, ports, liberty, macros)
+        kind = classify(name, cells, drivers, loads, ports, liberty, macros, args.clock_ports)
         if kind == "clock":
             tree += 1
             continue
@@ -389,6 +392,7 @@ def main():
     counting.add_argument("--lib", nargs="+", required=True)
     counting.add_argument("--json")
     counting.add_argument("--label", default="")
+    counting.add_argument("--clock-ports", nargs="+", default=[])
     counting.add_argument("--max-total", type=int)
     counting.add_argument("--max-macro", type=int)
     counting.add_argument("--pin-slacks")
