@@ -24,6 +24,7 @@ include lp/lp.mk
 include compact/compact.mk
 include regfile/regfile.mk
 include regfile/lockstep.mk
+include lpr/lpr.mk
 include scripts/case_runs.mk
 include tests/monitors/monitors.mk
 
@@ -55,10 +56,12 @@ signoff-function:
 # built first, because the planted faults of the floorplan, placement and
 # scan shift checks damage copies of them. ECO 1 follows on the routed
 # database of release 1.0, with its own release run and the own checks of
-# its layout. The 1.2 GHz grade and the low-power build are built and
-# signed off in folders of their own, beside them: they share only ECO 1's
-# patched sources, which are made first. Every step runs, and the target
-# fails on any step that failed.
+# its layout. The 1.2 GHz grade, the low-power build and its derivatives
+# (compact outline, register files, hold recovery) are built and signed off
+# in folders of their own, beside them: they share only patched sources,
+# which are made first. Release 1.7 is compared with release 1.3 once both
+# lanes have ended. Every step runs, and the target fails on any step that
+# failed.
 ECO_SIGNOFF_STEPS := eco-src eco-synth eco-gds eco-def eco-netlist eco-picture eco-handoff \
                      eco-check-handoff eco-signoff-full eco-check-floorplan eco-clock-report \
                      eco-layout-figures eco-four-state eco-scan-shift eco-paths eco-macro-clock-pins \
@@ -73,7 +76,7 @@ LP_SIGNOFF_STEPS := lp-gds lp-route-def lp-route-picture lp-place-def lp-place-n
                     lp-handoff lp-check-handoff lp-signoff-full lp-check-place lp-check-floorplan \
                     lp-clock-report lp-layout-figures lp-four-state lp-scan-shift-routed \
                     lp-hold-buffers lp-power-breakdown lp-macro-clock-pins lp-case-runs \
-                    lp-tx-framing lp-load-monitor
+                    lp-tx-framing lp-load-monitor lp-hold-cells lp-tree-leaves
 
 COMPACT_SIGNOFF_STEPS := compact-gds compact-route-def compact-route-picture compact-place-def \
                          compact-place-netlist compact-handoff compact-check-handoff compact-pin-order \
@@ -93,6 +96,18 @@ REGFILE_SIGNOFF_STEPS := regfile-gds regfile-route-def regfile-route-picture reg
                          regfile-macro-clock-pins regfile-case-runs regfile-tx-framing \
                          regfile-load-monitor regfile-access-monitor
 
+LPR_SIGNOFF_STEPS := lpr-gds lpr-route-def lpr-route-netlist lpr-route-picture lpr-congestion-picture \
+                     lpr-place-def lpr-place-netlist lpr-handoff lpr-check-handoff lpr-pin-positions \
+                     lpr-hold-cells lpr-tree-leaves lpr-signoff-full lpr-check-place \
+                     lpr-check-floorplan lpr-clock-report lpr-layout-figures lpr-four-state \
+                     lpr-scan-shift lpr-scan-shift-routed lpr-equiv lpr-equiv-scan \
+                     lpr-power-breakdown lpr-macro-clock-pins lpr-case-runs lpr-tx-framing \
+                     lpr-load-monitor
+
+# After the low-power build's lane and release 1.7's: the comparisons of
+# release 1.7 against release 1.3 from the same run
+LPR_COMPARE_STEPS := lpr-synth-compare lpr-hold-compare lpr-hold-base lpr-power-compare
+
 RELEASE_SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
                          signoff-full clock-report layout-figures four-state scan-shift-routed \
                          macro-clock-pins case-runs tx-framing \
@@ -102,19 +117,22 @@ SIGNOFF_LOGS := $(BUILD)/signoff_steps
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	scripts/ci_steps.sh eco-src grade-src lp-src compact-src regfile-src
+	scripts/ci_steps.sh eco-src grade-src lp-src compact-src regfile-src lpr-src
 	scripts/ci_steps.sh $(RELEASE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
 	  scripts/ci_steps.sh $(GRADE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
 	  scripts/ci_steps.sh $(LP_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lp.log 2>&1 & lp=$$!; \
 	  scripts/ci_steps.sh $(REGFILE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/regfile.log 2>&1 & regfile=$$!; \
+	  scripts/ci_steps.sh $(LPR_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lpr.log 2>&1 & lpr=$$!; \
 	  scripts/ci_steps.sh $(COMPACT_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/compact.log 2>&1; compact=$$?; \
 	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; \
-	  wait $$regfile; regfile=$$?; \
-	  scripts/ci_steps.sh compact-power-compare regfile-power-compare > $(SIGNOFF_LOGS)/power.log 2>&1; \
-	  power=$$?; \
+	  wait $$regfile; regfile=$$?; wait $$lpr; lpr=$$?; \
+	  scripts/ci_steps.sh compact-power-compare regfile-power-compare $(LPR_COMPARE_STEPS) \
+	    > $(SIGNOFF_LOGS)/power.log 2>&1; power=$$?; \
 	  cat $(SIGNOFF_LOGS)/releases.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/lp.log \
-	    $(SIGNOFF_LOGS)/compact.log $(SIGNOFF_LOGS)/regfile.log $(SIGNOFF_LOGS)/power.log; \
-	  test $$releases = 0 -a $$grade = 0 -a $$lp = 0 -a $$compact = 0 -a $$regfile = 0 -a $$power = 0
+	    $(SIGNOFF_LOGS)/compact.log $(SIGNOFF_LOGS)/regfile.log $(SIGNOFF_LOGS)/lpr.log \
+	    $(SIGNOFF_LOGS)/power.log; \
+	  test $$releases = 0 -a $$grade = 0 -a $$lp = 0 -a $$compact = 0 -a $$regfile = 0 -a $$lpr = 0 \
+	    -a $$power = 0
 
 # A release run: every check, the release faults included, and nothing may
 # stand open. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -146,7 +164,7 @@ CI_STEPS := config-sections model-test cases-check signoff-function synth place-
             grade-signoff-early lp-signoff-early compact-signoff-early \
             regfile-lockstep regfile-signoff-early regfile-check-floorplan regfile-pin-positions \
             case-runs eco-case-runs eco-hold-case-runs tx-framing regfile-access-monitor \
-            regfile-load-monitor lp-load-monitor
+            regfile-load-monitor lp-load-monitor lpr-signoff-early lpr-pin-positions
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
