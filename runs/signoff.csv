@@ -79,6 +79,22 @@ kirtle_npa_lp,setup_slack_ns,0.019488
 kirtle_npa_lp,synth_cells,35750
 kirtle_npa_lp,timed_endpoints,42153
 kirtle_npa_lp,wire_length_um,259189
+kirtle_npa_lpr,bench_solve_cycles,3782
+kirtle_npa_lpr,bench_vector_shortfall,0
+kirtle_npa_lpr,cell_area_um2,6273.95
+kirtle_npa_lpr,core_area_um2,15376.8
+kirtle_npa_lpr,die_area_um2,16476
+kirtle_npa_lpr,excepted_endpoints,222
+kirtle_npa_lpr,exceptions,13
+kirtle_npa_lpr,hold_slack_ns,0.004857
+kirtle_npa_lpr,max_delays_ns,0.909
+kirtle_npa_lpr,multicycles,1
+kirtle_npa_lpr,period_ns,0.909
+kirtle_npa_lpr,power_mw,85.127
+kirtle_npa_lpr,setup_slack_ns,0.019745
+kirtle_npa_lpr,synth_cells,35750
+kirtle_npa_lpr,timed_endpoints,42153
+kirtle_npa_lpr,wire_length_um,258088
 kirtle_npa_regfile,bench_solve_cycles,3782
 kirtle_npa_regfile,bench_vector_shortfall,0
 kirtle_npa_regfile,cell_area_um2,6285.19
