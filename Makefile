@@ -115,10 +115,14 @@ RELEASE_SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist han
 
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 
+# Whole sign-off runs of the lanes at a time
+SIGNOFF_SLOTS ?= 4
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	scripts/ci_steps.sh eco-src grade-src lp-src compact-src regfile-src lpr-src
-	scripts/ci_steps.sh $(RELEASE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
+	export SIGNOFF_SLOTS=$(SIGNOFF_SLOTS); \
+	  scripts/ci_steps.sh $(RELEASE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
 	  scripts/ci_steps.sh $(GRADE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
 	  scripts/ci_steps.sh $(LP_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lp.log 2>&1 & lp=$$!; \
 	  scripts/ci_steps.sh $(REGFILE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/regfile.log 2>&1 & regfile=$$!; \

@@ -11,10 +11,34 @@ passed=0
 failed=0
 failures=""
 
+# A whole sign-off run holds several GB. Where SIGNOFF_SLOTS is set, the
+# lanes of make signoff share that many slots for their whole runs, since
+# seven at once ran the machine out of memory and the kernel ended one.
+run_step() {
+  if [ -z "${SIGNOFF_SLOTS:-}" ] || [[ $1 != *signoff-full ]]; then
+    make --no-print-directory "$1"
+    return
+  fi
+  while true; do
+    for slot in $(seq 1 "$SIGNOFF_SLOTS"); do
+      exec {lock}> "build/ci/signoff_slot.$slot"
+      if flock -n "$lock"; then
+        echo "$1: sign-off slot $slot of $SIGNOFF_SLOTS"
+        make --no-print-directory "$1" {lock}>&-
+        status=$?
+        exec {lock}>&-
+        return $status
+      fi
+      exec {lock}>&-
+    done
+    sleep 30
+  done
+}
+
 for step in "$@"; do
   log="build/ci/${step}.log"
   start=$(date +%s)
-  if make --no-print-directory "$step" > "$log" 2>&1; then
+  if run_step "$step" > "$log" 2>&1; then
     status=PASS
     passed=$((passed + 1))
   else
