@@ -526,3 +526,63 @@ The review did not check whether new extra benches would push CI's
 mutants checks past its time, nor where each case runs to stay within it.
 Every new case runs as an own simulation, outside the sign-off's benches,
 so the bench, coverage and mutants checks run the same benches as before.
+
+12. Hold recovery review
+========================
+
+The plan's section on the hold recovery of the low-power build (release
+1.7) was reviewed with the requirements, the released block and its run
+records, through ordinary operation, limits, mode changes and budgets. Each
+finding was checked against the project's hold-buffer count, make rules and
+run records. The review found sound the base figures (1,497 and 1,009
+repair buffers, 107 on scan paths, 49.1 ps over all lanes, DEF 40841ed1),
+the causes taken from releases 1.4 and 1.5, the 30 ps lane limit as an
+existing clock-report setting, every lever acting from the tree stage so
+that the placement can stay release 1.3's, new settings defaulting to the
+released values, and the routed netlist left to the sign-off's ``equiv``
+and ``rtl`` checks. The following table lists the findings. Their fixes are
+part of Kirtle-NPA Specification, section 16.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| H1  | high   | A count of the instances named by the   | Every buffer that a layout adds from the | ``make lpr-hold-base`` (the count fails     |
+|     |        | repair leaves out the RX inputs' delay  | tree stage on and that delays one pin is | release 1.3's layout), the planted fault    |
+|     |        | chains and any buffer that a script     | counted by its role on the net, whatever | ``lpr_pin_side_buffers`` (one buffer more   |
+|     |        | puts beside a macro pin, so a layout    | its name (``make hold-cells``), on both  | than the room under the macro-input         |
+|     |        | could pass its ceilings by name alone.  | layouts, and the ceilings apply to that  | ceiling, under a new name), and ``make      |
+|     |        |                                         | count (1,502 and 1,009 on release 1.3's  | lpr-hold-compare`` in the release run       |
+|     |        |                                         | layout).                                 |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| H2  | medium | Reading release 1.3's synthesis from    | The build synthesizes in its own folder. | ``make lpr-synth-compare`` in the release   |
+|     |        | the new lane would read a netlist that  | A step after both lanes compares its     | run, and ``make lpr-equiv lpr-equiv-scan``  |
+|     |        | release 1.3's lane may still be         | netlist and placed DEF with release      | in the build's lane                         |
+|     |        | writing, and the placed-netlist         | 1.3's byte for byte.                     |                                             |
+|     |        | equivalence needs the synthesis stages  |                                          |                                             |
+|     |        | in its own folder.                      |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| H3  | medium | Buffers within a few sites of a macro   | One or two BUFx2 on the first legal      | The inputs' slacks before and after in the  |
+|     |        | pin fall inside the 1.08 um row halo,   | sites outside the halo, sized from each  | tree stage's log, the count by kind, and    |
+|     |        | and one BUFx2 gains less than the 5 to  | input's slack at the tree stage after    | each repaired input's slack at FF (Run      |
+|     |        | 20 ps that release 1.3's macro inputs   | the macro leaves have moved. The inputs  | Record: Hold Recovery, Release 1.7,         |
+|     |        | miss by, so the repair would add its    | that the repair still pads are listed    | sections 3 and 4)                           |
+|     |        | driver-side buffers again.              | with where it put its cells.             |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| H4  | low    | The leaf-cluster option has no cause in | Used only if release 1.3's tree          | ``make lp-tree-leaves lpr-tree-leaves`` in  |
+|     |        | release 1.3's tree, and in release 1.5  | breakdown shows oversized leaves. It     | the release run                             |
+|     |        | it moved the macros' clock arrivals and | does not (339 leaves, a median of 22     |                                             |
+|     |        | raised the hold buffers.                | pins, at most 35), so it is not used.    |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| H5  | low    | Seven release runs from seven clones    | One clean clone beside the checkout with | The release run's record (Release 1.0       |
+|     |        | could not compare the build with        | seven lanes, the comparisons after both  | sign-off runs, section 9)                   |
+|     |        | release 1.3 from one run, and would     | lanes, and the time and disk stated.     |                                             |
+|     |        | multiply the disk.                      |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+The review left setup at SS on the macro-input paths once the macro clocks
+move earlier, congestion in the channels with the new buffers, and the new
+level's place in CI to the design. It did not check whether synthesis
+writes the same bytes into another folder, the number of release 1.3's
+buffers on RX inputs, or the release run's time and disk with a seventh
+lane. The build's run record and the release run's record give the
+results.

@@ -480,3 +480,21 @@ The boundary timing of section 5.2 runs at 909 ps with the 9 ps tolerance.
 The eight chains keep their ports, their lengths within one flop and the
 shift rate of section 7. Their flop order is the derivative's own, so scan
 patterns are made from its scan description.
+
+17. Hold recovery of the low-power build
+========================================
+
+Release 1.7 is release 1.3's netlist laid out again in release 1.0's slot,
+with fewer cells added for hold (Kirtle-NPA Specification, section 16). It
+replaces release 1.3 for new builds. Its function, every latency in cycles,
+the macros, the clocks, the budgets at the pins and the ``rst_n`` bound are
+those of release 1.3, and the die, the LEF abstract, the pins and their
+positions are release 1.0's, so ``kirtle_npa.lef`` and
+``kirtle_npa_pins.txt`` in ``handoff/`` serve it too. A chip top keeps its
+constraints and exchanges the timing models, the mode and context SDCs and
+the scan description for those in ``handoff/lpr/``, which ``make
+lpr-handoff`` writes from the build's routed layout with its GDS, netlist
+and parasitics. The boundary timing of section 5.2 runs at 909 ps with the
+9 ps tolerance. The eight chains keep their ports, their lengths within one
+flop and the shift rate of section 7, and their flop order is the build's
+own, so scan patterns are made from its scan description.

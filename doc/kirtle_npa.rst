@@ -7,7 +7,7 @@
 Kirtle-NPA Specification
 ==============================
 
-:Revision: 1.6
+:Revision: 1.7
 
 The revisions of this specification are as follows.
 
@@ -27,6 +27,9 @@ The revisions of this specification are as follows.
 | 1.5      | register-file derivative, release 1.5 (section 14)   |
 +----------+------------------------------------------------------+
 | 1.6      | test closure, release 1.6 (sections 14.6 and 15)     |
++----------+------------------------------------------------------+
+| 1.7      | hold recovery of the low-power build, release 1.7    |
+|          | (section 16)                                         |
 +----------+------------------------------------------------------+
 
 1. Design
@@ -1628,3 +1631,172 @@ netlists. A survivor of the sign-off's mutants check stays listed as that
 check reports it, with the own test that catches the same change where
 there is one. Kirtle-NPA Design Review Record, section 11, names the test
 of each finding of the plan's review.
+
+16. Hold recovery at 1.1 GHz, release 1.7
+=========================================
+
+Release 1.7 is release 1.3's netlist laid out again in release 1.0's slot,
+with the causes of its hold cells that releases 1.4 and 1.5 traced fixed in
+the tree stage. It replaces release 1.3 for new builds. Function, patched
+sources, constraints, modes, clocks, port budgets and testbench are release
+1.3's, and so are the die, LEF abstract, pin file and pin positions, core,
+fences, macro places and orientations, power grid and the 420 spare cells
+on release 1.0's grid. The build synthesizes release 1.3's sources in its
+own folder, and its synthesized netlist and placed DEF are byte-identical
+to release 1.3's, so the layout differs only from the tree stage on. Every
+new flow setting defaults to the released value, and the routed DEFs of
+releases 1.0 to 1.5 stay byte-identical. The build is signed off at level
+``kirtle_npa_lpr`` under the release's locked limits.
+
+16.1 Cells added for hold
+-------------------------
+
+A cell added for hold is a buffer of the routed netlist that the placed
+netlist does not hold, that is neither fed from a clock port nor reaches
+only clock pins, and that drives one pin, so that it delays one path. This takes in the repair's buffers, buffers placed
+beside macro pins, the RX inputs' delay chains and the buffers on scan
+links, whatever their names. Buffers added after placement that drive
+several pins split a net's loads for setup or slew, and added inverters and
+logic cells come from setup repair. These are listed but not counted. Each
+counted cell is given the kind of the following table, from the source
+that reaches its input and the pins that its output reaches through
+buffers.
+
++----------------+----------------------------------------------------+
+| Kind           | Cell                                               |
++================+====================================================+
+| RX input       | fed from an RX data port (rx0_data, rx1_data,      |
+|                | rxc_tbit, rxc_valid, rxc_pkt)                      |
++----------------+----------------------------------------------------+
+| macro input    | reaching macro input pins only                     |
++----------------+----------------------------------------------------+
+| scan path      | reaching scan inputs (SI) and scan outputs only    |
++----------------+----------------------------------------------------+
+| other          | any other                                          |
++----------------+----------------------------------------------------+
+
+Release 1.3's layout (routed DEF 40841ed1) holds 1,502 such cells: 166 on
+RX inputs, 1,009 on macro inputs, 111 on scan paths and 216 others. Its
+repair named 1,496 of them. Release 1.7 may add at most half as many in all
+(751) and a third as many on macro inputs (336). The count is ``make
+hold-cells``, with these ceilings ``make lpr-hold-cells``.
+
+16.2 Clock tree and hold
+------------------------
+
+The tree stage of release 1.7 takes release 1.3's aclk tree options (a
+40 ps skew bound and a 50 ps leaf slew aim) and its chain restitching by
+clock net, with the following changes. Release 1.3's leaves (339, a median
+of 22 clock pins and at most 35) are not oversized, so the builder's leaf
+clusters are kept.
+
+- The three RX lane trees are built ahead of the aclk tree on their own
+  options, each capture flop and its port buffer stand in the row of their
+  pin, and every RX data input gets the same chain of four BUFx2 (296
+  cells), as in release 1.4. The shift-mode hold repair then adds nothing on
+  the RX inputs and no longer sets their delays.
+- Each register file's clock leaf hangs one level up the aclk tree, as in
+  release 1.4. The coefficient macro keeps its leaf, since one level up it
+  took the skew to 77.7 ps in release 1.4.
+- Every macro input whose hold slack at the tree stage, with placement
+  estimates, is under the repair's 10 ps margin gets one BUFx2 on the first
+  legal sites outside the macro's 1.08 um row halo, beside its pin, and a
+  second between the first and the pin where it still misses. A buffer
+  beside the pin gains about 8 ps, where the repair's first buffer at the
+  driver gained 2 to 6 ps. The buffers go in before the repair, so that
+  the repair times them with the rest.
+- The hold repair pads only the ends that miss its margin.
+
+At the tree stage 65 macro inputs missed the margin, all on the coefficient
+macro (the 64 bits of ``wd_in`` and ``we_in``), by 6.0 ps to 27.7 ps. Each
+got one buffer and 64 got a second (129 cells). The repair then added 52
+cells on 37 of them: on 36 of the 38 that still missed, by more than two
+buffers gain (about 16 ps), and on ``wd_in[38]``, which had one buffer.
+The drivers of these inputs stand about 2 um to 3 um from the macro's west
+edge, so the driver and the pin are nearly one place there. The repair put
+its cells between or after the pin buffers on 36 inputs, and at the
+driver, ahead of the pin buffers, on ``wd_in[1]`` alone, by its own choice
+of insertion point.
+
+
+16.3 Results
+------------
+
+The results of release 1.7's layout (run lpr-1) are compared with those of
+release 1.3 in the following table. The sign-off figures of both come from
+release run rel23 (a clean clone of commit 0582bd7), which measured release 1.3's layout again by the same checks;
+the clock, layout and hold figures come from the project's own checks of
+the same layouts. Figures of paths through the macros rest on their
+typical-only views and are estimates.
+
++----------------------------------+------------------+------------------------+------------------------+
+| Figure                           | Target           | Release 1.3            | Release 1.7            |
++==================================+==================+========================+========================+
+| Synthesized netlist, placed DEF  | release 1.3's    | -                      | byte-identical         |
++----------------------------------+------------------+------------------------+------------------------+
+| Setup slack at SS, func          | +10 ps           | +19.5 ps               | +19.7 ps               |
++----------------------------------+------------------+------------------------+------------------------+
+| Hold slack at FF, both modes     | 0 ps             | +8.4 ps                | +4.9 ps                |
++----------------------------------+------------------+------------------------+------------------------+
+| Cells added for hold: all, RX    | 752; macro       | 1,505; 166, 1,009,     | 583; 296, 181, 84, 22  |
+| inputs, macro inputs, scan       | inputs 336       | 111, 219               |                        |
+| paths, other                     |                  |                        |                        |
++----------------------------------+------------------+------------------------+------------------------+
+| Repaired macro inputs, median    | none             | 452, +25.1 ps          | 65, +8.0 ps            |
+| overshoot of the 10 ps margin at |                  |                        |                        |
+| FF                               |                  |                        |                        |
++----------------------------------+------------------+------------------------+------------------------+
+| Standard cells over the sample   | no higher than   | 20.798 mW              | 20.566 mW              |
+| phase, TT                        | release 1.3      |                        |                        |
++----------------------------------+------------------+------------------------+------------------------+
+| Leakage group, sample phase      | no higher than   | 1.213 mW               | 1.210 mW               |
+|                                  | release 1.3      |                        |                        |
++----------------------------------+------------------+------------------------+------------------------+
+| Cell area (layout figures)       | no higher than   | 6,369.6 um2            | 6,291.4 um2            |
+|                                  | release 1.3      |                        |                        |
++----------------------------------+------------------+------------------------+------------------------+
+| SLVT share                       | 35%              | 6.2%                   | 6.0%                   |
++----------------------------------+------------------+------------------------+------------------------+
+| ACLK insertion, skew             | 350 ps, 80 ps    | 213.2 ps, 40.7 ps      | 212.4 ps, 61.2 ps      |
++----------------------------------+------------------+------------------------+------------------------+
+| TCLK insertion                   | 420 ps           | 362.7 ps               | 352.6 ps               |
++----------------------------------+------------------+------------------------+------------------------+
+| RCLK insertion, worst lane       | 200 ps           | 141.3 ps               | 129.4 ps               |
++----------------------------------+------------------+------------------------+------------------------+
+| RX lane skew, worst lane; over   | 35 ps; 30 ps     | 16.8 ps; 49.1 ps       | 5.0 ps; 11.2 ps        |
+| all lanes                        |                  |                        |                        |
++----------------------------------+------------------+------------------------+------------------------+
+| TX pin spread against TCLK       | 50 ps            | 19.3 ps                | 16.0 ps                |
++----------------------------------+------------------+------------------------+------------------------+
+| Clock leaves, pins per leaf:     | none             | 339; 22, 35            | 258; 24, 50            |
+| median, largest                  |                  |                        |                        |
++----------------------------------+------------------+------------------------+------------------------+
+| Hand-off model against the       | 9 ps             | within 8.3 ps          | within 4.1 ps          |
+| routed block                     |                  |                        |                        |
++----------------------------------+------------------+------------------------+------------------------+
+
+16.4 Verification and sign-off
+------------------------------
+
+The build is verified with release 1.3's testbench, unchanged, on its RTL
+and its synthesized and final netlists, in its own sign-off configuration
+(level ``kirtle_npa_lpr``) under the release's locked limits, with power
+measured over release 1.3's sample-phase window. Its abstract and pin file
+are compared with release 1.0's. The equivalence checker proves its
+synthesized and placed netlists against the RTL, and the sign-off's
+``equiv`` and ``rtl`` checks prove the routed one. Release 1.3's layout,
+clock, own-check and gate-enable faults are planted on the build, rebased
+onto its folder, with two faults of its own: a routed DEF without
+covariance macro 7, which the macro clock pin check must fail, and buffers
+beside macro input pins of the routed netlist under a name that no step
+uses, one more than the room left under the macro-input ceiling, which the
+count must fail. ``make signoff`` builds and signs off the seven release
+runs as lanes of one run. Once both lanes have ended it compares the
+build's synthesized netlist and placed DEF with release 1.3's byte for byte
+(``make lpr-synth-compare``), its count with release 1.3's from the same
+run, whose figures must be those that the ceilings come from (``make
+lpr-hold-compare``), runs the build's count with its ceilings on release
+1.3's layout, which must fail (``make lpr-hold-base``), and compares its
+standard cells' power, leakage and cell area with release 1.3's from the
+same run (``make lpr-power-compare``). Kirtle-NPA Design Review Record,
+section 12, names the test of each finding of the plan's review.

@@ -236,8 +236,11 @@ sign-off runs, section 8, gives the run in full.
   nor mutants. Mutant 0 (section 4) has no own test.
 - The simulator exits 0 on BENCH FAIL, so every verdict rests on the BENCH
   lines that the make rule reads, as before.
-- The case ``resets`` fails at ``+settle_late=512`` on seeds 1 to 8, far above
-  the bench's default of 16; it passes at the default. It was found while
-  trying the new case and was not traced.
+- The case ``resets`` was noted here as failing at ``+settle_late=512`` on
+  seeds 1 to 8. Release 1.7 withdrew the note: the case passes at that rate
+  on seeds 1 to 8 through ``make sim`` and through the sign-off's build of
+  the bench, on the sources of release 1.0, ECO 1 and release 1.3, and at
+  rates from 0 to 4,095. The failing run was not kept and could not be
+  reproduced (Run Record: Hold Recovery, Release 1.7, section 6).
 - The hold repair's first buffer at the driver of a macro input is left to a
   later job, because it changes the layouts.

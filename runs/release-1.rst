@@ -335,3 +335,57 @@ measured in this run. The grade's faults check was again the longest step
 (3,423 s, the derivative's 2,552 s), the new steps took 1 to 8 s each, and
 the build folder took 27 GB. The run took 11 minutes less than rel20 with
 more checks, within the spread of the machine's load.
+
+9. Release 1.7
+==============
+
+``make signoff`` gained a seventh lane, release 1.7 (``signoff/kirtle_npa_lpr.toml``
+with the own checks of its layout and its count of cells added for hold),
+release 1.3's lane gained that count and its clock leaves, and four
+comparisons of release 1.7 with release 1.3 run once both lanes have
+ended. The macro clock-pin check now checks the number of two-port macros,
+with a new fault in release 1.0's and the derivative's configurations. No
+layout step of the six earlier layouts changed.
+
+Run rel22, from a clean clone of commit edcac69 placed beside the
+project's checkout, started all seven lanes at once. About 17 minutes in,
+with six whole sign-off runs under way, the machine ran out of memory
+(46.6 GB of 47 GB in use) and the kernel ended the grade's sign-off run::
+
+    Out of memory: Killed process 25259 (python3) total-vm:9422656kB,
+      anon-rss:5096156kB
+
+The run was stopped at once, since its grade lane could no longer pass.
+Commit 0582bd7 lets the lanes share four slots for their whole sign-off
+runs (``SIGNOFF_SLOTS``), so that at most four run at a time while the
+other steps go on as before.
+
+Run rel23, from a clean clone of commit 0582bd7 placed beside the
+project's checkout (the lock check applied, and passed in all seven runs),
+ran ``make signoff`` in 95 minutes (22:11 to 23:46) and exited 0, with at
+most 34 GB of memory in use. All seven release runs ended in SIGNOFF
+PASS::
+
+    SIGNOFF PASS kirtle_npa: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kirtle_npa_1200: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_lp: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_regfile: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_lpr: 31 passed; not applicable: frozen, antenna, levels
+
+The faults check caught 35 of 35 (release 1.0), 9 of 9 (ECO 1), 18 of 18
+(the grade), 27 of 27 (release 1.3), 29 of 29 (the compact outline), 35 of
+35 (the derivative) and 29 of 29 (release 1.7), 182 in all, and every
+record check passed 18 of 18. All 156 own-check steps passed (34 in the
+lane of release 1.0 and ECO 1, 17 in the grade's, 22 in release 1.3's, 23
+in the compact outline's, 27 in the derivative's, 27 in release 1.7's and
+the six comparisons). The routed DEFs of the six earlier layouts were
+byte-identical to their releases' (719ce8e0, f142ee2a, f7bc991a, 40841ed1,
+bec76d4c, a44d1a73), and release 1.7's equal to its layout lpr-1's
+(0ba9d5bb). The mutants checks left the survivors of rel21. Against
+release 1.3's 20.798 mW the derivative's standard cells drew 20.691 mW,
+the compact outline's 20.561 mW and release 1.7's 20.566 mW, all measured
+in this run. The sign-off runs of release 1.7 and the derivative waited
+about 30 minutes each for a slot, and the grade's faults check was again
+the longest step (3,258 s). The build folder took 32 GB.

@@ -139,6 +139,19 @@ that the stage did not give the figure.
 |                |         | test      |                 |        |        |        |          |     |           |
 |                |         | closure   |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| lpr-1,         | ad2e00e | GDS,      | 39,533          | +19.7  | 0      | +4.9   | 0        | 0   | 6,274     |
+| lpr_full2      |         | sign-off  | (release 1.7)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel22          | edcac69 | release   | -               | -      | -      | -      | -        | -   | -         |
+|                |         | sign-off, |                 |        |        |        |          |     |           |
+|                |         | seven     |                 |        |        |        |          |     |           |
+|                |         | lanes     |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel23          | 0582bd7 | release   | 39,533          | +19.7  | 0      | +4.9   | 0        | 0   | 6,274     |
+|                |         | sign-off, | (release 1.7)   |        |        |        |          |     |           |
+|                |         | seven     |                 |        |        |        |          |     |           |
+|                |         | lanes     |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
@@ -148,7 +161,13 @@ The records of the runs are the following files in this folder:
 ``route-3.rst``, ``release-1.rst``, ``eco-1.rst``, ``grade-1.rst``
 (the 1.2 GHz grade), ``power-1.rst`` (the low-power build) and
 ``compact-1.rst`` (the compact outline), ``regfile-1.rst`` (the
-register-file derivative) and ``closure-1.rst`` (the test closure). stamp1 to stamp3 rebuilt copies of the compact
+register-file derivative), ``closure-1.rst`` (the test closure) and
+``hold-1.rst`` (the hold recovery of the low-power build). lpr-1 was the
+only layout of release 1.7, and lpr_full2 its record run; lpr_full1 was
+stopped at its start to run again with ``--record``. rel22 ran out of
+memory with six sign-off runs at once and was stopped; rel23 passed all
+seven release runs with four at a time (Release 1.0 sign-off runs,
+section 9), and its row gives release 1.7's figures. stamp1 to stamp3 rebuilt copies of the compact
 outline's working folder to show release 1.4's stamp fault and its fix
 (``regfile-1.rst``, section 1); their DEFs are given there. rf1 to rf2-4
 were made from uncommitted states on the way to 14e652d and judged by the

@@ -3,8 +3,9 @@
 Kirtle-NPA is the target and noise-predictor adaptation engine of a two-dimensional magnetic recording
 read channel: one flat block, `kirtle_npa`, in ASAP7 at 1.1 GHz, with about 42,500 placed cells and
 nine SRAM macros, a drop-in speed grade of the same block at 1.2 GHz, a drop-in low-power build at
-1.1 GHz, a derivative of that build in a 12% smaller outline, and a derivative in release 1.0's slot whose
-memories are all 128-word two-port register files. It takes four samples per reader and the tentative bits of two tracks per cycle on a
+1.1 GHz, a derivative of that build in a 12% smaller outline, a derivative in release 1.0's slot whose
+memories are all 128-word two-port register files, and the low-power build laid out again with far fewer cells
+added for hold (release 1.7). It takes four samples per reader and the tentative bits of two tracks per cycle on a
 forwarded-clock RX interface at the west edge, adapts the 2-D target and the noise predictors of 16 bit
 conditions, and streams predictor sets and register responses on a forwarded-clock TX interface at the
 east edge.
@@ -21,9 +22,115 @@ build of run lp-g, and `doc/images/kirtle_npa_compact.png` (`make compact-route-
 outline of run cp11, with its congestion map at global route in `doc/images/kirtle_npa_compact_congestion.png`
 (`make compact-congestion-picture`), and `doc/images/kirtle_npa_regfile.png` (`make regfile-route-picture`) the
 routed register-file derivative of run rf5, with its congestion map at global route in
-`doc/images/kirtle_npa_regfile_congestion.png` (`make regfile-congestion-picture`).
+`doc/images/kirtle_npa_regfile_congestion.png` (`make regfile-congestion-picture`), and
+`doc/images/kirtle_npa_lpr.png` (`make lpr-route-picture`) the routed release 1.7 of run lpr-1, with its
+congestion map at global route in `doc/images/kirtle_npa_lpr_congestion.png` (`make lpr-congestion-picture`).
 
 ## Status
+
+**Release 1.7** is release 1.3's netlist laid out again in release 1.0's slot with far fewer cells added for hold
+(Kirtle-NPA Specification, section 16), and it replaces release 1.3 for new builds. Function, patched sources,
+constraints, modes, clocks, port budgets, testbench, die, LEF, pins and their positions, core, fences, macro
+places, power grid and spares are release 1.3's. It is built by `make lpr-NAME` (`lpr/lpr.mk`) in `build/lpr/`,
+where synthesis of release 1.3's sources gives release 1.3's netlist and placed DEF byte for byte, and it differs
+from the tree stage on: the RX lane trees are built first with matched input chains and the register files'
+leaves hang one level up (release 1.4's levers), one or two BUFx2 go beside each macro input that still misses
+the repair's margin (`lpr/macro_pin_buffers.tcl`), and the repair pads only the ends that miss (release 1.5's).
+Every new setting defaults to the released value. The layout of commit ad2e00e (run lpr-1, routed DEF md5
+0ba9d5bb) passed its whole sign-off in the record run lpr_full2 (SIGNOFF PASS, 30 passed, 26 of 26 faults outside
+the release set), which wrote its rows of `runs/signoff.csv`. The layout is **signed off as a release**: `make signoff` from a clean clone of commit 0582bd7 placed
+beside the project's checkout, so that the lock check applied (run rel23, 95 minutes), ended in SIGNOFF PASS for
+all seven release runs, release 1.7 (31 passed, 29 of 29 planted faults, record 18 of 18) and releases 1.0 to 1.5,
+and passed all 156 own-check steps, the four comparisons with release 1.3 among them. The six earlier layouts'
+routed DEFs are byte-identical to their releases' (719ce8e0, f142ee2a, f7bc991a, 40841ed1, bec76d4c, a44d1a73),
+and release 1.7's is lpr-1's. A first attempt, rel22, ran the machine out of memory with six sign-off runs at once
+and was stopped, so the lanes now share four slots for their whole sign-off runs. Run Record: Hold Recovery, Release 1.7
+(`runs/hold-1.rst`) gives the count, the tree breakdown, the layout and each repaired macro input.
+
+Cells added for hold are now counted by their role on the net, not by the repair's name for them (`make
+hold-cells`): every buffer that the routed netlist adds to the placed one, that carries no clock and that drives
+one pin, by kind. The following table compares release 1.7 with release 1.3. Sign-off figures come from the release run rel23,
+which measured release 1.3's layout again by the same checks; clock, layout and hold figures from the project's
+own checks of the same layouts (`make lpr-clock-report lpr-layout-figures lpr-check-handoff lpr-hold-cells
+lp-hold-cells`). Every path through a macro rests on its typical-only view and is an estimate.
+
+| Target | Limit | Release 1.7 | Release 1.3 |
+|---|---|---|---|
+| Sign-off, func and shift, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, release run (rel23) and record run (lpr_full2) | SIGNOFF PASS |
+| Synthesized netlist, placed DEF | release 1.3's | byte-identical (`make lpr-synth-compare`) | - |
+| Die, LEF and pin file; pin positions | release 1.0's | equal; all 116 equal | equal |
+| Cells added for hold: all kinds | at most half of release 1.3's (751) | 580 | 1,502 |
+| on macro inputs | at most a third (336) | 181 (129 beside the pins, 52 of the repair) | 1,009 |
+| on RX inputs, scan paths, other | none | 296 (the matched chains), 84, 19 | 166, 111, 216 |
+| Repaired macro inputs, median overshoot of the 10 ps margin at FF | reported | 65, +7.98 ps | 452, +25.13 ps |
+| Setup slack, SS, func | +10 ps | +19.7 ps (estimate through the macros) | +19.5 ps |
+| Hold slack, FF, both modes | 0 ps | +4.9 ps | +8.4 ps |
+| Standard cells' power, sample phase, TT, same run | no higher than release 1.3 | 20.566 mW (-1.1%) | 20.798 mW |
+| Sign-off groups: clock, sequential, combinational, leakage | leakage no higher | 3.661, 10.405, 6.500, 1.210 mW | 3.642, 10.403, 6.753, 1.213 mW |
+| Cell area (layout figures), SLVT share | no higher; 35% SLVT | 6,291.4 um2, 6.0% | 6,369.6 um2, 6.2% |
+| Wire length (sign-off) | none | 258,088 um | 259,189 um |
+| ACLK insertion, skew | 350 ps, 80 ps | 212.4 ps, 61.2 ps | 213.2 ps, 40.7 ps |
+| TCLK insertion | 420 ps | 352.6 ps | 362.7 ps |
+| RCLK insertion, worst lane | 200 ps | 129.4 ps | 141.3 ps |
+| RX lane skew, worst lane; over all lanes | 35 ps; 30 ps | 5.0 ps; 11.2 ps | 16.8 ps; 49.1 ps |
+| TX pin spread against `tclk` | 50 ps | 16.0 ps | 19.3 ps |
+| Static IR drop, worst rail | 2.5% | 1.62% (estimate) | 1.62% (estimate) |
+| Spare cells on release 1.0's grid | 420 | 420 | 420 |
+| Clock leaves; pins per leaf, median and largest | none | 258; 24, 50 | 339; 22, 35 |
+| Planted faults caught | all | 29 of 29 (rel23) | 27 of 27 (rel23) |
+| Scan shift through all eight chains | pass | pass (placed and routed netlists) | pass |
+| Hand-off model against the routed block | 9 ps | within 4.1 ps | within 8.3 ps |
+| Equivalence | equivalent | synthesized and placed netlists against the RTL: EQUIVALENT; routed: the sign-off's `equiv` and `rtl` | equivalent |
+
+The congestion map at global route (`doc/images/kirtle_npa_lpr_congestion.png`) shows no overflow once the router's
+third extra pass has ended. Its tightest spot is the band's top between the middle pairs (78.7 to 80.9 um by 31.9 to
+34.2 um, 102% of what detailed routing can fill, over 0.0% of the die), as in releases 1.4 and 1.5. The 129 pin
+buffers stand west of the coefficient macro, about 45 um from that spot.
+
+### Closed in release 1.7
+
+- The build's release run, SIGNOFF PASS in rel23 (`make signoff`, clean clone of 0582bd7 beside the checkout),
+  beside releases 1.0 to 1.5, all with the lock check applied, with the comparisons against release 1.3 from the
+  same run, and its record run lpr_full2. rel23 took 95 minutes (rel21: 91 minutes for six lanes) and 32 GB of build
+  folder (rel20: 27 GB), and at most 34 GB of memory.
+- Planted faults caught in rel23: 35 of 35 (release 1.0), 9 of 9 (ECO 1), 18 of 18 (the grade), 27 of 27 (release
+  1.3), 29 of 29 (release 1.4), 35 of 35 (release 1.5) and 29 of 29 (release 1.7), 182 in all (151 in rel21).
+- Every target of the hold recovery: cells added for hold 580 of a 751 ceiling, 181 on macro inputs of 336, the
+  RX skew over all lanes at 11.2 ps against 30 ps, setup +19.7 ps and hold +4.9 ps, and the standard cells' power
+  (20.566 against 20.798 mW), leakage (1.2103 against 1.2130 mW) and cell area (6,291.4 against 6,369.6 um2) below
+  release 1.3's.
+- The count by role (H1): 1,502 on release 1.3's layout, where the name count gave 1,497; it fails release 1.3's
+  layout with the build's ceilings (`make lpr-hold-base`) and fails 156 buffers planted beside macro pins under a
+  new name (fault `lpr_pin_side_buffers`).
+- Release 1.6's open point on the repair's first buffer at the driver of a macro input, for release 1.7's layout:
+  the 129 pin buffers go beside the pins before the repair, and the repair put a cell at the driver on one input
+  (`wd_in[1]`); the layouts of releases 1.3 to 1.5 keep their buffers.
+- `make macro-clock-pins` now checks the number of two-port macros against the layout's setting (8, or 9 for the
+  derivative) and fails a DEF without covariance macro 7 (faults `macro_removed`, `regfile_macro_removed`,
+  `lpr_macro_removed`).
+- Release 1.6's note that the case `resets` fails at `+settle_late=512` is withdrawn: about 4,800 runs of it and
+  of the other cases at rates from 0 to 4,095, through `make sim` and the sign-off's bench build, on release 1.0,
+  ECO 1 and release 1.3, all passed (Run Record: Hold Recovery, Release 1.7, section 6).
+- Rows H1 to H5 of the hold recovery review in the review record (section 12), with their tests.
+
+### Open points of release 1.7
+
+- 38 of the 65 repaired macro inputs need more than the two pin buffers, which gain about 16 ps where they missed
+  by up to 27.7 ps; the repair adds 52 cells to 37 inputs. Two inputs end under the repair's 10 ps margin at FF
+  (`wd_in[54]` at 7.35 ps, `wd_in[55]` at 9.38 ps), both above 0 ps. The pin buffers are sized from the
+  functional mode alone, since the shift-mode scenes are defined after the hook.
+- Hold at FF is +4.9 ps against release 1.3's +8.4 ps, and the ACLK skew 61.2 ps against 40.7 ps (limit 80 ps),
+  with fewer and larger clock leaves (up to 50 pins) around the lane trees.
+- The RX inputs carry 296 chain cells, more than release 1.3's 166 repair buffers there; a shorter chain was not
+  tried.
+- The count takes a buffer that drives one pin as a hold cell and one that drives several as a load split: it
+  misses release 1.3's one repair buffer that drives two macro pins and counts five buffers of slew and setup
+  repair (one in release 1.7).
+- One layout was made; no second attempt was needed, so the levers were not weighed one against another.
+- `make signoff` runs at most four whole sign-off runs at a time (`SIGNOFF_SLOTS`), because seven lanes at once ran
+  the machine's 47 GB out (rel22); with four, rel23 used at most 34 GB.
+- The routed netlist rests on the sign-off's `equiv` and `rtl` checks, and the hand-off's netlist, parasitics and
+  GDS are built and checked but not committed, as for the earlier releases.
 
 **Release 1.6** is release 1.5's six layouts with the test closure (Kirtle-NPA Specification, section 15): the
 test gaps that the earlier records listed are closed by own checks and cases, each planted as a fault and seen
@@ -72,7 +179,8 @@ The following table gives each gap, its check and the result in rel21. Every new
 - The model takes only IDLE words before an aligning marker, so `lane_reset_words` gives it IDLE words in place
   of the words it sends in each gap. Lane resets between t and t+4 with `HOLD` set are not tried, because the
   model refuses a lane reset from a close until its solve has ended.
-- The case `resets` fails at `+settle_late=512` (seeds 1 to 8), far above the bench's default of 16; not traced.
+- The case `resets` was listed as failing at `+settle_late=512` (seeds 1 to 8); release 1.7 withdrew this, since
+  it passes at that rate and could not be made to fail.
 - `make eco-equiv` still ends undecided on routed netlists, as listed for ECO 1.
 - The hold repair's first buffer at the driver of a macro input stays, because moving it changes the layouts.
 - The hand-off's netlist, parasitics and GDS are built and checked but not committed, as for earlier releases.
@@ -596,6 +704,8 @@ power. With the macros at exactly the specification's figures the same drop anal
 | `handoff/compact/` | hand-off views of the compact outline, its LEF abstract and pin file among them |
 | `regfile/` | register-file derivative (release 1.5): wrapper patch, design file, constraints, layout settings, lockstep bench and make includes |
 | `handoff/regfile/` | hand-off views of the register-file derivative that differ from release 1.0's |
+| `lpr/` | hold recovery of the low-power build (release 1.7): design file, layout settings, tree-stage hooks and make include |
+| `handoff/lpr/` | hand-off views of release 1.7 that differ from release 1.0's |
 | `tests/faults/` | planted faults that the sign-off's fault check applies |
 | `tests/monitors/` | own simulations that hold the locked bench and watch the design (release 1.6) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -613,8 +723,10 @@ register-file derivative its lockstep bench of the memory wrappers, the early si
 layout, its floorplan check and the comparison of its pins' positions with release 1.0's, and release 1.6's own
 simulations on RTL: the extra cases of release 1.0 and ECO 1 (`make case-runs eco-case-runs eco-hold-case-runs`),
 the TX framing check (`make tx-framing`) and the derivative's and release 1.3's monitors (`make
-regfile-access-monitor regfile-load-monitor lp-load-monitor`). A first step (`make config-sections`) fails on a
-layout setting outside the sections that the stage stamps read.
+regfile-access-monitor regfile-load-monitor lp-load-monitor`), and for release 1.7 the early sign-off run on its
+placed layout and the comparison of its pins' positions with release 1.0's (`make lpr-signoff-early
+lpr-pin-positions`). A first step (`make config-sections`) fails on a layout setting outside the sections that
+the stage stamps read.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed with their
 versions in `tools/README.rst`. Build results go to `build/`.
@@ -644,8 +756,16 @@ pins' positions with release 1.0's (`make regfile-pin-positions`), its lockstep 
 layout, the scan shift of its placed and routed netlists, its hold buffer count, the equivalence of its
 synthesized and placed netlists with its RTL and of its RTL with release 1.3's (`make regfile-equiv-rtl`) and
 its power breakdown; `make regfile-NAME` runs any of the project's targets NAME for it in `build/regfile/`.
-Once every lane has ended, `make compact-power-compare regfile-power-compare` compare the two derivatives'
-standard cells' power with release 1.3's from the release runs' power checks. Each lane also runs release 1.6's checks of its
+Release 1.7 is the sixth lane, as a release run of `signoff/kirtle_npa_lpr.toml` with its hand-off views, their
+checks, the comparison of its pins' positions with release 1.0's, the own checks of its layout, its count of the
+cells added for hold with their ceilings (`make lpr-hold-cells`) and its clock leaves, the scan shift of its placed
+and routed netlists, the equivalence of its synthesized and placed netlists with its RTL and its power breakdown;
+`make lpr-NAME` runs any of the project's targets NAME for it in `build/lpr/`, and release 1.3's lane counts its
+own cells added for hold and clock leaves (`make lp-hold-cells lp-tree-leaves`). Once every lane has ended, `make
+compact-power-compare regfile-power-compare` compare the two derivatives' standard cells' power with release
+1.3's from the release runs' power checks, and `make lpr-synth-compare lpr-hold-compare lpr-hold-base
+lpr-power-compare` compare release 1.7's synthesized netlist and placed DEF, count of cells added for hold,
+standard cells' power, leakage and cell area with release 1.3's, and show the count failing release 1.3's layout. Each lane also runs release 1.6's checks of its
 layout and RTL: both clock pins of each two-port macro on one net of the routed DEF (`make macro-clock-pins`),
 the extra cases (`make case-runs`, and `make eco-hold-case-runs` for ECO 1), the TX framing check (`make
 tx-framing`), the load monitor of the gated registers without reset (release 1.3, the compact outline and the
