@@ -129,6 +129,14 @@ buffers stand west of the coefficient macro, about 45 um from that spot.
 - One layout was made; no second attempt was needed, so the levers were not weighed one against another.
 - `make signoff` runs at most four whole sign-off runs at a time (`SIGNOFF_SLOTS`), because seven lanes at once ran
   the machine's 47 GB out (rel22); with four, rel23 used at most 34 GB.
+- The layouts were judged at the tree stage by the repair's own figures and the macro inputs' slacks, and at global
+  route by its overflow and the pictures; no placed-paths breakdown by unit was run on release 1.7.
+- The planted pin-side buffers of fault `lpr_pin_side_buffers` are added to the routed netlist that the count reads,
+  not placed in the DEF.
+- Release 1.3's flow and RTL come with it: the restitching stops with an error when a rerun of the tree stage finds
+  its own output without the placed chain file beside it, and no proof shows that no register without reset behind
+  a new gate is read before its next load (release 1.6's load monitor is a simulation). The leakage stays below
+  release 1.3's by only 0.0027 mW.
 - The routed netlist rests on the sign-off's `equiv` and `rtl` checks, and the hand-off's netlist, parasitics and
   GDS are built and checked but not committed, as for the earlier releases.
 
