@@ -112,6 +112,8 @@ buffers stand west of the coefficient macro, about 45 um from that spot.
   of the other cases at rates from 0 to 4,095, through `make sim` and the sign-off's bench build, on release 1.0,
   ECO 1 and release 1.3, all passed (Run Record: Hold Recovery, Release 1.7, section 6).
 - Rows H1 to H5 of the hold recovery review in the review record (section 12), with their tests.
+- CI with release 1.7's early checks (`make lpr-signoff-early lpr-pin-positions`): a clean clone of d2fd0db with an
+  empty home folder passed 34 of 34 steps in 17.0 minutes.
 
 ### Open points of release 1.7
 
