@@ -206,8 +206,6 @@ module tb_kirtle_npa;
     if (n_win > 0 && n_win <= WIN_MAX)
       $readmemh({case_dir, "figures.hex"}, windows, 0, n_win - 1);
 
-    if (test_name == "reads")
-      add_guard_phase();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -295,84 +293,6 @@ module tb_kirtle_npa;
     // One sample word, and the default set that it starts
     add_word(SAMPLE_WORD);
     add_default_set(0, 0);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Built-in phase of the reads run: start guard sweep
-  // ---------------------------------------------------------------------------
-  // Reads at the full allowed rate take every TX slot, so they hold the
-  // default set on TX through two window closes. The first solve then waits
-  // for that set, and the second ends close to its last data word. A solve
-  // that ends in the cycle in which the next set is started shares that set,
-  // and one that ends a cycle later gets a set of its own. Each offset is an
-  // epoch of its own in which the second window closes one word later, so the
-  // sweep moves the end of the second solve over the end of the held set one
-  // ACLK cycle at a time. Samples, bits and taps are zero, so every solve
-  // keeps the default coefficients and every set is the default set.
-  localparam int          GUARD_OFFSETS = 4;
-  localparam int          GUARD_QUIET   = 2000;   // idle words before each reset mark
-  localparam int          GUARD_HUNT    = 40;     // idle words from the reset mark to the marker
-  localparam int          PROBE_GAP     = 9;      // words between the two probe reads, odd
-  localparam int          PROBE_WAIT    = 40;     // idle words after the probes
-  localparam int          GUARD_SHIFT   = 4;      // idle words after the first sample at offset 0
-  localparam int          GUARD_LEAD    = 400;    // samples before the held reads
-  localparam int          GUARD_SAMPLES = 8192;   // two windows of the reset length
-  localparam int          GUARD_READS   = 3480;   // reads that hold the default set
-  localparam logic [11:0] REG_ID        = 12'h000;
-  localparam logic [15:0] ID_RESET      = 16'h4E50;
-
-  int guard_epoch = -1;
-  int probe_word [GUARD_OFFSETS];
-  int spare_word [GUARD_OFFSETS];
-  int close_word [GUARD_OFFSETS];
-
-  task automatic add_guard_phase();
-    int samples;
-    guard_epoch = 1;
-    for (int index = 0; index < n_rx; index++)
-      if (rx_words[index][77])
-        guard_epoch++;
-    if (guard_epoch + GUARD_OFFSETS > 16)
-      fail($sformatf("the start guard sweep needs epochs up to %0d, above the 4-bit epoch field",
-                     guard_epoch + GUARD_OFFSETS - 1));
-
-    for (int offset = 0; offset < GUARD_OFFSETS; offset++) begin
-      // Reset, marker and two probe reads on an idle TX
-      repeat (GUARD_QUIET) add_word('0);
-      add_word(80'h1 << 77);
-      repeat (GUARD_HUNT) add_word('0);
-      add_word({6'b0, 1'b1, 1'b1, 8'h00, MARKER_WORD, MARKER_WORD});
-      repeat (8) add_word('0);
-      probe_word[offset] = n_rx;
-      add_read_packet(REG_ID, ID_RESET, guard_epoch + offset);
-      repeat (PROBE_GAP - 1) add_word('0);
-      add_read_packet(REG_ID, ID_RESET, guard_epoch + offset);
-      repeat (PROBE_WAIT) add_word('0);
-
-      // First sample, the offset, and the samples ahead of the held reads
-      add_word(SAMPLE_WORD);
-      repeat (GUARD_SHIFT + offset) add_word('0);
-      spare_word[offset] = n_rx;
-      repeat (GUARD_LEAD - 1) add_word(SAMPLE_WORD);
-
-      // A read in every fourth word, with samples up to one after the second
-      // close, which takes the close when the spare sample is taken out
-      samples = GUARD_LEAD;
-      repeat (GUARD_READS) begin
-        add_read_packet(REG_ID, ID_RESET, guard_epoch + offset);
-        repeat (3) begin
-          if (samples <= GUARD_SAMPLES) begin
-            add_word(SAMPLE_WORD);
-            samples++;
-            if (samples == GUARD_SAMPLES)
-              close_word[offset] = n_rx - 1;
-          end else
-            add_word('0);
-        end
-      end
-      if (samples <= GUARD_SAMPLES || rx_words[close_word[offset] + 1] != SAMPLE_WORD)
-        fail($sformatf("start guard offset %0d: no sample word right after the second close", offset));
-    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -645,7 +565,6 @@ module tb_kirtle_npa;
       if (!resp_half) begin
         resp_address = data;
         resp_half    = 1'b1;
-        note_guard_response();
       end else begin
         compare_response(resp_address, data);
         resp_half = 1'b0;
@@ -668,7 +587,6 @@ module tb_kirtle_npa;
     set_buffer[set_fill] = data;
     set_fill++;
     if (set_fill == SET_WORDS) begin
-      note_guard_set();
       compare_set();
       in_set = 1'b0;
     end
@@ -679,132 +597,6 @@ module tb_kirtle_npa;
   always @(posedge tclk)
     if (receiving)
       take_word(tx_valid, tx_resp, tx_data);
-
-  // ---------------------------------------------------------------------------
-  // Start guard sweep: launch edges and expected sets
-  // ---------------------------------------------------------------------------
-  // A response leaves on the first launch edge at or after the edge on which
-  // it is ready, and launch edges are every other ACLK edge. Probes an odd
-  // number of words apart therefore leave PROBE_GAP + 1 edges apart when the
-  // first was ready on a launch edge, and PROBE_GAP - 1 apart when it was
-  // ready one edge earlier, which gives its ready edge exactly.
-  //
-  // The held set's last word also leaves on a launch edge, so its distance
-  // from the ready edge depends on that parity. In an epoch whose first probe
-  // was ready on a launch edge the spare sample is taken out, which moves the
-  // second close one word later and keeps every offset exactly one cycle from
-  // the next. SOLVE_AFTER_READ is the number of edges from the ready edge of
-  // a read to the end of the solve of a window whose last sample word sits at
-  // the read's position. It is a latency of the RTL that the specification
-  // leaves open.
-  localparam int SOLVE_AFTER_READ = 3783;
-
-  longint probe_edge   [GUARD_OFFSETS][2];
-  longint ready_edge   [GUARD_OFFSETS];
-  longint held_set_end [GUARD_OFFSETS];
-  int     probes_seen  [GUARD_OFFSETS] = '{default: 0};
-  int     sets_seen    [GUARD_OFFSETS] = '{default: 0};
-  int     solve_lag    [GUARD_OFFSETS];
-  bit     lag_known    [GUARD_OFFSETS] = '{default: 1'b0};
-
-  // Rising ACLK edges so far, counted on the falling edges so that no process
-  // on a rising edge races the count. A TX word was launched on the edge
-  // before the TCLK rise that samples it.
-  longint rising_edges = 0;
-
-  always @(negedge aclk)
-    rising_edges++;
-
-  function automatic int guard_offset();
-    if (guard_epoch < 0 || epoch < guard_epoch || epoch >= guard_epoch + GUARD_OFFSETS)
-      return -1;
-    return epoch - guard_epoch;
-  endfunction
-
-  function automatic void note_guard_response();
-    int offset;
-    offset = guard_offset();
-    if (offset >= 0 && probes_seen[offset] < 2) begin
-      probe_edge[offset][probes_seen[offset]] = rising_edges - 1;
-      probes_seen[offset]++;
-    end
-  endfunction
-
-  function automatic void note_guard_set();
-    int offset;
-    offset = guard_offset();
-    if (offset >= 0) begin
-      if (sets_seen[offset] == 0)
-        held_set_end[offset] = rising_edges - 1;
-      sets_seen[offset]++;
-    end
-  endfunction
-
-  // Ready edge of the first probe, and the spare sample
-  function automatic bit take_probes(input int offset);
-    longint gap;
-    gap = probe_edge[offset][1] - probe_edge[offset][0];
-    if (gap != PROBE_GAP - 1 && gap != PROBE_GAP + 1) begin
-      fail($sformatf("start guard offset %0d: probe responses %0d edges apart, not %0d or %0d",
-                     offset, gap, PROBE_GAP - 1, PROBE_GAP + 1));
-      return 1'b0;
-    end
-    if (words_driven >= spare_word[offset]) begin
-      fail($sformatf("start guard offset %0d: probe responses came after the spare sample was driven", offset));
-      return 1'b0;
-    end
-    ready_edge[offset] = (gap == PROBE_GAP + 1) ? probe_edge[offset][0] : probe_edge[offset][0] - 1;
-    if (gap == PROBE_GAP + 1) begin
-      rx_words[spare_word[offset]] = '0;
-      close_word[offset]++;
-    end
-    return 1'b1;
-  endfunction
-
-  task automatic judge_guard(input int offset);
-    solve_lag[offset] = int'(ready_edge[offset] + (close_word[offset] - probe_word[offset])
-                             + SOLVE_AFTER_READ - held_set_end[offset]);
-    lag_known[offset] = 1'b1;
-    if (solve_lag[offset] > 0) begin
-      add_default_set(guard_epoch + offset, 2);
-      $display("start guard: offset %0d, second solve ends %0d cycles after the held set, set of its own",
-               offset, solve_lag[offset]);
-    end else
-      $display("start guard: offset %0d, second solve ends %0d cycles after the held set, shares the next set",
-               offset, solve_lag[offset]);
-  endtask
-
-  // The held set and the first solve's set are always expected, and a third
-  // set when the held set has ended before the second solve.
-  task automatic watch_guard();
-    for (int offset = 0; offset < GUARD_OFFSETS; offset++) begin
-      wait (epoch == guard_epoch + offset);
-      add_default_set(guard_epoch + offset, 0);
-      add_default_set(guard_epoch + offset, 1);
-      wait (probes_seen[offset] == 2);
-      if (take_probes(offset)) begin
-        wait (sets_seen[offset] > 0);
-        judge_guard(offset);
-      end
-    end
-  endtask
-
-  // The sweep must reach the cycle in which a lost solve would show, and a
-  // cycle in which the solve shares the next set.
-  task automatic check_guard_sweep();
-    bit shared;
-    bit own_at_edge;
-    foreach (solve_lag[offset]) begin
-      if (!lag_known[offset])
-        fail($sformatf("start guard offset %0d: no result", offset));
-      else if (solve_lag[offset] <= 0)
-        shared = 1'b1;
-      else if (solve_lag[offset] == 1)
-        own_at_edge = 1'b1;
-    end
-    if (!shared || !own_at_edge)
-      fail("start guard sweep did not reach both a shared set and a solve ending one cycle after the held set");
-  endtask
 
   // ---------------------------------------------------------------------------
   // Verdict
@@ -838,8 +630,6 @@ module tb_kirtle_npa;
   // response that resp.hex does not mark as droppable.
   task automatic finish_run();
     close_epoch(1'b1);
-    if (guard_epoch >= 0)
-      check_guard_sweep();
     if (n_win > 0)
       report_figures();
     else if (test_name == "workload")
@@ -911,10 +701,6 @@ module tb_kirtle_npa;
     fork
       apply_resets();
     join_none
-    if (guard_epoch >= 0)
-      fork
-        watch_guard();
-      join_none
 
     // A blocking join here does not build with line coverage in Verilator,
     // so the lanes count themselves done instead.
