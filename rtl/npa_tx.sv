@@ -165,9 +165,11 @@ module npa_tx
   // ---------------------------------------------------------------------------
   // Word selection
   // ---------------------------------------------------------------------------
-  // A header needs one idle word before it, and both the idle word and the
-  // header go ahead of a waiting response, so a steady response load cannot
-  // hold a set off the link.
+  // A header needs one idle word before it. Responses go out while the
+  // prefetch buffer fills, and the idle word is sent only once the buffer is
+  // ready, so that a response in that wait does not cost a second idle word.
+  // Inside a set each response owes the set one data word, so a steady
+  // response load cannot hold a set on the link.
   typedef enum logic [2:0] {
     SLOT_IDLE,
     SLOT_GAP,
@@ -180,6 +182,7 @@ module npa_tx
   slot_t       slot;
   logic [7:0]  word_index;
   logic [11:0] set_number;
+  logic        data_owed;
   logic        tx_valid_q;
   logic        tx_resp_q;
   logic [15:0] tx_data_q;
@@ -190,10 +193,12 @@ module npa_tx
   always_comb begin
     if (resp_second) begin
       slot = SLOT_RESP1;
-    end else if (set_pending & ~in_set & tx_valid_q) begin
+    end else if (set_pending & ~in_set & fifo_ready & tx_valid_q) begin
       slot = SLOT_GAP;
     end else if (set_pending & ~in_set & fifo_ready) begin
       slot = SLOT_HEADER;
+    end else if (in_set & data_owed & (fifo_count != '0)) begin
+      slot = SLOT_DATA;
     end else if (resp_ready) begin
       slot = SLOT_RESP0;
     end else if (in_set & (fifo_count != '0)) begin
@@ -246,6 +251,7 @@ module npa_tx
       set_pending <= 1'b0;
       in_set      <= 1'b0;
       resp_second <= 1'b0;
+      data_owed   <= 1'b0;
       word_index  <= 8'd0;
       set_number  <= 12'd0;
     end else begin
@@ -259,6 +265,7 @@ module npa_tx
         case (slot)
           SLOT_HEADER: begin
             in_set     <= 1'b1;
+            data_owed  <= 1'b0;
             word_index <= 8'd0;
             set_number <= set_number + 12'd1;
           end
@@ -267,8 +274,10 @@ module npa_tx
           end
           SLOT_RESP1: begin
             resp_second <= 1'b0;
+            data_owed   <= in_set;
           end
           SLOT_DATA: begin
+            data_owed  <= 1'b0;
             word_index <= word_index + 8'd1;
             if (word_index == 8'(SET_WORDS - 1)) begin
               in_set <= 1'b0;
