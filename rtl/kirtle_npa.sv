@@ -106,6 +106,7 @@ module kirtle_npa (
   logic [63:0]  sv_rdata;
   logic         solve_done;
   logic         init_busy;
+  logic [15:0]  init_variance;
   logic [15:0]  hist_valid;
   logic         ev_skip;
   logic         ev_pivot;
@@ -333,6 +334,7 @@ module kirtle_npa (
     .active_set       (active_set),
     .solve_done       (solve_done),
     .init_busy        (init_busy),
+    .init_variance    (init_variance),
     .hist_valid       (hist_valid),
     .ev_skip          (ev_skip),
     .ev_pivot         (ev_pivot),
@@ -352,6 +354,7 @@ module kirtle_npa (
     .sv_rdata     (sv_rdata),
     .solve_done   (solve_done),
     .init_busy    (init_busy),
+    .init_variance (init_variance),
     .active_set   (active_set),
     .stream_start (stream_start),
     .stream_busy  (stream_busy),

@@ -13,6 +13,7 @@ module npa_coef_store (
   output logic [63:0] sv_rdata,      // read data, two cycles after the grant
   input  logic        solve_done,    // conditions processed, or defaults written
   input  logic        init_busy,     // defaults being written
+  input  logic [15:0] init_variance, // variance of the default sets
   output logic        active_set,    // set being streamed
   output logic        stream_start,  // start of a set's stream
   input  logic        stream_busy,   // stream in progress
@@ -38,6 +39,10 @@ module npa_coef_store (
   logic        register_read1;
   logic        stream_read2;
   logic        register_read2;
+  logic        default_read1;
+  logic        default_read2;
+  logic        odd_word1;
+  logic        odd_word2;
   logic [63:0] read_q;
   logic        first_pending;
   logic        swap_pending;
@@ -82,6 +87,10 @@ module npa_coef_store (
       register_read1 <= 1'b0;
       stream_read2   <= 1'b0;
       register_read2 <= 1'b0;
+      default_read1  <= 1'b0;
+      default_read2  <= 1'b0;
+      odd_word1      <= 1'b0;
+      odd_word2      <= 1'b0;
       st_outstanding <= 1'b0;
     end else begin
       read1          <= ram_enable & ~ram_write;
@@ -89,6 +98,10 @@ module npa_coef_store (
       register_read1 <= cr_grant;
       stream_read2   <= stream_read1;
       register_read2 <= register_read1;
+      default_read1  <= cr_grant & init_busy;
+      default_read2  <= default_read1;
+      odd_word1      <= cr_addr[0];
+      odd_word2      <= odd_word1;
       if (st_grant) begin
         st_outstanding <= 1'b1;
       end else if (stream_read2) begin
@@ -105,7 +118,9 @@ module npa_coef_store (
 
   assign sv_rdata  = read_q;
   assign st_rdata  = read_q;
-  assign cr_rdata  = read_q;
+  // Until the defaults are written, a register read gets the default word
+  // that its address will hold, since the macro may not hold it yet.
+  assign cr_rdata  = default_read2 ? {8'd0, odd_word2 ? init_variance : 16'd0, 40'd0} : read_q;
   assign st_rvalid = stream_read2;
   assign cr_rvalid = register_read2;
 

@@ -30,6 +30,7 @@ module npa_solver (
   input  logic         active_set,        // set being streamed
   output logic         solve_done,        // all conditions processed, or defaults written
   output logic         init_busy,         // defaults being written
+  output logic [15:0]  init_variance,     // variance of the default sets
   output logic [15:0]  hist_valid,        // history-valid flags
   output logic         ev_skip,           // skipped condition
   output logic         ev_pivot,          // pivot fault
@@ -446,7 +447,8 @@ module npa_solver (
     end
   end
 
-  assign init_busy = init_pending | init_active | init_done;
+  assign init_busy     = init_pending | init_active | init_done;
+  assign init_variance = init_pending ? default_var : init_var;
 
   // ---------------------------------------------------------------------------
   // Coefficient store port
