@@ -14,6 +14,8 @@ module npa_coef_store (
   input  logic        solve_done,    // conditions processed, or defaults written
   input  logic        init_busy,     // defaults being written
   input  logic [15:0] init_variance, // variance of the default sets
+  input  logic        init_write,    // solver access is a default write
+  output logic        init_wait,     // default write held for a register read
   output logic        active_set,    // set being streamed
   output logic        stream_start,  // start of a set's stream
   input  logic        stream_busy,   // stream in progress
@@ -28,6 +30,7 @@ module npa_coef_store (
   output logic        cr_rvalid      // register read data valid
 );
 
+  logic        sv_grant;
   logic        st_grant;
   logic        st_outstanding;
   logic        ram_enable;
@@ -52,14 +55,18 @@ module npa_coef_store (
   // ---------------------------------------------------------------------------
   // Arbiter: solver, stream, register reads
   // ---------------------------------------------------------------------------
-  assign st_grant = ~rst_a & ~sv_req & st_req & ~st_outstanding;
-  assign cr_grant = ~rst_a & ~sv_req & ~st_grant & cr_req;
+  // A default write gives way to a register read, so that a read waits for
+  // no more than one stream read while the defaults are written.
+  assign init_wait = init_write & cr_req;
+  assign sv_grant  = sv_req & ~init_wait;
+  assign st_grant  = ~rst_a & ~sv_grant & st_req & ~st_outstanding;
+  assign cr_grant  = ~rst_a & ~sv_grant & ~st_grant & cr_req;
 
-  assign ram_enable = ~rst_a & (sv_req | st_grant | cr_grant);
-  assign ram_write  = sv_req & sv_we;
+  assign ram_enable = ~rst_a & (sv_grant | st_grant | cr_grant);
+  assign ram_write  = sv_grant & sv_we;
 
   always_comb begin
-    if (sv_req) begin
+    if (sv_grant) begin
       ram_addr = sv_addr;
     end else if (st_grant) begin
       ram_addr = {active_set, st_addr[5:0]};

@@ -31,6 +31,8 @@ module npa_solver (
   output logic         solve_done,        // all conditions processed, or defaults written
   output logic         init_busy,         // defaults being written
   output logic [15:0]  init_variance,     // variance of the default sets
+  output logic         init_write,        // default write, which a register read may hold
+  input  logic         init_wait,         // default write held this cycle
   output logic [15:0]  hist_valid,        // history-valid flags
   output logic         ev_skip,           // skipped condition
   output logic         ev_pivot,          // pivot fault
@@ -133,8 +135,6 @@ module npa_solver (
   logic [15:0]  init_var;
   logic         init_active;
   logic         init_done;
-  logic [7:0]   init_step;
-  logic         init_write;
   logic [6:0]   init_addr;
   logic         finish_done;
   logic         accept_close;
@@ -414,29 +414,28 @@ module npa_solver (
   // ---------------------------------------------------------------------------
   // The writes wait for the first sample word, so that a DEFAULT_VAR write in
   // the gap after the first marker is used. The variance is captured once, and
-  // a later write cannot mix two values into the sets. A write goes out on
-  // every other cycle, so that a register read never waits more than one
-  // cycle for the store.
+  // a later write cannot mix two values into the sets. A write gives way to a
+  // register read of the store and is repeated in the next cycle, so that
+  // the read does not wait for all 128 writes.
   assign init_start = first_sample & init_pending;
-  assign init_write = init_active & ~init_step[0];
-  assign init_addr  = init_step[7:1];
+  assign init_write = init_active;
 
   always_ff @(posedge gclk) begin
     if (rst_a) begin
       init_pending <= 1'b1;
       init_active  <= 1'b0;
       init_done    <= 1'b0;
-      init_step    <= 8'd0;
+      init_addr    <= 7'd0;
     end else begin
-      init_done <= init_active & (init_step == 8'd255);
+      init_done <= init_active & ~init_wait & (init_addr == 7'd127);
       if (init_start) begin
         init_pending <= 1'b0;
         init_active  <= 1'b1;
-      end else if (init_active & (init_step == 8'd255)) begin
+      end else if (init_active & ~init_wait & (init_addr == 7'd127)) begin
         init_active <= 1'b0;
       end
-      if (init_active) begin
-        init_step <= init_step + 8'd1;
+      if (init_active & ~init_wait) begin
+        init_addr <= init_addr + 7'd1;
       end
     end
   end
@@ -453,8 +452,8 @@ module npa_solver (
   // ---------------------------------------------------------------------------
   // Coefficient store port
   // ---------------------------------------------------------------------------
-  assign sv_req   = init_write | access_q;
-  assign sv_we    = init_write | access_write_q;
+  assign sv_req   = init_active | access_q;
+  assign sv_we    = init_active | access_write_q;
   assign sv_addr  = init_active ? init_addr : access_addr_q;
   assign sv_wdata = init_active ? (init_addr[0] ? {8'd0, init_var, 40'd0} : 64'd0) : access_data_q;
 
