@@ -18,6 +18,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
 export CORE_SIZE           = 131.976 101.520
 export FLOORPLAN_SLOT      = $(CORE_SIZE)
 
+# The fences follow the cells in the smaller core, not release 1.0's rows.
+export FENCE_ROWS          =
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------

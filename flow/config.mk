@@ -62,6 +62,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export CORE_UTILIZATION    = 54
 export CORE_ASPECT_RATIO   = 0.769
 export CORE_MARGIN         = 2.16
+
+# The abstract of release 1.0 is the hand-off that every later build keeps,
+# so its core (141.318 x 108.810 um) and its fences' heights in rows hold,
+# whatever the cell area of the netlist.
+export CORE_SIZE           = 141.318 108.810
+export FENCE_ROWS          = rx_lane_0 56 rx_lane_c 20 rx_lane_1 56 tx 77
 export FOOTPRINT_TCL       = $(FLOW_CONFIG_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_CONFIG_DIR)/scan_swap.tcl
 
