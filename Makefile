@@ -168,7 +168,7 @@ CI_STEPS := config-sections model-test cases-check signoff-function synth place-
             grade-signoff-early lp-signoff-early compact-signoff-early \
             regfile-lockstep regfile-signoff-early regfile-check-floorplan regfile-pin-positions \
             case-runs eco-case-runs eco-hold-case-runs tx-framing regfile-access-monitor \
-            regfile-load-monitor lp-load-monitor lpr-signoff-early lpr-pin-positions
+            regfile-load-monitor lp-load-monitor lpr-signoff-early lpr-pin-positions rx-latency
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -20,7 +20,7 @@
  ``WINDOW_COUNT``                       visible from t + 5, unchecked for reads
                                         sampled at t + 1 to t + 6
  New region's hit counters and flags    cleared at t + 5, unchecked for reads
-@@ -131,6 +135,8 @@
+@@ -159,6 +163,8 @@
  hit and drop count visibility, the steal slots, the markers that are used
  after a reset and a lane reset, the first hit of a reused region, the close
  update and correlator restart, tap writes before, on and after the close
@@ -32,7 +32,7 @@
  skipped conditions and the generator's determinism.
 --- a/model/npa_model.py
 +++ b/model/npa_model.py
-@@ -49,6 +49,7 @@
+@@ -50,6 +50,7 @@
  WINDOW_LEN_RESET = 4096
  LAMBDA_RESET = 3
  STEP_RESET = 8
@@ -40,7 +40,7 @@
  DEFAULT_VAR_RESET = 0x0100
  PHASE_RESET = 0
  
-@@ -248,6 +249,7 @@
+@@ -284,6 +285,7 @@
          self.pending = {"length": WINDOW_LEN_RESET, "lam": LAMBDA_RESET,
                          "step": STEP_RESET, "phase": PHASE_RESET}
          self.default_var = DEFAULT_VAR_RESET
@@ -48,7 +48,7 @@
          self.sticky = 0
          self.counters = {name: 0 for name in (
              "window", "solve_cycles", "drop", "skip", "pivot", "read_drop",
-@@ -451,6 +453,7 @@
+@@ -513,6 +515,7 @@
              self.pending["lam"] = data & 7
          elif address == REG_STEP:
              self.pending["step"] = data & 0xF
@@ -56,7 +56,7 @@
          elif address == REG_PHASE:
              self.pending["phase"] = data & 3
          elif address == REG_DEFAULT_VAR:
-@@ -524,7 +527,7 @@
+@@ -597,7 +600,7 @@
          if address == REG_LAMBDA:
              return self.pending["lam"]
          if address == REG_STEP:
@@ -65,7 +65,7 @@
          if address == REG_PHASE:
              return self.pending["phase"]
          if address == REG_DEFAULT_VAR:
-@@ -677,7 +680,7 @@
+@@ -750,7 +753,7 @@
          last = window.last
          for index in range(TAPS):
              cancelled = any(last < p <= last + 3 for p in self.tap_writes[index])
@@ -76,7 +76,7 @@
              self.corr[index] = 0
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -401,6 +401,183 @@
+@@ -577,6 +577,183 @@
  
  
  # -----------------------------------------------------------------------------

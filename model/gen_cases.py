@@ -24,7 +24,10 @@ TARGET_TAPS = [4 * TARGET[r][t][j] for r in range(2) for t in range(2) for j in 
 
 cases_dir = CASES_DIR
 
-READ_SPACING = 4
+# Reads at READ_SPACING are never dropped. Reads at FAST_READ_SPACING are
+# safe only while no set can be on TX.
+READ_SPACING = 8
+FAST_READ_SPACING = 4
 
 # usual idle words before the marker after a reset mark or a LANE_RESET write
 RESET_IDLE = 48
@@ -172,11 +175,11 @@ class Case:
     def packet(self, opcode, address, data):
         self.emit(npa.packet_word(opcode, address, data))
 
-    def queue_read(self, address, tag=None, earliest=0):
+    def queue_read(self, address, tag=None, earliest=0, spacing=READ_SPACING):
         due = max(earliest, self.next_read)
         self.queue.append((due, address, tag))
         self.queue.sort(key=lambda item: item[0])
-        self.next_read = due + READ_SPACING
+        self.next_read = due + spacing
 
     def set_taps(self, taps):
         for index, value in enumerate(taps):
@@ -441,7 +444,8 @@ def case_reads():
                  npa.REG_TAP_BASE + 1, npa.REG_TAP_BASE + 7, npa.REG_WINDOW_COUNT,
                  npa.REG_DROP_COUNT, npa.REG_SET_COUNT, npa.REG_BAD_PKT_COUNT,
                  npa.REG_HIT_COUNT_BASE + 3, npa.REG_HIST_VALID, 0x003, 0x7FF]
-    case.samples(npa.INIT_SETTLE)
+    # the reads at the full rate come after the default set's end bound
+    case.samples(npa.INIT_SETTLE + npa.STREAM_CYCLES)
 
     # writes that must change nothing
     case.write(npa.REG_ID, 0x1234)
@@ -454,7 +458,8 @@ def case_reads():
         start = case.position + 8
         start += (start + parity) % 2
         for index, address in enumerate(registers):
-            case.queue_read(address, earliest=start + 4 * index)
+            case.queue_read(address, earliest=start + FAST_READ_SPACING * index,
+                            spacing=FAST_READ_SPACING)
         case.samples(120)
 
     # four back to back, both parities
@@ -467,7 +472,7 @@ def case_reads():
     # coefficient words at the allowed rate
     for index in range(12):
         address = npa.coef_address(index % 2, index, index % 2, index // 6, index % 4)
-        case.queue_read(address, earliest=case.position + 4)
+        case.queue_read(address, earliest=case.position + 4, spacing=FAST_READ_SPACING)
     case.samples(80)
 
     # above the rate, both parities, each read its own address
@@ -906,11 +911,14 @@ def case_lane_reset_words():
 CASES.append(case_lane_reset_words)
 
 
-# Reads at the allowed rate take every TX slot, so a header that is due inside
-# a burst finds a response word ahead of the idle word before it. Each burst
-# spans the header with a wide margin. In the RTL the header of the first set
-# after a reset is on TX about 157 words after the first sample word, and that
-# of a later set about 28 words after the end of its solve.
+# Reads at one per four cycles take every TX slot, so a header that is due
+# inside a burst waits for a pause in the responses and follows a response
+# word and an idle word. Each burst opens with a read of BAD_PKT_COUNT, which
+# no other read of a burst names, so that a run of reads that may be dropped
+# never ends on an address of its own. In the RTL the header of the first set
+# after a reset is due about 150 words after the first sample word, and that
+# of a later set about 25 words after the end of its solve. Each burst ends
+# before the set's patience, so the header leaves just after the burst.
 FIRST_SET_READS = (60, 260)
 LATER_SET_READS = (-40, 120)
 STEADY_REGISTERS = (npa.REG_ID, npa.REG_WINDOW_LEN, npa.REG_LAMBDA, npa.REG_STEP,
@@ -919,15 +927,19 @@ STEADY_REGISTERS = (npa.REG_ID, npa.REG_WINDOW_LEN, npa.REG_LAMBDA, npa.REG_STEP
 
 
 def read_burst(case, reference, span, shift):
-    """Reads at the allowed rate over span, counted from reference and moved
-    on by shift words."""
+    """Reads at one per four cycles over span, counted from reference and
+    moved on by shift words."""
     first, last = span
     begin = reference + first + shift
     if begin <= case.position:
         raise ValueError("a read burst must start after the current word")
-    for index in range((last - first) // READ_SPACING):
-        address = STEADY_REGISTERS[index % len(STEADY_REGISTERS)]
-        case.queue_read(address, earliest=begin + READ_SPACING * index)
+    for index in range((last - first) // FAST_READ_SPACING):
+        if index == 0:
+            address = npa.REG_BAD_PKT_COUNT
+        else:
+            address = STEADY_REGISTERS[index % len(STEADY_REGISTERS)]
+        case.queue_read(address, earliest=begin + FAST_READ_SPACING * index,
+                        spacing=FAST_READ_SPACING)
 
 
 def open_epoch(case, default_var):
@@ -958,9 +970,7 @@ def case_resp_before_header():
 
     # idle words up to the reset, so that window 2 does not close
     case.flush_reads()
-    reads = (LATER_SET_READS[1] - LATER_SET_READS[0]) // READ_SPACING
-    end = solve_end + npa.SWAP_SETTLE + npa.STREAM_CYCLES + npa.RESPONSE_CYCLES * reads
-    case.idle(end + npa.RESET_QUIET - case.position)
+    case.idle(model.sets_end() + npa.RESET_QUIET - case.position)
 
     # epochs 1 to 3: the first set after each reset
     for epoch in range(1, 4):
@@ -977,6 +987,147 @@ def case_resp_before_header():
 # Like the other added cases, it follows the list that the ECO's case patch
 # rewrites
 CASES.append(case_resp_before_header)
+
+
+
+def quiet(case):
+    """Idle words until no set can be on TX and the last response is out."""
+    model = case.model
+    while case.position < max(model.sets_end(), model.read_positions[-1] + npa.RESET_QUIET):
+        case.idle()
+
+
+def case_read_load():
+    """Reads every four positions from before the first sample word through
+    two window closes, four in each 16-word frame of a marker, reads, idle
+    words with the lead-in and two sample words."""
+    case = Case("read_load", seed=2020)
+    model = case.model
+    choice = random.Random(2020)
+    case.idle(32)
+    case.marker()
+
+    # One address for every read that may be dropped, and the other for the
+    # read after such a run, so that the testbench can match them.
+    previous_may_drop = False
+
+    def load_read():
+        nonlocal previous_may_drop
+        may_drop = model.read_may_drop()
+        if may_drop:
+            address = npa.REG_ID
+        elif previous_may_drop:
+            address = npa.REG_SET_COUNT
+        else:
+            address = choice.choice((npa.REG_ID, npa.REG_SET_COUNT))
+        case.read(address)
+        previous_may_drop = may_drop
+
+    stop = None
+    while stop is None or case.position < stop:
+        if stop is None and len(model.windows) > 2:
+            stop = model.windows[1].last + 4 + npa.solver.SOLVE_CYCLES + 1 + 400
+        for slot in range(4):
+            if slot == 0:
+                case.marker()
+            else:
+                case.lead_in()
+            load_read()
+            if slot < 3:
+                case.lead_in()
+                case.lead_in()
+        case.samples(2)
+    if len(model.windows) != 3 or model.windows[2].last is not None:
+        raise ValueError("read_load: the case must close exactly two windows")
+    quiet(case)
+    return case
+
+
+CASES.append(case_read_load)
+
+
+# Registers read beside the COEF words: they do not change while a set starts
+# or they are checked at the times that the model fixes
+MIX_REGISTERS = (npa.REG_ID, npa.REG_SET_COUNT, npa.REG_READ_DROP_COUNT)
+
+
+def read_mix(case, choice, begin, end, coef_until=0):
+    """Reads at the no-drop rate over begin to end, about 30% COEF words."""
+    for due in range(begin, end, READ_SPACING):
+        if due < coef_until or choice.random() < 0.3:
+            address = npa.REG_COEF_BASE + choice.randrange(npa.REG_COEF_END - npa.REG_COEF_BASE + 1)
+        else:
+            address = choice.choice(MIX_REGISTERS)
+        case.queue_read(address, earliest=due)
+
+
+def case_swap_reads():
+    """Reads at the no-drop rate over the start of the first set and over the
+    swaps of two solves, with COEF words of both sets."""
+    case = Case("swap_reads", seed=2121)
+    model = case.model
+    choice = random.Random(2121)
+    length = npa.WINDOW_LEN_RESET
+    span = npa.SWAP_REQUEST + npa.PATIENCE + npa.STREAM_CYCLES_MAX
+    case.start()
+
+    # the first set, with COEF words while the defaults are written
+    first = case.position
+    read_mix(case, choice, first, first + npa.INIT_REQUEST + npa.PATIENCE + npa.STREAM_CYCLES_MAX,
+             coef_until=first + 128)
+    case.samples(length)
+
+    # the swaps of solves 1 and 2
+    for window in range(2):
+        solve_end = model.windows[window].last + 4 + npa.solver.SOLVE_CYCLES + 1
+        case.samples(solve_end - 200 - case.position)
+        read_mix(case, choice, case.position, solve_end + span)
+        if window == 0:
+            case.samples(length - model.window.count)
+        else:
+            case.flush_reads()
+    case.idle(64)
+    case.read(npa.REG_READ_DROP_COUNT)
+    quiet(case)
+    if any(entry["flags"] & npa.FLAG_MAY_DROP for entry in model.responses):
+        raise ValueError("swap_reads: a read above the no-drop rate")
+    return case
+
+
+CASES.append(case_swap_reads)
+
+
+# Idle words between the marker after the first sample word and the COEF read
+FIRST_COEF_GAPS = (0, 3, 6, 9, 12, 15, 18, 20)
+
+
+def case_first_coef():
+    """A COEF read just after the first sample word of each epoch, followed by
+    60 reads every four positions."""
+    case = Case("first_coef", seed=2222)
+    choice = random.Random(2222)
+    case.idle(32)
+    for epoch, gap in enumerate(FIRST_COEF_GAPS):
+        if epoch > 0:
+            case.reset_mark()
+            case.idle(case.rst_len + RESET_IDLE)
+        case.marker()
+        case.idle(14)
+        case.lead_in()
+        case.samples(1)
+        case.marker()
+        case.idle(gap)
+        case.read(npa.REG_COEF_BASE + choice.randrange(npa.REG_COEF_END - npa.REG_COEF_BASE + 1))
+        for _ in range(60):
+            case.idle(3)
+            case.read(choice.choice((npa.REG_ID, npa.REG_READ_DROP_COUNT)))
+        quiet(case)
+    if any(entry["flags"] & npa.FLAG_MAY_DROP for entry in case.model.responses):
+        raise ValueError("first_coef: a read above the no-drop rate")
+    return case
+
+
+CASES.append(case_first_coef)
 
 
 if __name__ == "__main__":

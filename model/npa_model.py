@@ -3,6 +3,7 @@
 # Stream-level reference model of kirtle_npa
 # =============================================================================
 
+import bisect
 import heapq
 import os
 import sys
@@ -82,14 +83,39 @@ FLAG_ADD_DROPS = 4
 FLAG_STATUS_DROPS = 8
 TAG_NONE = 0xFF
 
-# Timing bounds that the design leaves open. A set starts within
-# INIT_SETTLE positions of the first sample word after a reset, and within
-# SWAP_SETTLE cycles of the end of a solve.
+# Timing bounds that the design leaves open. A set is requested from the
+# store INIT_WRITES to INIT_REQUEST cycles after the first sample word of an
+# epoch, the defaults being written in between, and SWAP_REQUEST cycles after
+# the end of a solve. Its header is on TX within HEADER_SETTLE cycles of the
+# request while no response waits, and within HEADER_GAP cycles of the last
+# response that holds it, but never later than PATIENCE + HEADER_GAP after
+# the request. The set ends STREAM_CYCLES after its latest header plus one
+# response time for every read since its earliest request, and never later
+# than PATIENCE + STREAM_CYCLES_MAX after its latest request, since from then
+# on at most one response goes between two of its data words. The first set
+# of an epoch is on TX within INIT_SETTLE positions of the first sample word,
+# the margin that the stimulus keeps.
 INIT_SETTLE = 640
+INIT_WRITES = 128
+INIT_REQUEST = 192
+SWAP_REQUEST = 8
 SWAP_SETTLE = 40
+HEADER_SETTLE = SWAP_SETTLE - SWAP_REQUEST
+HEADER_GAP = 8
+PATIENCE = 256
 STREAM_CYCLES = 2 * SET_WORDS + 32
+STREAM_CYCLES_MAX = 2 * (3 * SET_WORDS - 2) + 32
+
+# Response queue. An entry is freed RESPONSE_LATENCY cycles after its read or
+# RESPONSE_CYCLES after the entry ahead, whichever is later. For PATIENCE
+# cycles after a set's request its responses go ahead of it. A read from
+# SET_RESPONSE_LATENCY cycles before that time up to the set's end takes the
+# SET_ bounds, because there each response owes the set a data word and the
+# idle word and header go ahead of it.
 RESPONSE_CYCLES = 4
 RESPONSE_LATENCY = 16
+SET_RESPONSE_CYCLES = 8
+SET_RESPONSE_LATENCY = 20
 
 # Earliest markers that are used, in RX words. A word up to RST_LEN words
 # after a reset mark is captured while every lane is still in reset, and one
@@ -217,6 +243,16 @@ class Window:
         self.results = None
 
 
+class Stream:
+    """A predictor set's times: its count is unchecked from counted, and it is
+    requested from the store between request and request_late."""
+
+    def __init__(self, counted, request, request_late):
+        self.counted = counted
+        self.request = request
+        self.request_late = request_late
+
+
 # -----------------------------------------------------------------------------
 # Model
 # -----------------------------------------------------------------------------
@@ -291,11 +327,10 @@ class Model:
         default = [solver.default_coefs(self.default_var) for _ in range(2)]
         self.coefs = [[[list(r) for r in default] for _ in range(CONDITIONS)]
                       for _ in range(2)]
-        self._start_set(earliest=position, latest=position + INIT_SETTLE)
+        self._start_set(position, position + INIT_WRITES, position + INIT_REQUEST)
         self.counters["set"] = 1
-        self._uncertain(REG_SET_COUNT, position, position + INIT_SETTLE)
         for address in range(REG_COEF_BASE, REG_COEF_END + 1):
-            self.uncertain[address] = [(-10 ** 9, position + INIT_SETTLE)]
+            self.uncertain[address] = [(-10 ** 9, position)]
 
     def _open_window(self, length, phase, step, lam):
         window = Window(len(self.windows), self.window_index, length, phase,
@@ -321,6 +356,10 @@ class Model:
         self.uncertain.setdefault(address, []).append((low, high))
 
     def _is_uncertain(self, address, cycle):
+        if address == REG_SET_COUNT and any(
+                stream.counted <= cycle <= self._header_latest(stream, cycle - 2)
+                for stream in self.streams):
+            return True
         return any(low <= cycle <= high for low, high in self.uncertain.get(address, []))
 
     # -------------------------------------------------------------------------
@@ -386,20 +425,43 @@ class Model:
         self._run_until(position)
         if self.read_positions and self.read_positions[-1] > position - RESET_QUIET:
             raise ModelError("word %d: reset while a response may be pending" % raw)
-        for earliest, latest in self.streams:
-            if self._stream_end(earliest, latest, position) > position:
+        for stream in self.streams:
+            if self._stream_end(stream, position) > position:
                 raise ModelError("word %d: reset while a set may be streaming" % raw)
         if self.solve_pending is not None and self.solve_pending <= position + SWAP_SETTLE:
             raise ModelError("word %d: reset near the end of a solve" % raw)
         self._new_epoch(raw_index=raw)
 
-    def _stream_end(self, earliest, latest, now):
-        responses = sum(1 for p in self.read_positions if earliest <= p <= now)
-        return latest + STREAM_CYCLES + RESPONSE_CYCLES * responses
+    def _header_latest(self, stream, now):
+        # Each response that may be waiting at the header's latest time moves
+        # that time on, up to the end of the patience.
+        latest = stream.request_late + HEADER_SETTLE
+        limit = stream.request_late + PATIENCE + HEADER_GAP
+        index = bisect.bisect_left(self.read_free, stream.request)
+        while index < len(self.read_positions) and latest < limit:
+            position = self.read_positions[index]
+            if position > now or position > latest:
+                break
+            latest = max(latest, self.read_free[index] + HEADER_GAP)
+            index += 1
+        return min(latest, limit)
 
-    def _start_set(self, earliest, latest):
-        for first, last in self.streams:
-            if self._stream_end(first, last, latest) > earliest:
+    def _stream_end(self, stream, now):
+        responses = bisect.bisect_right(self.read_positions, now) \
+            - bisect.bisect_left(self.read_positions, stream.request)
+        return min(self._header_latest(stream, now) + STREAM_CYCLES + RESPONSE_CYCLES * responses,
+                   stream.request_late + PATIENCE + STREAM_CYCLES_MAX)
+
+    def _in_set_span(self, position):
+        reach = position + SET_RESPONSE_LATENCY
+        if self.solve_pending is not None and reach >= self.solve_pending + PATIENCE:
+            return True
+        return any(reach >= stream.request + PATIENCE and position <= self._stream_end(stream, position)
+                   for stream in self.streams)
+
+    def _start_set(self, counted, request, request_late):
+        for stream in self.streams:
+            if self._stream_end(stream, request_late) > request:
                 raise ModelError("a set would start while the previous one streams")
         header = (SET_HEADER_TAG << 12) | (self.sets_started & 0xFFF)
         words = [header]
@@ -411,7 +473,7 @@ class Model:
                         words.append((part_word >> (16 * part)) & 0xFFFF)
         self.sets.append((self.epoch, words))
         self.sets_started += 1
-        self.streams.append((earliest, latest))
+        self.streams.append(Stream(counted, request, request_late))
 
     # -------------------------------------------------------------------------
     # Configuration
@@ -465,12 +527,14 @@ class Model:
         self.sticky |= 1 << bit
 
     def _read_request(self, position, address):
-        # An entry is taken to be freed at most RESPONSE_LATENCY cycles after its
-        # read, or one response time after the entry ahead of it.
-        occupied = sum(1 for free in self.read_free if free > position)
+        if self._in_set_span(position):
+            latency, spacing = SET_RESPONSE_LATENCY, SET_RESPONSE_CYCLES
+        else:
+            latency, spacing = RESPONSE_LATENCY, RESPONSE_CYCLES
+        occupied = sum(1 for free in self.read_free[-4:] if free > position)
         may_drop = occupied >= 4
         last = self.read_free[-1] if self.read_free else 0
-        self.read_free.append(max(position + RESPONSE_LATENCY, last + RESPONSE_CYCLES))
+        self.read_free.append(max(position + latency, last + spacing))
         self.read_positions.append(position)
         flags = FLAG_MAY_DROP if may_drop else 0
         if may_drop:
@@ -483,6 +547,15 @@ class Model:
                  "flags": flags, "tag": TAG_NONE, "data": None}
         self.responses.append(entry)
         self._at(position + 1, PRIO_READ, self._sample, entry)
+
+    def sets_end(self):
+        """End bound of the sets started so far, with the reads so far."""
+        return max((self._stream_end(stream, self.pos) for stream in self.streams), default=0)
+
+    def read_may_drop(self):
+        """Whether a read in the next word would be flagged as may-drop."""
+        self._run_until(self.pos)
+        return sum(1 for free in self.read_free[-4:] if free > self.pos) >= 4
 
     def tag_last(self, serial):
         """Tag the last read as a HIT_COUNT read of window serial."""
@@ -735,7 +808,7 @@ class Model:
         self.counters["solve_cycles"] = (cycle - 1 - close) & 0xFFFF
         self.solve_pending = None
         self.active = 1 - self.active
-        self._start_set(earliest=cycle, latest=cycle + SWAP_SETTLE)
+        self._start_set(cycle, cycle, cycle + SWAP_REQUEST)
         self.counters["set"] = (self.counters["set"] + 1) & 0xFFFF
 
     # -------------------------------------------------------------------------
@@ -749,24 +822,33 @@ class Model:
         self.end_position = end
         if self.solve_pending is not None and self.solve_pending <= end + SWAP_SETTLE:
             raise ModelError("a solve ends near the end of the run")
-        for earliest, latest in self.streams:
-            if self._stream_end(earliest, latest, end) > end:
+        for stream in self.streams:
+            if self._stream_end(stream, end) > end:
                 raise ModelError("the last set may not finish before the run ends")
         for entry in self.responses:
             if entry["data"] is None:
                 raise ModelError("read never sampled")
 
-        # a run of reads that may be dropped, and the read after it, must have
-        # distinct addresses, or the testbench cannot tell which were dropped
+        # The testbench matches a response to the first entry of its address
+        # and skips what may be dropped. That is exact if the reads of one
+        # address in a run of such reads expect the same response, and the
+        # read after the run has an address of its own.
         runs = [[]]
         for entry in self.responses:
             runs[-1].append(entry)
             if not entry["flags"] & FLAG_MAY_DROP:
                 runs.append([])
         for run in runs:
-            keys = [(item["epoch"], item["address"]) for item in run]
-            if len(set(keys)) != len(keys):
-                raise ModelError("reads that may be dropped share an address")
+            expected = {}
+            for item in run:
+                key = (item["epoch"], item["address"])
+                if not item["flags"] & FLAG_MAY_DROP:
+                    if key in expected:
+                        raise ModelError("reads that may be dropped share an address")
+                    break
+                value = (item["flags"], item["data"])
+                if expected.setdefault(key, value) != value:
+                    raise ModelError("reads that may be dropped share an address")
 
     def figures(self):
         tagged = [window for window in self.windows if window.tagged]

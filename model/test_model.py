@@ -232,19 +232,195 @@ def test_read_rate():
     assert not any(flags[5:])
 
 
-def test_dropped_reads_need_distinct_addresses():
+def first_sample(model, rng):
+    """Lead-in and first sample word, so that the default set is due."""
+    settle(model, rng)
+    model.push(random_word(rng))
+    return model.first_sample
+
+
+def idle_until(model, rng, position):
+    settle(model, rng, position - model.pos)
+
+
+def test_response_rule_outside_sets():
+    rng = random.Random(15)
+    model = aligned()
+    settle(model, rng)
+    positions = []
+    for _ in range(6):
+        positions.append(model.pos)
+        read(model, npa.REG_ID)
+        settle(model, rng, 3)
+    assert model.read_free == [positions[0] + 16, positions[1] + 16, positions[2] + 16,
+                               positions[3] + 16, positions[4] + 16, positions[5] + 16]
+    settle(model, rng, 40)
+    first = model.pos
+    for _ in range(4):
+        read(model, npa.REG_ID)
+    assert model.read_free[-4:] == [first + 16, first + 20, first + 24, first + 28]
+
+
+def test_response_rule_in_patience():
+    # for PATIENCE cycles after the request, reads at one per four cycles
+    rng = random.Random(20)
+    model = aligned()
+    request = first_sample(model, rng) + npa.INIT_WRITES
+    idle_until(model, rng, request)
+    positions = []
+    while model.pos + 4 < request + npa.PATIENCE - 20:
+        positions.append(model.pos)
+        read(model, npa.REG_ID)
+        settle(model, rng, 3)
+    assert len(positions) == 58
+    assert model.read_free == [position + 16 for position in positions]
+    assert not any(entry["flags"] & npa.FLAG_MAY_DROP for entry in model.responses)
+
+
+def test_response_rule_beside_a_set():
+    rng = random.Random(16)
+    model = aligned()
+    start = first_sample(model, rng) + npa.INIT_WRITES + npa.PATIENCE
+    idle_until(model, rng, start)
+
+    # one read per four cycles: the fifth finds four entries taken
+    positions = []
+    for _ in range(5):
+        positions.append(model.pos)
+        read(model, npa.REG_ID)
+        settle(model, rng, 3)
+    assert model.read_free == [positions[0] + 20, positions[0] + 28, positions[0] + 36,
+                               positions[0] + 44, positions[0] + 52]
+    flags = [entry["flags"] & npa.FLAG_MAY_DROP for entry in model.responses]
+    assert flags == [0, 0, 0, 0, npa.FLAG_MAY_DROP]
+
+    # one read per eight cycles is never dropped
+    settle(model, rng, 80)
+    for _ in range(40):
+        read(model, npa.REG_ID)
+        settle(model, rng, 7)
+    assert not any(entry["flags"] & npa.FLAG_MAY_DROP for entry in model.responses[5:])
+
+
+def test_set_span():
+    rng = random.Random(17)
+    model = aligned()
+    first = first_sample(model, rng)
+    start = first + npa.INIT_WRITES + npa.PATIENCE
+
+    # the span opens 20 cycles before the patience ends
+    idle_until(model, rng, start - 21)
+    read(model, npa.REG_ID)
+    read(model, npa.REG_ID)
+    assert model.read_free == [start - 21 + 16, start - 21 + 16 + 8]
+
+    # and closes at the end bound, which counts the reads since the request
+    end = first + npa.INIT_REQUEST + npa.HEADER_SETTLE + npa.STREAM_CYCLES + 8
+    for position in (end, end + 4, end + 9):
+        idle_until(model, rng, position)
+        read(model, npa.REG_ID)
+    assert model.read_free[-3:] == [end + 20, end + 28, end + 32]
+
+
+def test_set_span_before_a_swap():
+    rng = random.Random(18)
+    model = aligned()
+    model.push(random_word(rng, valid=0))
+    fill_window(model, rng, LENGTH)
+    end = model.windows[0].last + 4 + solver.SOLVE_CYCLES + 1
+    idle_until(model, rng, end + npa.PATIENCE - 21)
+    read(model, npa.REG_ID)
+    read(model, npa.REG_ID)
+    assert model.read_free[-2:] == [end + npa.PATIENCE - 21 + 16, end + npa.PATIENCE - 21 + 16 + 8]
+
+
+def held_reads(model, positions):
+    model.read_positions = list(positions)
+    model.read_free = [position + 16 for position in positions]
+
+
+def test_header_held_by_responses():
+    model = aligned()
+    stream = npa.Stream(100, 100, 108)
+    held_reads(model, [])
+    assert model._header_latest(stream, 10 ** 6) == 140
+    held_reads(model, [141, 145])
+    assert model._header_latest(stream, 10 ** 6) == 140
+    held_reads(model, [139])
+    assert model._header_latest(stream, 10 ** 6) == 163
+    held_reads(model, [90 + 4 * index for index in range(40)])
+    assert model._header_latest(stream, 10 ** 6) == 90 + 4 * 39 + 24
+    assert model._header_latest(stream, 150) == 150 + 24
+    held_reads(model, [90 + 4 * index for index in range(200)])
+    assert model._header_latest(stream, 10 ** 6) == 108 + 256 + 8
+
+
+def test_set_end_bound():
+    model = aligned()
+    stream = npa.Stream(100, 100, 108)
+    held_reads(model, [400 + 4 * index for index in range(10)])
+    assert model._stream_end(stream, 1000) == 140 + npa.STREAM_CYCLES + 40
+    assert model._stream_end(stream, 419) == 140 + npa.STREAM_CYCLES + 20
+    held_reads(model, [400 + 4 * index for index in range(1000)])
+    assert npa.STREAM_CYCLES_MAX == 2 * (3 * 257 - 2) + 32
+    assert model._stream_end(stream, 10 ** 6) == 108 + 256 + npa.STREAM_CYCLES_MAX
+
+
+def test_default_set_request():
+    rng = random.Random(19)
+    model = aligned()
+    first = first_sample(model, rng)
+    [stream] = model.streams
+    assert (stream.counted, stream.request, stream.request_late) == (first, first + 128, first + 192)
+
+
+def test_set_count_until_header():
+    rng = random.Random(21)
+    model = aligned()
+    first = first_sample(model, rng)
+    idle_until(model, rng, first + 100)
+    while model.pos <= first + 296:
+        read(model, npa.REG_ID)
+        settle(model, rng, 3)
+    idle_until(model, rng, first + 318)
+    held = read(model, npa.REG_SET_COUNT)
+    idle_until(model, rng, first + 350)
+    late = read(model, npa.REG_SET_COUNT)
+    settle(model, rng)
+    assert held["flags"] & npa.FLAG_DONT_CARE
+    assert late["data"] == 1 and not late["flags"] & npa.FLAG_DONT_CARE
+
+
+def test_dropped_reads_must_match_by_address():
+    # reads of one address that expect one response may share a run
     rng = random.Random(14)
     model = aligned()
     settle(model, rng)
     for _ in range(6):
         read(model, npa.REG_STEP)
     settle(model, rng, 80)
-    try:
-        model.finish(drain=40)
-    except npa.ModelError as error:
-        assert "share an address" in str(error), error
-        return
-    raise AssertionError("a burst of reads of one address was accepted")
+    model.finish(drain=40)
+    assert sum(entry["flags"] & npa.FLAG_MAY_DROP for entry in model.responses) == 2 * 2
+
+    # not if their responses differ, or the read after the run has the address
+    for change in (True, False):
+        model = aligned()
+        settle(model, rng)
+        for _ in range(5):
+            read(model, npa.REG_STEP)
+        if change:
+            write(model, npa.REG_STEP, 3)
+            read(model, npa.REG_STEP)
+        else:
+            settle(model, rng, 20)
+            read(model, npa.REG_STEP)
+        settle(model, rng, 80)
+        try:
+            model.finish(drain=40)
+        except npa.ModelError as error:
+            assert "share an address" in str(error), error
+            continue
+        raise AssertionError("an ambiguous run of dropped reads was accepted")
 
 
 # -----------------------------------------------------------------------------
@@ -455,7 +631,8 @@ def test_default_var_at_first_sample():
 
     assert count_before["data"] == 0 and not count_before["flags"] & npa.FLAG_DONT_CARE
     assert coef_before["flags"] & npa.FLAG_DONT_CARE
-    assert count_soon["flags"] & npa.FLAG_DONT_CARE and coef_soon["flags"] & npa.FLAG_DONT_CARE
+    assert count_soon["flags"] & npa.FLAG_DONT_CARE
+    assert coef_soon["data"] == 0x0002 and not coef_soon["flags"] & npa.FLAG_DONT_CARE
     assert count_late["data"] == 1 and not count_late["flags"] & npa.FLAG_DONT_CARE
     assert coef_late["data"] == 0x0002 and not coef_late["flags"] & npa.FLAG_DONT_CARE
     assert len(model.sets) == 1

@@ -6,7 +6,7 @@
 # The cases are read from the source tree that holds the RTL list, so a lane
 # that points RTL_LIST at its patched copy also runs that copy's cases. For
 # the release this is tests/cases.
-CASE_RUNS      ?= lane_reset_words
+CASE_RUNS      ?= lane_reset_words read_load swap_reads first_coef
 CASE_DIR       ?= $(patsubst %rtl/,%,$(dir $(RTL_LIST)))tests/cases
 CASE_RUNS_DIR  := $(BUILD)/checks/case_runs
 CASE_SEED      ?= 16

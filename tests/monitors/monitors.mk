@@ -23,16 +23,15 @@ MONITOR_FILES  = $(patsubst $(dir $(RTL_LIST))%,$(MONITOR_RTL)/%,$(RTL_FILES)) $
 # Each run is CASE:SEED:CLASSES, a case at the seed of its bench run with
 # the event classes that it must show beyond those of every run.
 # The case workload gives full solves, forwarding hits across closes, align
-# markers on steal slots, reads coefficient reads, solves that copy every
-# condition and block resets between its epochs, resets block resets in
-# mid-traffic, skips and pivots the copies of skipped and faulted
-# conditions, and hold_resets block resets near closes.
+# markers on steal slots, reads coefficient reads without a solve, resets
+# block resets in mid-traffic, skips and pivots the copies of skipped and
+# faulted conditions, and hold_resets block resets near closes.
 ACCESS_MONITOR_SOLVE := close,window_row_read,history_row_read,history_row_write,solver_read
 
 ACCESS_MONITOR_RUNS ?= workload:1:$(ACCESS_MONITOR_SOLVE) \
                        forwarding:2:$(ACCESS_MONITOR_SOLVE) \
                        align:3:$(ACCESS_MONITOR_SOLVE) \
-                       reads:5:$(ACCESS_MONITOR_SOLVE),register_read,later_reset \
+                       reads:5:register_read \
                        resets:7:register_read,later_reset \
                        skips:9:$(ACCESS_MONITOR_SOLVE),register_read \
                        hold_resets:15:$(ACCESS_MONITOR_SOLVE),later_reset \
@@ -43,7 +42,7 @@ LOAD_MONITOR_SOLVE := count_load,window_load,history_load,result_load,seed_load,
 LOAD_MONITOR_RUNS ?= workload:1:$(LOAD_MONITOR_SOLVE),coef_word_read \
                      forwarding:2:$(LOAD_MONITOR_SOLVE),coef_word_read \
                      align:3:$(LOAD_MONITOR_SOLVE),coef_word_read \
-                     reads:5:$(LOAD_MONITOR_SOLVE),solver_copy_read,register_read,later_reset \
+                     reads:5:register_read \
                      resets:7:register_read,later_reset \
                      skips:9:$(LOAD_MONITOR_SOLVE),coef_word_read,solver_copy_read,register_read \
                      hold_resets:15:$(LOAD_MONITOR_SOLVE),coef_word_read,later_reset \
@@ -107,12 +106,13 @@ load-monitor:
 # It runs on every layout's RTL: make tx-framing, eco-tx-framing and the
 # grade-, lp-, compact- and regfile- prefixed targets.
 # The case resp_before_header puts a response word ahead of the idle word
-# at every header. The cases resets and reads run at the seeds of their
-# bench runs: resets has one such header, in its epoch 1, and reads holds
-# sets with responses in its start guard sweep.
-TX_FRAMING_RUNS ?= resp_before_header:16:response_near,later_header,later_reset \
+# at every header, and read_load has reads every four positions over every
+# header. The cases resets and reads run at the seeds of their bench runs:
+# resets has one such header, in its epoch 1, and reads one set alone.
+TX_FRAMING_RUNS ?= resp_before_header:16:response_near,response_gap,later_header,later_reset \
+                   read_load:16:response_near,response_gap,later_header \
                    resets:7:response_near,later_reset \
-                   reads:5:later_header,later_reset
+                   reads:5:
 
 .PHONY: tx-framing eco-tx-framing
 
@@ -128,3 +128,39 @@ tx-framing:
 eco-tx-framing: $(ECO_STAMP)
 	+$(MAKE) --no-print-directory tx-framing RTL_LIST=$(ECO_RTL_LIST) CASE_DESIGN=eco/design.json \
 	  MONITOR_DIR=$(ECO_DIR)/checks/monitors
+
+# ----------------------------------------------------------------------------
+# RX latency and lane resets
+# ----------------------------------------------------------------------------
+# The latency from each lane's capture to the word's stream position, the
+# words used after a LANE_RESET write and the first marker used after it,
+# against the bounds of Kirtle-NPA Interface, sections 2.3 and 7. The runs
+# take the lane phases of every seed, with synchronizers that settle on time,
+# at the bench's rate of late settling, and a cycle late at every change.
+RX_LATENCY_DIR    := $(MONITOR_DIR)/rx_latency
+RX_LATENCY_CASES  ?= lane_reset_words
+RX_LATENCY_SEEDS  ?= $(shell seq 1 32)
+RX_LATENCY_SETTLE ?= 0 16 4096
+RX_LATENCY_BOUNDS ?= +latency_min=6 +latency_max=8 +used_after=2 +marker_min=29 +marker_max=31
+
+.PHONY: rx-latency
+
+rx-latency:
+	@rm -rf $(RX_LATENCY_DIR) && mkdir -p $(RX_LATENCY_DIR)
+	@for test in $(RX_LATENCY_CASES); do for settle in $(RX_LATENCY_SETTLE); do for seed in $(RX_LATENCY_SEEDS); do \
+	  log=$(RX_LATENCY_DIR)/$${test}_$${seed}_$${settle}.log; \
+	  $(MAKE) --no-print-directory sim SIM_TOP=tb_rx_latency SIM_SEED=$$seed \
+	    SIM_FILES="$(MONITOR_FILES) $(MONITOR_HOME)/tb_rx_latency.sv" \
+	    SIM_ARGS="+test=$$test +seed=$$seed +settle_late=$$settle +case_dir=$(MONITOR_CASES) $(RX_LATENCY_BOUNDS)" \
+	    > $$log 2>&1; echo $$? > $(RX_LATENCY_DIR)/$${test}_$${seed}_$${settle}.status; \
+	done; done; done
+	@awk -f $(MONITOR_HOME)/rx_latency.awk $(RX_LATENCY_DIR)/*.log
+	@failed=0; runs=0; for log in $(RX_LATENCY_DIR)/*.log; do \
+	  runs=$$((runs + 1)); \
+	  if [ "$$(cat $${log%.log}.status)" != 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log \
+	     || ! grep -qx 'rx latency: PASS' $$log; then \
+	    failed=$$((failed + 1)); echo "rx-latency: $$(basename $$log .log) failed, see $$log"; \
+	    grep -m 3 -E '^(MISS|BENCH FAIL)' $$log; \
+	  fi; \
+	done; \
+	echo "rx-latency: $$failed of $$runs runs failed ($(RX_LATENCY_BOUNDS))"; test $$failed = 0
