@@ -129,5 +129,95 @@ foreach gate $gates {
   utl::report "[$gate getName]: [llength $sinks] flops in [llength $groups] groups"
 }
 
+# ----------------------------------------------------------------------------
+# Launch flops by their pins
+# ----------------------------------------------------------------------------
+# Each TX pin and tclk leave through a flop, the inverter of its QN and a
+# port buffer. The placer spread them over the TX fence, up to 8 um from
+# their pins, and the pins' data arrivals over 50 ps against tclk. The
+# three cells go into the row of their pin at the fence's east edge.
+proc single_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [$driver getInst]
+    }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set half_row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list [[$row getBBox] yMin] [$row getOrient]]
+}
+
+set launched 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(tx_data|tx_valid|tx_resp|tclk)} [$bterm getName]]} {
+    continue
+  }
+  set chain {}
+  set driver NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  while {$driver ne "NULL" && [llength $chain] < 3} {
+    lappend chain $driver
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    set driver [single_driver [input_iterm $driver]]
+  }
+  set flop [lindex $chain end]
+  if {[llength $chain] != 3 || ![[$flop getMaster] isSequential]} {
+    utl::error FLW 989 "[$bterm getName] does not leave through a flop, an inverter and a port buffer."
+  }
+  set group [$flop getGroup]
+  if {$group eq "NULL"} {
+    utl::error FLW 990 "Launch flop [$flop getName] is in no fence."
+  }
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best {}
+  foreach row $rows {
+    lassign $row row_y orient
+    if {$row_y < [$fence yMin] || $row_y >= [$fence yMax]} {
+      continue
+    }
+    if {$best eq "" || abs($row_y + $half_row - $pin_y) < abs([lindex $best 0] + $half_row - $pin_y)} {
+      set best $row
+    }
+  }
+  lassign $best row_y orient
+  set x [$fence xMax]
+  foreach inst $chain {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+  }
+  incr launched
+}
+utl::report "Launch flops placed by their pins: $launched"
+
 global_connect
 detailed_placement
