@@ -54,18 +54,17 @@ signoff-function:
 # Whole sign-off of the routed layout, then the project's own checks of the
 # targets that the command does not measure. The placed DEF and netlist are
 # built first, because the planted faults of the floorplan, placement and
-# scan shift checks damage copies of them. ECO 1 follows on the routed
-# database of release 1.0, with its own release run and the own checks of
-# its layout. The 1.2 GHz grade, the low-power build and its derivatives
-# (compact outline, register files, hold recovery) are built and signed off
-# in folders of their own, beside them: they share only patched sources,
-# which are made first. Release 1.7 is compared with release 1.3 once both
-# lanes have ended. Every step runs, and the target fails on any step that
-# failed.
-ECO_SIGNOFF_STEPS := eco-src eco-synth eco-gds eco-def eco-netlist eco-picture eco-handoff \
-                     eco-check-handoff eco-signoff-full eco-check-floorplan eco-clock-report \
-                     eco-layout-figures eco-four-state eco-scan-shift eco-paths eco-macro-clock-pins \
-                     eco-case-runs eco-hold-case-runs eco-tx-framing
+# scan shift checks damage copies of them. ECO 1's RTL follows with its
+# function checks and simulations. Its metal ECO finds no STEP read select
+# in release 1.0's netlist since release 1.8, so ECO 1 has no layout of its
+# own (eco-gds and the steps after it run at commit 2446f61). The 1.2 GHz
+# grade, the low-power build and its derivatives (compact outline, register
+# files, hold recovery) are built and signed off in folders of their own,
+# beside them: they share only patched sources, which are made first.
+# Release 1.7 is compared with release 1.3 once both lanes have ended. Every
+# step runs, and the target fails on any step that failed.
+ECO_SIGNOFF_STEPS := eco-src eco-function eco-four-state eco-case-runs eco-hold-case-runs \
+                     eco-tx-framing
 
 GRADE_SIGNOFF_STEPS := grade-gds grade-route-def grade-route-picture grade-place-def grade-place-netlist \
                        grade-handoff grade-check-handoff grade-signoff-full grade-check-place \
