@@ -20,13 +20,13 @@ LP_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50
 # size, as in release 1.1.
 COMPACT_LANE_CTS_OPTIONS := -max_skew 40
 
-# The register-file derivative's tree and tree-stage repair. With its
-# taller band the builder filled leaf clusters up to 64 sinks on BUFx12f
-# (35 on average, against 20 on BUFx4f in release 1.3), and the clock group
-# drew 0.21 mW more than release 1.3's. Clusters of at most 24 sinks, the
-# size of the gate copies' groups, give leaves of release 1.3's kind. The
+# The register-file derivative's tree and tree-stage repair: release 1.3's
+# tree options. Release 1.5 bounded the leaf clusters at 24 sinks, which
+# then cut the clock group's power, but on release 1.8's netlist the bound
+# gave 327 leaves and 3.848 mW against 3.644 mW without it (release 1.3:
+# 3.590 mW), and put the standard cells 0.4% above release 1.3's. The
 # repair otherwise also pads macro inputs that already meet its margin.
-REGFILE_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50 -sink_clustering_size 24
+REGFILE_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50
 REGFILE_REPAIR_OPTIONS  := -hold_missed_only
 
 # The hold recovery of the low-power build (release 1.7): its tree-stage
