@@ -33,6 +33,9 @@ run records.
 The power recovery at 1.1 GHz, which makes release 1.3, was reviewed from
 its plan (section 8). Its fixes are part of Kirtle-NPA Specification,
 section 12, and its tests belong to the build's sign-off and run records.
+Sections 9 to 12 hold the reviews of releases 1.4 to 1.7, and section 13
+that of release 1.8's TX framing and default writes, whose fixes are part
+of Kirtle-NPA Specification, section 17.
 
 2. First review
 ===============
@@ -586,3 +589,54 @@ writes the same bytes into another folder, the number of release 1.3's
 buffers on RX inputs, or the release run's time and disk with a seventh
 lane. The build's run record and the release run's record give the
 results.
+
+13. TX framing and default writes review
+========================================
+
+The plan of release 1.8's TX framer and default writes was reviewed with the
+requirements, Kirtle-NPA Interface, sections 3, 5 and 6, Specification,
+section 4, Integration Notes, section 3, and the defects that it mends,
+without the RTL or the tests. The plan then had the owed data word from a
+set's first cycle and the default writes paced on every other cycle. The
+review found sound the 768-word bound of a set's data words with one
+response before each, the prefetch never running dry inside a set, the
+swap coming before the next solve's first shadow write, and reads one per
+eight cycles finding at most three entries in use. The following table
+lists the findings. Their fixes are part of Kirtle-NPA Specification,
+section 17.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| T1  | medium | With the paced writes the first set's   | Responses go ahead of a set for 256      | case ``first_coef`` (8 epochs, 0 to 20      |
+|     |        | idle word and header come at about      | cycles from its start, and the default   | words), the reference model's response rule |
+|     |        | f+272, while the 60 reads after a       | writes run back to back, each giving way | and its tests                               |
+|     |        | ``COEF`` read 20 words after the first  | to a register read. The first set starts |                                             |
+|     |        | sample word f still run, so responses   | at about f+150 and waits for the reads.  |                                             |
+|     |        | leave 20 and 22 cycles after their      |                                          |                                             |
+|     |        | reads.                                  |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| T2  | medium | A ``COEF`` read near a swap has no      | None needed: ``COEF`` addresses name the | case ``swap_reads`` (``COEF`` reads of both |
+|     |        | stated outcome, since the swap has no   | stored set, not the active or shadow     | sets near two swaps)                        |
+|     |        | defined cycle against the header.       | one, so a read returns the word of the   |                                             |
+|     |        |                                         | set it names. Only a set being written   |                                             |
+|     |        |                                         | is left unchecked, as before.            |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| T3  | medium | A ``COEF`` read granted between two     | Until the defaults are written the       | case ``first_coef``, whose ``COEF`` data    |
+|     |        | paced default writes returns a word     | store returns the default word of the    | the model checks from f on, and the         |
+|     |        | that the macro does not hold yet, which | read's address (Interface, section 6).   | four-state run                              |
+|     |        | is unknown in a four-state simulation.  |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| T4  | low    | "Outside sets" is not defined to the    | The model's rule applies 20 and 8 from   | the model's tests, cases ``read_load`` and  |
+|     |        | cycle: the idle word and header also    | 20 cycles before a set's patience ends   | ``resp_before_header``                      |
+|     |        | delay queued responses, so reads at one | to its end bound, and the interface      |                                             |
+|     |        | per four cycles can be dropped before   | states the rates against the set's age.  |                                             |
+|     |        | the header.                             |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+The review also noted that the bound rests on windows of at least 4,096
+sample words, which the register's clamp holds, and proposed stalling the
+solver while a swap is pending. That stall would be logic that no input can
+reach, so it was not added. The review did not check the read-to-response
+latency behind the 16-cycle figure, the prefetch's pace, resets in the
+middle of a set, or the other builds' memories.

@@ -89,9 +89,11 @@ them.
 2. The last idle word before a sector carries the four samples and bits that
    precede the sector's first sample (the lead-in word).
 3. Register reads are sent at most once per four ``aclk`` cycles, with at most
-   four responses outstanding.
+   four responses outstanding. Reads closer than eight cycles apart can be
+   dropped from 256 cycles after a predictor set's start until it ends, so
+   reads that must all be answered are sent at most once per eight cycles.
 4. After a write to ``LANE_RESET``, a marker must follow once the 16-cycle pulse
-   and its 8-cycle hold have passed, that is at least 24 ``aclk`` cycles later.
+   and its 8-cycle hold have passed, at least 31 words after the write.
 5. Markers are at least 16 words apart.
 6. ``DEFAULT_VAR`` is written, if at all, in the gap after the first marker
    after reset and before the first sector, because the default sets are
@@ -498,3 +500,30 @@ and parasitics. The boundary timing of section 5.2 runs at 909 ps with the
 9 ps tolerance. The eight chains keep their ports, their lengths within one
 flop and the shift rate of section 7, and their flop order is the build's
 own, so scan patterns are made from its scan description.
+
+18. Release 1.8
+===============
+
+Release 1.8 repairs the TX framer, the default writes after reset and the
+coefficient store's read return in every build (Kirtle-NPA Specification,
+section 17). Registers, packets, TX frames and every latency in cycles are
+those of the earlier releases, except that a predictor set's header can
+wait for register responses and that reads beside a set can be dropped, as
+Kirtle-NPA Interface, sections 3 and 5, state. An equalizer keeps rules 3
+and 4 of section 3 as they now stand: reads that must all be answered are
+sent at most once per eight ``aclk`` cycles, and the marker after a lane
+reset at least 31 words after the write. A detector takes a set's header up
+to 300 cycles after the solve's last coefficient write and its last word up
+to 1,850 cycles after it.
+
+Releases 1.0, 1.2, 1.3, 1.5 and 1.7 are laid out again from the repaired
+RTL in release 1.0's slot, with release 1.0's die, abstract, pins and pin
+positions, so ``kirtle_npa.lef`` and ``kirtle_npa_pins.txt`` in ``handoff/``
+still serve them. Release 1.4 is laid out again in its own slot, and its
+abstract and pin file in ``handoff/compact/`` change with it. A chip top
+exchanges the timing models, the mode and context SDCs and the scan
+description of each build for those of release 1.8 in its folder of
+``handoff/``. Release 1.1 is not laid out with the repair: its metal ECO
+cannot be made on release 1.0's new netlist, and ``handoff/eco1/`` holds
+the views of its earlier layout. Releases 1.3 and 1.7 carry ECO 1's
+function with the repair in release 1.0's slot.

@@ -7,7 +7,7 @@
 Kirtle-NPA Interface
 ===============================
 
-:Revision: 1.2
+:Revision: 1.3
 
 The revisions of this document are as follows.
 
@@ -19,6 +19,11 @@ The revisions of this document are as follows.
 | 1.1      | ECO 1, hold of the target adaptation (``HOLD`` in ``STEP``) |
 +----------+-------------------------------------------------------------+
 | 1.2      | 1.2 GHz speed grade, timing at the pins (section 8)         |
++----------+-------------------------------------------------------------+
+| 1.3      | release 1.8: responses beside a set and the no-drop read    |
+|          | rate (sections 3, 5 and 6), ``COEF`` reads before the       |
+|          | defaults, RX latency and lane resets (sections 2 and 7),    |
+|          | register notes (section 4)                                  |
 +----------+-------------------------------------------------------------+
 
 1. Ports
@@ -95,8 +100,10 @@ timing at the pins of both speed grades.
 --------------
 
 Each lane is captured on the rising edge of its own RCLK. Word i of a lane is
-the value at its i-th RCLK edge. Sample k of a word is the k-th in time, with
-k = 0 the earliest. The fields are as follows.
+the value at its i-th RCLK edge. The three lane clocks may have any phase
+against each other and against ``aclk``, and word i of every lane is sent in
+the same equalizer cycle. Sample k of a word is the k-th in time, with k = 0
+the earliest. The fields are as follows.
 
 +---------------------+--------------------------------------------------------------+
 | Field               | Meaning                                                      |
@@ -146,7 +153,8 @@ three lanes are read in lockstep, one word per ACLK cycle. A marker that is
 found in lockstep on all three lanes is consumed as a gap word. A control-lane
 marker without the marker word on both reader lanes, a FIFO underflow or a
 FIFO overflow sets its sticky bit in ``STATUS``, stops the data path, and
-starts a new alignment at the next marker.
+starts a new alignment at the next marker. A realignment leaves the open
+window's count of sample words and its rows as they are.
 
 The read side counts a FIFO overflow when the level it sees is above four.
 A word is read up to three ACLK cycles after the write that its level shows,
@@ -168,6 +176,12 @@ After alignment, each word leaves the aligner in one ACLK cycle, its stream
 position p. The first word after the aligning marker is at position 0, and a
 marker consumed in lockstep takes one position without a word. Every latency
 in this document counts from p. Cycles without alignment carry no word.
+
+A word's cycle p begins on the sixth or seventh rising ``aclk`` edge after the
+RCLK edge of its lane that captures it, 5.0 to 6.5 ``aclk`` periods later, and
+on the eighth edge (up to 7.5 periods) where a synchronizer settles a cycle
+late at alignment. The latency is set at each alignment and holds until the
+next.
 
 The histories are undefined after ``rst_n``, after a lane reset and after a new
 alignment, so a lead-in word must precede the first sample after every
@@ -194,10 +208,16 @@ at p+1 sees it. A read samples the register in cycle p+1. Writes to read-only
 and unmapped addresses are ignored. Reads of unmapped addresses return 0.
 
 Each read is answered by a response of two TX words. The response queue holds
-four entries in request order. The interface allows one read per four ACLK
-cycles and four outstanding responses. A read that finds all four entries in
-use is dropped, counted in ``READ_DROP_COUNT`` and flagged in ``STATUS[4]``.
-An entry is freed when its second TX word is launched.
+four entries in request order, and an entry is freed when its second TX word
+is launched. The interface allows one read per four ACLK cycles and four
+outstanding responses. Reads one per eight ACLK cycles or slower are never
+dropped. Faster reads are never dropped while no set is on TX, and for 256
+cycles after a set's start waiting responses go ahead of the set. After
+that, the set's idle word and header go ahead of responses and at most one
+response goes between two of its data words (section 5), so reads faster
+than one per eight cycles can fill the queue until the set ends. A read that
+finds all four entries in use is dropped, counted in ``READ_DROP_COUNT`` and
+flagged in ``STATUS[4]``.
 
 4. Registers
 ============
@@ -215,9 +235,11 @@ read sign-extended. The following table lists them.
 |                 |                     |             |         | [6] accumulator overflow; [6:1] sticky                    |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
 | ``0x002``       | ``LANE_RESET``      | WO, pulse   | 0       | [0] lane 0, [1] lane C, [2] lane 1; reads give the        |
-|                 |                     |             |         | active pulses                                             |
+|                 |                     |             |         | active pulses, and a bit written 0 starts nothing         |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
-| ``0x004``       | ``WINDOW_LEN``      | RW, close   | 4096    | window length in sample words, clamped to 4096 to 16384   |
+| ``0x004``       | ``WINDOW_LEN``      | RW, close   | 4096    | window length in sample words, clamped to 4096 to 16384;  |
+|                 |                     |             |         | a value outside the range is stored and read back as the  |
+|                 |                     |             |         | nearest limit                                             |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
 | ``0x005``       | ``LAMBDA``          | RW, close   | 3       | [2:0] history blend shift                                 |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
@@ -259,10 +281,10 @@ read sign-extended. The following table lists them.
 | ``0x800-0x9FF`` | ``COEF``            | RO          |         | coefficient store word addr[8:2], 16-bit part addr[1:0]   |
 +-----------------+---------------------+-------------+---------+-----------------------------------------------------------+
 
-Counters are 16 bits and wrap. Values that traffic changes become visible
-to a read at the following positions after the word p that causes them: hit
-counters at p+7, overflow flags and ``STATUS[6]`` at p+8, ``DROP_COUNT`` at p+4,
-``BAD_PKT_COUNT`` at p+1. Only solver slots that fall on sample words drop a
+Counters are 16 bits and wrap. Values that traffic changes become visible in
+the following cycles after the word p that causes them, so that a read one
+position earlier sees them: hit counters at p+7, overflow flags and
+``STATUS[6]`` at p+8, ``DROP_COUNT`` at p+4, ``BAD_PKT_COUNT`` at p+1. Only solver slots that fall on sample words drop a
 vector or count. At a close after the last sample t, ``WINDOW_COUNT`` steps
 and the new region's counters and flags clear at t+5. ``SOLVE_CYCLES`` reads
 3,782 after every solve, and ``SKIP_COUNT``, ``PIVOT_COUNT``, ``HIST_VALID`` and
@@ -273,7 +295,9 @@ A field marked "close" holds the written value until the next window close.
 At each close the active copy is loaded from it, and the window that then
 starts uses that copy throughout: its length, its sample phase, the step of
 its own tap update at its close, and the lambda of its own solve. Reads return
-the written value. Bit 4 of ``STEP`` (``HOLD``, ECO 1) is not a close field.
+the written value, with ``WINDOW_LEN`` clamped as the table gives. The first
+window after ``rst_n`` uses the reset values. Bit 4 of ``STEP`` (``HOLD``,
+ECO 1) is not a close field.
 It takes effect at once, as ``TAP`` does, and has no active copy.
 
 While ``HOLD`` is 1, every close update of the twelve taps is skipped and all
@@ -297,7 +321,14 @@ A predictor set is a header word and 256 data words with ``tx_resp`` low. The
 header is ``{4'hA, SET_COUNT[11:0]}``, where ``SET_COUNT`` is the number of sets
 started before it, so the first set after reset has the header ``0xA000``.
 Each set after the first starts within 40 cycles of the last coefficient write
-of its solve, once the previous set has finished. The data words run over
+of its solve while no register response waits. For 256 cycles from the
+start of a set, a waiting response goes ahead of its idle word, header and
+data words. After that, the idle word and header go ahead of responses, and
+each response is followed by at least one data word before the next. Under
+any read load, the header therefore comes within 300 cycles of the last
+coefficient write, and the last data word within 1,850 cycles. Solves end
+at least 4,096 cycles apart, so the previous set has always finished when a
+solve ends. The data words run over
 conditions 0 to 15, readers 0 and 1 within a condition, coefficient words 0
 and 1 within a reader, and 16-bit parts 0 to 3 within a word, with bits 15:0
 first. Each reader's five 24-bit values are packed as value i at bits 24i+23
@@ -314,7 +345,9 @@ equalizer must therefore write ``DEFAULT_VAR`` in the gap after the first
 marker, before the first sector.
 
 A register response is two words with ``tx_resp`` high: ``{opcode, address}``
-and then the data. It is inserted between stream words as soon as it is ready.
+and then the data. It is sent as soon as it is ready, except that a set
+older than 256 cycles takes a word between two responses, and its idle word
+and header go first.
 
 ``tx_valid`` stays high from a set's header to its last data word, inserted
 responses included. At least one word time with ``tx_valid`` low precedes every
@@ -343,6 +376,9 @@ Where requests meet on one address or resource, the outcome is as follows.
 +------------------------------------------+-------------------------------------------------------------------+
 | Register read of the set being written   | Either the old or the new value is returned (order free).         |
 +------------------------------------------+-------------------------------------------------------------------+
+| ``COEF`` read before the first set's     | The default word of its address is returned: zero taps, and       |
+| defaults are written (section 5)         | ``{DEFAULT_VAR, 8'h00}`` as the variance.                         |
++------------------------------------------+-------------------------------------------------------------------+
 | Reads against the response queue         | See section 3: in order, a read that finds the queue full is      |
 |                                          | dropped and counted.                                              |
 +------------------------------------------+-------------------------------------------------------------------+
@@ -361,7 +397,8 @@ Where requests meet on one address or resource, the outcome is as follows.
 |                                          | close.                                                            |
 +------------------------------------------+-------------------------------------------------------------------+
 | Response against a set on TX             | The response is inserted between two set words, with ``tx_valid`` |
-|                                          | kept high.                                                        |
+|                                          | kept high. From 256 cycles after the set's start, at most one     |
+|                                          | response goes between two data words.                             |
 +------------------------------------------+-------------------------------------------------------------------+
 
 7. Resets
@@ -376,9 +413,12 @@ is in reset. After reset the block needs a marker before it uses any word.
 Each RX lane also has a reset of its own, a 16-cycle pulse started by writing
 its bit in ``LANE_RESET``. It resets the lane's RCLK logic and FIFO, holds the
 lane's ACLK read side in reset for 8 more cycles, and returns the aligner to
-alignment. Every lane is flushed for those 24 cycles. A marker captured more
-than 21 ACLK cycles after the edge that samples the write is used, and one
-captured earlier is not. After ``rst_n``, the first word captured more than two
+alignment. After a write at stream position p, the words at p+1 and p+2 are
+still used, and no word from p+3 is used until the next marker. A marker
+captured 22 or more ACLK cycles after the edge that samples the write is
+used, and one captured less than 21 cycles after it is not. In words, a
+marker sent 31 or more words after the write is used at every lane phase,
+and one sent 28 or fewer words after it is ignored. After ``rst_n``, the first word captured more than two
 cycles after ``rst_n`` rises is used. Samples and packets resume at the next
 marker. Note that a reset of lane C or lane 0 takes away the packet path
 until that marker, so the equalizer must send one after it.

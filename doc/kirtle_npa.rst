@@ -7,7 +7,7 @@
 Kirtle-NPA Specification
 ==============================
 
-:Revision: 1.7
+:Revision: 1.8
 
 The revisions of this specification are as follows.
 
@@ -30,6 +30,9 @@ The revisions of this specification are as follows.
 +----------+------------------------------------------------------+
 | 1.7      | hold recovery of the low-power build, release 1.7    |
 |          | (section 16)                                         |
++----------+------------------------------------------------------+
+| 1.8      | TX framing under read load and default writes, in    |
+|          | every build, release 1.8 (section 17)                |
 +----------+------------------------------------------------------+
 
 1. Design
@@ -150,7 +153,7 @@ to 64m, so that the eight ``fakeregfile_64x64`` macros hold one row per
 address. Bits 504 to 511 are written as zero. The address is {region,
 condition}. Regions 0 and 1 alternate as the accumulating window and the
 window being solved, region 2 holds the smoothed history, and region 3 is not
-used. An entry wraps on overflow and sets the sticky overflow flag of its
+used. Region 0 accumulates the first window after ``rst_n``. An entry wraps on overflow and sets the sticky overflow flag of its
 condition and region, which makes that window invalid for the solver.
 
 3.2 Pipeline
@@ -236,7 +239,12 @@ After reset the store holds no valid set and nothing is streamed. Window
 control pulses ``first_sample`` in the cycle in which the first sample word
 after reset is at the aligner output, and only ``rst_n`` rearms it. In that
 cycle the solver captures ``DEFAULT_VAR``, and over the next 128 cycles it
-writes both sets with zero taps and a variance of ``{DEFAULT_VAR, 8'h00}``. The
+writes both sets with zero taps and a variance of ``{DEFAULT_VAR, 8'h00}``.
+A default write gives way to a pending register read of the store, which
+takes that cycle, so the writes end one cycle later for each such read and
+no read waits for them. Until the defaults are written, a register read of
+the store returns the default word of its address, which the macro may not
+hold yet. The
 active set is then streamed once. A ``DEFAULT_VAR`` write in the gap after the
 first marker is used, and a later write leaves the sets unchanged. The solver
 holds ``init_busy`` from reset until the defaults are written and ignores a
@@ -432,38 +440,15 @@ the guard is high with ``stream_busy`` low only in the first cycle, and in
 that cycle both pending flags have just been cleared.
 
 A mutant that inverts the guard's flop makes it toggle while no set streams,
-so that a start is taken up to one cycle late. The outputs then differ only
-in the following two ways:
-
-* The header and its set can leave one word time later. Kirtle-NPA Interface,
-  section 5, allows a set to start anywhere within 40 cycles, and
-  ``SET_COUNT`` has no fixed latency, so no check may pin this cycle.
-* A solve that completes in the cycle in which the late start is taken is
-  lost, where the design swaps the sets once more after the set that has
-  just started. The start must then come from an earlier solve that waited
-  for the previous set, so that set must stream through two whole windows.
-  Only register reads at the full allowed rate, which take every TX slot,
-  hold a set that long, and its last data word must land in one exact
-  cycle.
-
-The run ``reads`` reaches the second case in a phase that follows its case
-file. The phase has four epochs. Each starts with two probe reads, whose
-launch edges place the stream positions against ``tclk``. Reads at the full
-rate of Kirtle-NPA Interface, section 3, then hold the default set on TX
-through two window closes. The second window closes one word later in each
-epoch than in the one before, so over the four epochs the second solve ends
-from one cycle before to two cycles after the edge that launches the held
-set's last data word. Samples and bits are zero, so every set is the default
-set and only the number of sets can differ. The testbench expects a third set
-in exactly the epochs in which the solve ends after that edge. The mutant
-loses the solve that ends one cycle after it, so that set is missing and the
-run fails.
-
-The specification does not fix when a solve ends against a read's response,
-so the testbench takes this latency from the RTL. The solve ends 3,783 cycles
-after the cycle in which a read at the position of the window's last sample
-word would have its response ready. A change of the solver schedule or of the
-response path needs a new value in the testbench.
+so that a start is taken up to one cycle late and the header leaves up to one
+word time later. Kirtle-NPA Interface, section 5, allows a set to start
+anywhere within 40 cycles, and ``SET_COUNT`` has no fixed latency, so no check
+may pin this cycle. A late start could otherwise lose a set only where a solve
+completes in the cycle of that start, that is while the previous set is still
+on TX. A set ends within 1,850 cycles of its solve's last coefficient write
+and solves end at least 4,096 cycles apart, so no input reaches that case,
+and no test can catch the mutant. Where the sign-off's draw takes it, it is listed as a surviving
+mutant.
 
 10. ECO 1
 =========
@@ -749,8 +734,8 @@ at the ports or in register read-back, so that the testbench of release 1.1
 passes unchanged. A third stage of the multiply-add is excluded for this
 reason. It would add about 52 cycles to each condition, the length of the
 solver's longest dependent chain, and would still fit the 240-cycle slot.
-It would, however, move the fixed steal and history-write offsets, the
-``SOLVE_CYCLES`` read-back and the read-to-solve latency of section 9.2.
+It would, however, move the fixed steal and history-write offsets and the
+``SOLVE_CYCLES`` read-back.
 
 The measured figures of the grade are given in the following table beside
 those of release 1.0, which come from run full3 and from the clock report
@@ -811,8 +796,7 @@ The grade is verified with the testbench of release 1.1, unchanged. Its
 twelve runs, ``workload`` and ``reads`` among them, run on the grade's RTL and
 on its synthesized and final netlists, in the grade's own sign-off
 configuration with the grade's locked limits. ``workload`` checks the solve
-cycles and the vector shortfall, and ``reads`` checks the read-to-solve
-latency of section 9.2.
+cycles and the vector shortfall.
 
 ``make signoff`` builds and signs off release 1.0, ECO 1 and the grade, each
 as a release run, and the records of release 1.0 and ECO 1 must match. The
@@ -1800,3 +1784,118 @@ lpr-hold-compare``), runs the build's count with its ceilings on release
 standard cells' power, leakage and cell area with release 1.3's from the
 same run (``make lpr-power-compare``). Kirtle-NPA Design Review Record,
 section 12, names the test of each finding of the plan's review.
+
+17. TX framing and default writes, release 1.8
+==============================================
+
+Release 1.8 changes the TX framer, the solver's default writes and the
+coefficient store's read return in the shared RTL, so the RTL of every
+build carries them. Ports, registers and constraints are unchanged. The
+layouts of releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.7 are made again from
+their RTL by their own flows, with three flow changes. Release 1.0 takes its
+released core and fence rows as settings, as the drop-in builds do, so that
+its abstract stays the one that they all keep. Every build places each TX
+pin's launch flop, QN inverter and port buffer in the row of the pin before
+the tree, which holds the TX pin spread under 50 ps. The register-file
+derivative's tree drops release 1.5's bound of 24 sinks on its leaf
+clusters, which on the new netlist cost 0.2 mW in its clock group and took
+its standard cells above release 1.3's. ECO 1's metal ECO finds its nets
+by their logic function, and release 1.0's netlist of the repaired RTL has
+no STEP read select for it, so release 1.1 has no layout of release 1.8.
+Releases 1.3 and 1.7 carry its function.
+
+17.1 Framer
+-----------
+
+The framer launches one word per ``tclk`` period and chooses it in the order
+of the following table. A set's age counts ``aclk`` cycles from its start
+(``stream_start``) and stops at 256 (``PATIENCE``).
+
++-------+------------------------------------------------+----------------------------------------------+
+| Order | Word                                           | Condition                                    |
++=======+================================================+==============================================+
+| 1     | second word of a response                      | its first word was launched last             |
++-------+------------------------------------------------+----------------------------------------------+
+| 2     | first word of a response                       | a response waits and the set is younger than |
+|       |                                                | 256 cycles, or no set is pending or on TX    |
++-------+------------------------------------------------+----------------------------------------------+
+| 3     | idle word before a header                      | a set is pending, its four prefetched words  |
+|       |                                                | are ready and the last word was valid        |
++-------+------------------------------------------------+----------------------------------------------+
+| 4     | header                                         | a set is pending and its words are ready     |
++-------+------------------------------------------------+----------------------------------------------+
+| 5     | data word owed                                 | the set is 256 cycles old and a response     |
+|       |                                                | went since its last data word                |
++-------+------------------------------------------------+----------------------------------------------+
+| 6     | first word of a response                       | a response waits                             |
++-------+------------------------------------------------+----------------------------------------------+
+| 7     | data word                                      | a set is on TX                               |
++-------+------------------------------------------------+----------------------------------------------+
+| 8     | idle word                                      | otherwise                                    |
++-------+------------------------------------------------+----------------------------------------------+
+
+In its first 256 cycles a set takes only the words that no response needs,
+as in release 1.0, so a burst of reads at the full rate beside a set start
+is answered in time. From then on each response costs the set one data word,
+and a set cannot be held on TX. A start request comes at most 8 cycles after
+the solve's last coefficient write. The four prefetched words take about 16
+cycles, and once the set is 256 cycles old a response in flight, the idle
+word and the header take at most 8 more, so the header leaves at most 272
+cycles after that write. The 256 data words then take at most 768 word times
+(1,536 cycles), one response before each, and the last data word leaves at
+most 1,834 cycles after the write. Kirtle-NPA Interface, section 5, states
+300 and 1,850 cycles. A window is at least 4,096 sample words and a solve
+takes 3,846 cycles, so a solve always ends after the previous set has
+finished, and the swap is never pending when the next solve writes the
+shadow set.
+
+The response queue still frees an entry when its second word is launched.
+Outside a set, and in a set's first 256 cycles, an entry is freed at most 16
+cycles after its read or 4 after the entry ahead. From 256 cycles on, one
+response in 6 cycles can pass, and the idle word and header cost one more
+response time, so an entry is freed at most 20 cycles after its read or 8
+after the entry ahead. Reads one per eight cycles therefore find at most two
+entries in use, and are never dropped. Reads at one per four cycles beside an
+older set are dropped and flagged as Kirtle-NPA Interface, section 3, states.
+
+17.2 Default writes
+-------------------
+
+The solver writes the 128 words of the default sets back to back from the
+first sample word. A pending register read of the coefficient store takes
+the cycle from a default write, which is repeated in the next cycle, so a
+register read never waits for the defaults, and the writes end one cycle
+later for each read. A read granted before the defaults are written gets the
+default word of its address from the store's read return instead of the
+macro's: zero taps, and the variance that the solver writes (``DEFAULT_VAR``
+before the first sample word, the captured value after it). The first set
+starts about 150 cycles after the first sample word without reads, and
+within 640 cycles under any read load.
+
+17.3 Verification
+-----------------
+
+The reference model's response rule, set start and set end bounds follow
+section 17.1, and its tests pin them. Three cases, run on the RTL of every
+build by ``make case-runs``, cover the three defects that the repair mends.
+
++----------------+--------------------------------------------------------------+
+| Case           | Stimulus and check                                           |
++================+==============================================================+
+| ``read_load``  | a read every four positions through two window closes, with  |
+|                | random samples and bits; every set, the default set and each |
+|                | solve's own, must arrive with its coefficients               |
++----------------+--------------------------------------------------------------+
+| ``swap_reads`` | one read per eight cycles over the first set and two solve   |
+|                | swaps, about 30% of them ``COEF`` reads of both sets; no     |
+|                | read may be dropped, and ``READ_DROP_COUNT`` reads 0 at the  |
+|                | end                                                          |
++----------------+--------------------------------------------------------------+
+| ``first_coef`` | a ``COEF`` read 0 to 20 words after the marker that follows  |
+|                | the first sample word, then 60 reads one every four          |
+|                | positions; none may be dropped                               |
++----------------+--------------------------------------------------------------+
+
+Each of them fails on the RTL of release 1.7 and passes on release 1.8's.
+The locked testbenches pass unchanged, the four-state run among them, whose
+reads at the full rate follow the first set.

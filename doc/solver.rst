@@ -69,6 +69,8 @@ with a, b and c taken from the solver's registers or the constants 1 and
 part, which is either lambda or twice an exponent E held by the seed unit.
 The floor is an arithmetic right shift of the full 48-bit product. sat clamps
 to -2^23 .. 2^23 - 1. No other rounding occurs anywhere in the solve.
+x - ((a * b) >> S) stands for c' = x and p = -(a * b), so the floor applies to
+the negated product.
 
 An operation issued at slot offset i reads its operands in cycle i, and its
 result is written at the end of cycle i + 2. The earliest dependent operation

@@ -1,0 +1,182 @@
+.. ============================================================================
+.. tx-1.rst
+.. TX framing and default writes, release 1.8
+.. ============================================================================
+
+==========================================================
+Run Record: TX Framing and Default Writes, Release 1.8
+==========================================================
+
+1. Defects
+==========
+
+Three defects of the shared RTL were found in simulation on every build.
+
+* The framer put a waiting response ahead of every data word of a set.
+  Reads at one per four ``aclk`` cycles keep a response waiting at every
+  word, so a set could stay on TX for two windows. The next solve then
+  ended while its swap was pending, and the solve after it wrote the
+  shadow set over the unstreamed coefficients, so one set never reached
+  the detector.
+* At one read per four cycles the two-word responses need every word time,
+  and each word time that a set takes (its idle word and header, and with
+  the first defect mended its data words) builds a backlog that reads at
+  that rate never clear, so the four-entry queue fills and reads are
+  dropped. The reference model's promise that reads at the allowed rate
+  are safe could not hold.
+* The solver wrote the 128 default words on 128 back-to-back cycles from
+  the first sample word, and the store granted a register read only in a
+  cycle without a solver access. A ``COEF`` read just after the first
+  sample word waited for all 128 writes, and the in-order queue stalled
+  behind it, so the reads after it were dropped.
+
+The locked top-level testbench dropped the reads run's start guard sweep,
+which needed the first defect to hold a set through two window closes.
+
+2. Repair
+=========
+
+The first repair owed the set one data word after each response from the
+header on, and paced the default writes on every other cycle (commit
+9e5ffdb), with the store returning the default word to reads granted
+before the defaults are written (7b6db31). The paced writes moved the
+first set's header from about f+150 to about f+276 cycles after the first
+sample word f. The locked four-state testbench sends 115 reads at the full
+rate 700 words after its one sample word, which then met the tail of the
+first set, and the owed data words dropped 15 of them:
+
+.. code-block:: text
+
+   ERROR at 1136.705 ns: response head 2809, expected 2808
+   summary: 257 set words, 100 responses of 115 reads
+   BENCH FAIL: watchdog after 8000 ACLK cycles
+
+The plan's review (Kirtle-NPA Design Review Record, section 13) showed the
+same conflict on the first-sample case: with the paced writes the header
+came inside its reads. The repair that stands (dfed0e2) writes the defaults
+back to back again, each write giving way to a pending register read, and
+lets waiting responses go ahead of a set for 256 cycles from its start,
+with the owed data word only after that. The four-state run then passed
+with 115 responses of 115 reads.
+
+3. Cases
+========
+
+Each new case was run on the unrepaired RTL (commit 996fdb5) and on the
+repaired RTL, at seed 16, by the locked testbench through ``make sim``. The
+following table gives the results.
+
++----------------+----------------------------------------------+------------------------------------------+
+| Case           | Unrepaired RTL                               | Repaired RTL                             |
++================+==============================================+==========================================+
+| ``read_load``  | BENCH FAIL, 6 errors: set 1 (epoch 0) word 1 | BENCH PASS: 3 of 3 sets matched; 17,164  |
+|                | expected 9dcd, got 4df6; 256 words differ;   | responses matched, 268 dropped of 17,432 |
+|                | set 2 (epoch 0) missing                      | (all flagged as allowed)                 |
++----------------+----------------------------------------------+------------------------------------------+
+| ``swap_reads`` | BENCH FAIL, 660 errors: response 4 expected  | BENCH PASS: 3 of 3 sets, 741 of 741      |
+|                | address word 2819, got 2025                  | responses, none dropped                  |
++----------------+----------------------------------------------+------------------------------------------+
+| ``first_coef`` | BENCH FAIL, 402 errors: response 4 (address  | BENCH PASS: 8 of 8 sets, 488 of 488      |
+|                | word 2025) expected data 0000, got 001e      | responses, none dropped                  |
++----------------+----------------------------------------------+------------------------------------------+
+
+The changed cases ``reads`` and ``resp_before_header`` and every bench run
+of the design, with ``pivots`` and ``counts``, pass on the repaired RTL, as
+do the ECO 1 cases, the TX framing, access and load monitors and the
+four-state run.
+
+4. Reference model
+==================
+
+The model's rules were measured against the repaired RTL by a probe top
+outside the project, over 16 project runs and 7 stress stimuli with reads
+at one per 3 to 8 cycles from the first sample word and over a swap. E is
+a solve's last coefficient write and f the first sample word. The following
+table gives each rule and the worst case seen.
+
++-----------------------------------+----------------------------------------+--------------------------------+
+| Rule                              | Model                                  | Worst observed                 |
++===================================+========================================+================================+
+| Response, no set on TX            | 16 cycles after the read, or 4 after   | 17 behind queued entries,      |
+|                                   | the entry ahead                        | slack 7 or more                |
++-----------------------------------+----------------------------------------+--------------------------------+
+| Response in a set's first 256     | the same                               | 16, slack 5 or more            |
+| cycles                            |                                        |                                |
++-----------------------------------+----------------------------------------+--------------------------------+
+| Response beside an older set      | 20 after the read, or 8 after the      | 24 at one per 4 (chained), 9   |
+|                                   | entry ahead                            | to 10 at one per 8; slack 10   |
++-----------------------------------+----------------------------------------+--------------------------------+
+| First set's start request         | f+128 to f+192                         | f+131 to f+173                 |
++-----------------------------------+----------------------------------------+--------------------------------+
+| Later set's start request         | E to E+8                               | E+2                            |
++-----------------------------------+----------------------------------------+--------------------------------+
+| Header                            | 32 after the latest request, or 8      | 17 to 26 without held          |
+|                                   | after the last waiting response, and   | responses; 261 and 262 at one  |
+|                                   | at most 264 after the request          | per 4                          |
++-----------------------------------+----------------------------------------+--------------------------------+
+| Last data word                    | 546 after the latest header plus 4 per | 1,797 and 1,798 after the      |
+|                                   | read, at most 1,826 after the request  | request, slack 34              |
++-----------------------------------+----------------------------------------+--------------------------------+
+
+No run released an entry later than the rule or dropped a read that the
+model calls safe. The header rule is loose at lighter loads: at one read per
+5 to 8 cycles the header left 18 to 24 cycles after the request, where the
+rule allows up to 264. The probe is not part of the project, so these
+figures are not repeated by ``make``; the cases and the model's tests are.
+
+5. Layouts
+==========
+
+The first layouts of the repaired RTL (commit dfed0e2, made beside the
+checkout in a clone) showed four misses in the project's own checks.
+
+* Release 1.0's core is sized from its cell area, and the framer's 30 new
+  cells widened it by one site (145.746 against 145.638 um), moving every
+  pin of the abstract that the drop-in builds keep. Release 1.0 now takes
+  its released core and fence rows as settings.
+* The TX pin spread against ``tclk`` reached 56.5 ps in the compact outline
+  and 50.9 ps in release 1.7, and 50.6 ps in release 1.0 once its fences
+  were fixed (limit 50 ps). The placer had put the launch flops up to 8 um
+  from their pins, one of them behind an LVT port buffer. A pre-tree step
+  of every build now places each pin's flop, QN inverter and port buffer in
+  the pin's row at the fence's east edge.
+* Release 1.7 counted 887 cells added for hold, 468 on macro inputs, with
+  289 macro inputs under the 10 ps margin at the tree stage. With the
+  launch cells placed in release 1.7's own tree script it counted 759 and
+  351; with the placement in the shared pre-tree script, 589 and 168, with
+  75 repaired macro inputs. Release 1.3's layout counts 1,372 and 912, so
+  the ceilings are now 686 and 304.
+* Release 1.0's hand-off model was 10.08 ps optimistic at SS on ``rx0``
+  hold (tolerance 9 ps) before the fence rows were fixed, and within 9 ps
+  after.
+
+Release 1.5's standard cells then drew 20.977 mW against release 1.3's
+20.894 mW, 3.848 mW of it in the clock group, with 327 leaf buffers under
+release 1.5's bound of 24 sinks. A trial layout on release 1.3's tree
+options drew 3.644 mW in the clock group and 20.788 mW in all, and it is
+the derivative's layout.
+
+The following table gives the layouts (runs r18-rel, r18-grade, r18-lp,
+r18-cp, r18-rf and r18-lpr). DEFs are the routed DEFs' md5 sums, slacks
+come from the record runs and the rest from the project's own checks.
+
++----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
+| Build                | DEF      | Setup    | Hold    | ACLK     | RX over   | TX spread | Cells added  |
+|                      |          |          |         | skew     | all lanes |           | for hold     |
++======================+==========+==========+=========+==========+===========+===========+==============+
+| 1.0                  | 8c6c521f | +23.0 ps | +6.4 ps | 31.9 ps  | 23.6 ps   | 27.0 ps   | -            |
++----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
+| 1.2 (1.2 GHz)        | 01d0e128 | +21.5 ps | +5.7 ps | 24.0 ps  | 18.2 ps   | 43.2 ps   | -            |
++----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
+| 1.3                  | 8873f860 | +21.2 ps | +6.6 ps | 31.0 ps  | 28.4 ps   | 30.5 ps   | 1,372 (912)  |
++----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
+| 1.4 (compact)        | a0768d12 | +18.2 ps | +7.2 ps | 58.6 ps  | 9.1 ps    | 33.4 ps   | -            |
++----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
+| 1.5 (register files) | a98485df | +21.1 ps | +5.2 ps | 62.0 ps  | 17.8 ps   | 32.5 ps   | -            |
++----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
+| 1.7                  | 51d711c6 | +18.5 ps | +6.6 ps | 57.2 ps  | 12.0 ps   | 28.6 ps   | 589 (168)    |
++----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
+
+The cells added for hold are counted by role, with those on macro inputs in
+brackets. Release 1.0's abstract and pin file are unchanged, and releases
+1.2, 1.3, 1.5 and 1.7 keep their pin positions.

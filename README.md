@@ -28,6 +28,85 @@ congestion map at global route in `doc/images/kirtle_npa_lpr_congestion.png` (`m
 
 ## Status
 
+**Release 1.8** repairs three defects of the shared RTL in every build (Kirtle-NPA Specification, section 17):
+a predictor set could be held on TX by register reads at the allowed rate and a solve's set lost, reads beside
+a set were dropped where the reference model called them safe, and a `COEF` read just after the first sample
+word stalled the response queue for 128 cycles. The framer now lets waiting responses go ahead of a set for 256
+cycles from its start and then owes the set one data word after each response, the 128 default writes give way to
+register reads, and the store answers a read of a word not yet written with its default. Kirtle-NPA Interface,
+revision 1.3, gives the no-drop read rate (one per eight `aclk` cycles), the set's bounds (header within 300
+cycles of its solve's last coefficient write, last word within 1,850) and the documents' other corrections.
+Run Record: TX Framing and Default Writes, Release 1.8 (`runs/tx-1.rst`) gives the defects, the cases that fail
+on release 1.7's RTL and pass on release 1.8's, the model's rules against the RTL, and the layouts.
+
+Releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.7 are **laid out again** from the repaired RTL by their own flows, with two
+flow changes: release 1.0 takes its released core and fence rows as settings, so that its abstract and pins stay
+those that every drop-in build keeps, and every build places each TX pin's launch flop, inverter and port buffer
+in the row of its pin, which holds the TX pin spread under 50 ps. The register-file derivative's tree takes
+release 1.3's options. Release 1.1 (ECO 1) is **not laid out** with the repair: its metal ECO finds its nets in
+release 1.0's netlist by their function and finds no STEP read select in the new one; its layout steps run at
+commit 2446f61 and are not part of `make signoff` or CI. Its RTL, cases and checks are kept, and releases 1.3 and
+1.7 carry its function.
+
+The release run of release 1.8 (`make signoff` from a clean clone placed beside the checkout, so that the lock
+check applies) has not ended at this commit; until it has, release 1.8 is laid out and checked as the table below
+gives but **not signed off as a release**.
+
+The following table gives the layouts of release 1.8. Setup and hold slack come from the record runs (sign-off
+`--only` power, timing and layout checks with `--record`) on the layouts of commit 625a6a2 (the derivative's of
+commit 50d51ce), and the other figures from the project's own checks of the same layouts. Every path through a
+macro rests on its typical-only view and is an estimate.
+
+| Build | Routed DEF | Setup, SS | Hold, FF | ACLK skew | RX over all lanes | TX spread | Standard cells, TT |
+|---|---|---|---|---|---|---|---|
+| Limit | - | +10 ps | 0 ps | 80 ps | 60 ps (30 ps from 1.4) | 50 ps | 1.4, 1.5, 1.7: no higher than 1.3 |
+| 1.0 | 8c6c521f | +23.0 ps | +6.4 ps | 31.9 ps | 23.6 ps | 27.0 ps | - |
+| 1.2 (1.2 GHz) | 01d0e128 | +21.5 ps | +5.7 ps | 24.0 ps | 18.2 ps | 43.2 ps | - |
+| 1.3 | 8873f860 | +21.2 ps | +6.6 ps | 31.0 ps | 28.4 ps | 30.5 ps | 20.894 mW |
+| 1.4 (compact) | a0768d12 | +18.2 ps | +7.2 ps | 58.6 ps | 9.1 ps | 33.4 ps | 20.807 mW |
+| 1.5 (register files) | a98485df | +21.1 ps | +5.2 ps | 62.0 ps | 17.8 ps | 32.5 ps | 20.788 mW |
+| 1.7 | 51d711c6 | +18.5 ps | +6.6 ps | 57.2 ps | 12.0 ps | 28.6 ps | 20.692 mW |
+
+Release 1.7's cells added for hold are 589 (168 on macro inputs) against release 1.3's 1,372 (912), under the
+ceilings of half and a third (686 and 304); its leakage is 1.2088 against 1.2105 mW and its cell area 6,333.7
+against 6,390.7 um2. Release 1.0's abstract and pin file are unchanged, and the releases in its slot keep them; the
+compact outline's abstract and pin file in `handoff/compact/` change, since its fences follow its cells. Every
+build's timing models, mode and context SDCs and scan description are committed anew in `handoff/`.
+
+### Closed in release 1.8
+
+- Issue items 1 to 3: a set is never held on TX and every solve's set arrives (case `read_load`), reads one per
+  eight cycles are never dropped across set starts and swaps (case `swap_reads`), and a `COEF` read after the first
+  sample word no longer stalls the queue (case `first_coef`). Each case fails on release 1.7's RTL and passes on
+  release 1.8's, on the RTL of every build (`make case-runs` in each lane).
+- The reference model's response, set start and set end rules are bounds of the RTL again, with tests that pin them.
+- The locked testbench without the reads run's start guard sweep is the project's copy, and the four-state
+  testbench passes unchanged.
+- Interface corrections: lane reset words and the marker after a lane reset (31 words), the RX latency from
+  capture to stream position (6 to 8 `aclk` edges), lane phases, realignment, `WINDOW_LEN` clamping, visibility
+  cycles, the first window, the empty `LANE_RESET` write, the solver's floor, and region 0. `make rx-latency` (CI)
+  measures the RX figures against their stated bounds.
+- The design review of the repair (Kirtle-NPA Design Review Record, section 13).
+
+### Open points of release 1.8
+
+- Release 1.1 has no layout of release 1.8 (above). Its sign-off configuration, ECO scripts, faults and hand-off
+  views in `handoff/eco1/` stay those of commit 2446f61.
+- The start guard's inverted flop (Kirtle-NPA Specification, section 9.2) can no longer lose a set, so no test can
+  catch it: it is control mutant 91 of the sign-off's draw and survives (19 of 20 control mutants and 30 of 30
+  over all modules are caught, run fn18 on commit 50d51ce).
+- The model's header bound is loose under light read loads (up to 264 cycles after the start request, where 18 to
+  24 were seen), and the rules were measured by a probe that is not part of the project.
+- The first usable marker after a lane reset reaches 31 words at one seed with late synchronizer settling, so
+  rule 4's 31 words has no margin there.
+- Release 1.7's hold ceilings now come from release 1.3's layout of release 1.8. Its count (589 of 686, 168 of 304
+  on macro inputs) depends on the tree: layouts of the same RTL without the TX launch placement, and with it in
+  release 1.7's own tree script, counted 887 and 759.
+- Release 1.5's standard cells are 0.5% under release 1.3's only after its tree dropped release 1.5's cluster bound.
+
+The paragraphs below describe releases 1.7 to 1.0 as they were signed off, on the RTL before release 1.8 and on
+layouts that release 1.8 replaces. Their figures and DEFs are those of their own runs.
+
 **Release 1.7** is release 1.3's netlist laid out again in release 1.0's slot with far fewer cells added for hold
 (Kirtle-NPA Specification, section 16), and it replaces release 1.3 for new builds. Function, patched sources,
 constraints, modes, clocks, port budgets, testbench, die, LEF, pins and their positions, core, fences, macro
@@ -735,7 +814,8 @@ simulations on RTL: the extra cases of release 1.0 and ECO 1 (`make case-runs ec
 the TX framing check (`make tx-framing`) and the derivative's and release 1.3's monitors (`make
 regfile-access-monitor regfile-load-monitor lp-load-monitor`), and for release 1.7 the early sign-off run on its
 placed layout and the comparison of its pins' positions with release 1.0's (`make lpr-signoff-early
-lpr-pin-positions`). A first step (`make config-sections`) fails on a layout setting outside the sections that
+lpr-pin-positions`), and the RX latency and lane reset simulation of release 1.8 (`make rx-latency`). The
+extra cases include release 1.8's `read_load`, `swap_reads` and `first_coef`. A first step (`make config-sections`) fails on a layout setting outside the sections that
 the stage stamps read.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed with their
@@ -746,10 +826,11 @@ whole sign-off command as a release run (every check and planted fault, nothing 
 project's own checks: the clock targets (`scripts/clock_report.tcl`), utilization and SLVT share, the
 four-state run and the scan shift of the routed netlist. `SIGNOFF_FLAGS=--record` cannot go with a
 release run; the record is renewed by a run of its own (`signoff run signoff/kirtle_npa.toml --record`).
-It then builds ECO 1 on the routed database of release 1.0 (`make eco-src eco-synth eco-gds eco-def
-eco-netlist eco-picture`), its hand-off views and their checks, runs the ECO configuration as a release run,
-and the own checks of the ECO layout: floorplan check, clock targets, layout figures, four-state run, scan
-shift of the ECO netlist and the timing of the ECO's paths (`make eco-paths`). The 1.2 GHz grade is built
+It then runs ECO 1's RTL checks: the sign-off command's function checks on the patched RTL (`make
+eco-function`), its four-state run, its extra cases and the TX framing check. ECO 1 has no layout of release
+1.8: its metal ECO finds its nets in release 1.0's netlist by their function and finds no STEP read select in
+the netlist of the repaired RTL, so `make eco-gds` and the ECO layout's checks run at commit 2446f61 and
+are not part of `make signoff` or CI. The 1.2 GHz grade is built
 and signed off beside them, as a release run of `signoff/kirtle_npa_1200.toml`, with its hand-off views, their
 checks and the own checks of its layout; `make grade-NAME` runs any of the project's targets NAME for the grade
 in `build/grade1200/`. The low-power build is the third lane beside them, as a release run of
