@@ -610,9 +610,10 @@ section 17.
 +=====+========+=========================================+==========================================+=============================================+
 | T1  | medium | With the paced writes the first set's   | Responses go ahead of a set for 256      | case ``first_coef`` (8 epochs, 0 to 20      |
 |     |        | idle word and header come at about      | cycles from its start, and the default   | words), the reference model's response rule |
-|     |        | f+272, while the 60 reads after a       | writes run back to back, each giving way | and its tests                               |
-|     |        | ``COEF`` read 20 words after the first  | to a register read. The first set starts |                                             |
-|     |        | sample word f still run, so responses   | at about f+150 and waits for the reads.  |                                             |
+|     |        | f+272, while the 60 reads after a       | writes run back to back, with register   | and its tests                               |
+|     |        | ``COEF`` read 20 words after the first  | reads answered beside them. The first    |                                             |
+|     |        | sample word f still run, so responses   | set starts at about f+150 and waits for  |                                             |
+|     |        |                                         | the reads.                               |                                             |
 |     |        | leave 20 and 22 cycles after their      |                                          |                                             |
 |     |        | reads.                                  |                                          |                                             |
 +-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+

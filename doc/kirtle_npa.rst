@@ -240,12 +240,10 @@ control pulses ``first_sample`` in the cycle in which the first sample word
 after reset is at the aligner output, and only ``rst_n`` rearms it. In that
 cycle the solver captures ``DEFAULT_VAR``, and over the next 128 cycles it
 writes both sets with zero taps and a variance of ``{DEFAULT_VAR, 8'h00}``.
-A default write gives way to a pending register read of the store, which
-takes that cycle, so the writes end one cycle later for each such read and
-no read waits for them. Until the defaults are written, a register read of
-the store returns the default word of its address, which the macro may not
-hold yet. The
-active set is then streamed once. A ``DEFAULT_VAR`` write in the gap after the
+Until the defaults are written, a register read of the store returns the
+default word of its address without a macro cycle, so it is granted beside
+the default writes and waits for none of them. The active set is then
+streamed once. A ``DEFAULT_VAR`` write in the gap after the
 first marker is used, and a later write leaves the sets unchanged. The solver
 holds ``init_busy`` from reset until the defaults are written and ignores a
 window close in that time.
@@ -1862,15 +1860,14 @@ older set are dropped and flagged as Kirtle-NPA Interface, section 3, states.
 -------------------
 
 The solver writes the 128 words of the default sets back to back from the
-first sample word. A pending register read of the coefficient store takes
-the cycle from a default write, which is repeated in the next cycle, so a
-register read never waits for the defaults, and the writes end one cycle
-later for each read. A read granted before the defaults are written gets the
-default word of its address from the store's read return instead of the
-macro's: zero taps, and the variance that the solver writes (``DEFAULT_VAR``
-before the first sample word, the captured value after it). The first set
-starts about 150 cycles after the first sample word without reads, and
-within 640 cycles under any read load.
+first sample word, as in release 1.0. Until they are written (``init_busy``),
+the coefficient store answers a register read with the default word of its
+address from its read return and needs no macro cycle for it, so the read is
+granted beside a default write and never waits for the defaults. The word is
+zero taps and the variance that the solver writes (``DEFAULT_VAR`` before the
+first sample word, the captured value after it), which is what the macro
+holds, or will hold, at that address. The first set starts about 150 cycles
+after the first sample word, and within 640 cycles under any read load.
 
 17.3 Verification
 -----------------

@@ -8,7 +8,7 @@
    logic [2:0]   pend_lambda;
    logic [15:0]  default_var;
  
-@@ -183,6 +184,7 @@
+@@ -181,6 +182,7 @@
      .pend_window_len (pend_window_len),
      .pend_phase      (pend_phase),
      .pend_step       (pend_step),
@@ -16,7 +16,7 @@
      .pend_lambda     (pend_lambda),
      .default_var     (default_var),
      .window_count    (window_count),
-@@ -269,6 +271,7 @@
+@@ -267,6 +269,7 @@
      .tap_wr_value (tap_wr_value),
      .win_close    (win_close),
      .close_step   (close_step),

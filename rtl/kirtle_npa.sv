@@ -107,8 +107,6 @@ module kirtle_npa (
   logic         solve_done;
   logic         init_busy;
   logic [15:0]  init_variance;
-  logic         init_write;
-  logic         init_wait;
   logic [15:0]  hist_valid;
   logic         ev_skip;
   logic         ev_pivot;
@@ -337,8 +335,6 @@ module kirtle_npa (
     .solve_done       (solve_done),
     .init_busy        (init_busy),
     .init_variance    (init_variance),
-    .init_write       (init_write),
-    .init_wait        (init_wait),
     .hist_valid       (hist_valid),
     .ev_skip          (ev_skip),
     .ev_pivot         (ev_pivot),
@@ -359,8 +355,6 @@ module kirtle_npa (
     .solve_done   (solve_done),
     .init_busy    (init_busy),
     .init_variance (init_variance),
-    .init_write   (init_write),
-    .init_wait    (init_wait),
     .active_set   (active_set),
     .stream_start (stream_start),
     .stream_busy  (stream_busy),

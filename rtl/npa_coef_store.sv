@@ -14,8 +14,6 @@ module npa_coef_store (
   input  logic        solve_done,    // conditions processed, or defaults written
   input  logic        init_busy,     // defaults being written
   input  logic [15:0] init_variance, // variance of the default sets
-  input  logic        init_write,    // solver access is a default write
-  output logic        init_wait,     // default write held for a register read
   output logic        active_set,    // set being streamed
   output logic        stream_start,  // start of a set's stream
   input  logic        stream_busy,   // stream in progress
@@ -30,7 +28,6 @@ module npa_coef_store (
   output logic        cr_rvalid      // register read data valid
 );
 
-  logic        sv_grant;
   logic        st_grant;
   logic        st_outstanding;
   logic        ram_enable;
@@ -55,18 +52,17 @@ module npa_coef_store (
   // ---------------------------------------------------------------------------
   // Arbiter: solver, stream, register reads
   // ---------------------------------------------------------------------------
-  // A default write gives way to a register read, so that a read waits for
-  // no more than one stream read while the defaults are written.
-  assign init_wait = init_write & cr_req;
-  assign sv_grant  = sv_req & ~init_wait;
-  assign st_grant  = ~rst_a & ~sv_grant & st_req & ~st_outstanding;
-  assign cr_grant  = ~rst_a & ~sv_grant & ~st_grant & cr_req;
+  // Until the defaults are written a register read is answered with the
+  // default word of its address and needs no macro cycle, so it is granted
+  // beside the solver's 128 back-to-back default writes.
+  assign st_grant = ~rst_a & ~sv_req & st_req & ~st_outstanding;
+  assign cr_grant = ~rst_a & ~st_grant & cr_req & (~sv_req | init_busy);
 
-  assign ram_enable = ~rst_a & (sv_grant | st_grant | cr_grant);
-  assign ram_write  = sv_grant & sv_we;
+  assign ram_enable = ~rst_a & (sv_req | st_grant | cr_grant);
+  assign ram_write  = sv_req & sv_we;
 
   always_comb begin
-    if (sv_grant) begin
+    if (sv_req) begin
       ram_addr = sv_addr;
     end else if (st_grant) begin
       ram_addr = {active_set, st_addr[5:0]};
@@ -125,8 +121,6 @@ module npa_coef_store (
 
   assign sv_rdata  = read_q;
   assign st_rdata  = read_q;
-  // Until the defaults are written, a register read gets the default word
-  // that its address will hold, since the macro may not hold it yet.
   assign cr_rdata  = default_read2 ? {8'd0, odd_word2 ? init_variance : 16'd0, 40'd0} : read_q;
   assign st_rvalid = stream_read2;
   assign cr_rvalid = register_read2;

@@ -31,8 +31,6 @@ module npa_solver (
   output logic         solve_done,        // all conditions processed, or defaults written
   output logic         init_busy,         // defaults being written
   output logic [15:0]  init_variance,     // variance of the default sets
-  output logic         init_write,        // default write, which a register read may hold
-  input  logic         init_wait,         // default write held this cycle
   output logic [15:0]  hist_valid,        // history-valid flags
   output logic         ev_skip,           // skipped condition
   output logic         ev_pivot,          // pivot fault
@@ -414,11 +412,8 @@ module npa_solver (
   // ---------------------------------------------------------------------------
   // The writes wait for the first sample word, so that a DEFAULT_VAR write in
   // the gap after the first marker is used. The variance is captured once, and
-  // a later write cannot mix two values into the sets. A write gives way to a
-  // register read of the store and is repeated in the next cycle, so that
-  // the read does not wait for all 128 writes.
+  // a later write cannot mix two values into the sets.
   assign init_start = first_sample & init_pending;
-  assign init_write = init_active;
 
   always_ff @(posedge gclk) begin
     if (rst_a) begin
@@ -427,14 +422,14 @@ module npa_solver (
       init_done    <= 1'b0;
       init_addr    <= 7'd0;
     end else begin
-      init_done <= init_active & ~init_wait & (init_addr == 7'd127);
+      init_done <= init_active & (init_addr == 7'd127);
       if (init_start) begin
         init_pending <= 1'b0;
         init_active  <= 1'b1;
-      end else if (init_active & ~init_wait & (init_addr == 7'd127)) begin
+      end else if (init_active & (init_addr == 7'd127)) begin
         init_active <= 1'b0;
       end
-      if (init_active & ~init_wait) begin
+      if (init_active) begin
         init_addr <= init_addr + 7'd1;
       end
     end

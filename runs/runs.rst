@@ -152,6 +152,24 @@ that the stage did not give the figure.
 |                |         | seven     |                 |        |        |        |          |     |           |
 |                |         | lanes     |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r18-rel,       | 625a6a2 | GDS,      | 42,685          | +23.0  | 0      | +6.4   | 0        | -   | 6,568     |
+| rec18          |         | record    | (release 1.0)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r18-grade,     | 625a6a2 | GDS,      | 44,224          | +21.5  | 0      | +5.7   | 0        | -   | 6,673     |
+| rec18          |         | record    | (release 1.2)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r18-lp,        | 625a6a2 | GDS,      | 39,768          | +21.2  | 0      | +6.6   | 0        | -   | 6,373     |
+| rec18          |         | record    | (release 1.3)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r18-cp,        | 625a6a2 | GDS,      | 39,175          | +18.2  | 0      | +7.2   | 0        | -   | 6,317     |
+| rec18          |         | record    | (release 1.4)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r18-rf,        | 50d51ce | GDS,      | 39,005          | +21.1  | 0      | +5.2   | 0        | -   | 6,303     |
+| rec18          |         | record    | (release 1.5)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r18-lpr,       | 625a6a2 | GDS,      | 38,986          | +18.5  | 0      | +6.6   | 0        | -   | 6,316     |
+| rec18          |         | record    | (release 1.7)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
@@ -162,7 +180,11 @@ The records of the runs are the following files in this folder:
 (the 1.2 GHz grade), ``power-1.rst`` (the low-power build) and
 ``compact-1.rst`` (the compact outline), ``regfile-1.rst`` (the
 register-file derivative), ``closure-1.rst`` (the test closure) and
-``hold-1.rst`` (the hold recovery of the low-power build). lpr-1 was the
+``hold-1.rst`` (the hold recovery of the low-power build) and ``tx-1.rst``
+(the TX framing and default writes of release 1.8). The r18 runs are
+release 1.8's layouts, made beside the checkout in a clone, and rec18 their
+record runs (``--only`` bench, size, placement, routing, power, slack, sdc,
+constrained and exceptions, ``--record``), whose DRC is the release run's. lpr-1 was the
 only layout of release 1.7, and lpr_full2 its record run; lpr_full1 was
 stopped at its start to run again with ``--record``. rel22 ran out of
 memory with six sign-off runs at once and was stopped; rel23 passed all

@@ -53,11 +53,17 @@ first set, and the owed data words dropped 15 of them:
 
 The plan's review (Kirtle-NPA Design Review Record, section 13) showed the
 same conflict on the first-sample case: with the paced writes the header
-came inside its reads. The repair that stands (dfed0e2) writes the defaults
-back to back again, each write giving way to a pending register read, and
-lets waiting responses go ahead of a set for 256 cycles from its start,
-with the owed data word only after that. The four-state run then passed
-with 115 responses of 115 reads.
+came inside its reads. Commit dfed0e2 wrote the defaults back to back
+again, each write giving way to a pending register read, and let waiting
+responses go ahead of a set for 256 cycles from its start, with the owed
+data word only after that. The four-state run then passed with 115
+responses of 115 reads. The yield needed a new input of the solver, which
+the locked unit testbench of the solver leaves open, so its default writes
+went unknown there (``default write order (window -1, cycle 403 after
+close)``). The repair that stands keeps the solver's default writes as in
+release 1.0 and has the store answer a register read granted before the
+defaults are written with the default word, without a macro cycle, beside
+the default writes.
 
 3. Cases
 ========

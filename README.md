@@ -32,8 +32,8 @@ congestion map at global route in `doc/images/kirtle_npa_lpr_congestion.png` (`m
 a predictor set could be held on TX by register reads at the allowed rate and a solve's set lost, reads beside
 a set were dropped where the reference model called them safe, and a `COEF` read just after the first sample
 word stalled the response queue for 128 cycles. The framer now lets waiting responses go ahead of a set for 256
-cycles from its start and then owes the set one data word after each response, the 128 default writes give way to
-register reads, and the store answers a read of a word not yet written with its default. Kirtle-NPA Interface,
+cycles from its start and then owes the set one data word after each response, and until the 128 default writes
+have ended the store answers register reads with the default word beside them, without a macro cycle. Kirtle-NPA Interface,
 revision 1.3, gives the no-drop read rate (one per eight `aclk` cycles), the set's bounds (header within 300
 cycles of its solve's last coefficient write, last word within 1,850) and the documents' other corrections.
 Run Record: TX Framing and Default Writes, Release 1.8 (`runs/tx-1.rst`) gives the defects, the cases that fail
