@@ -172,6 +172,32 @@ foreach cell [concat $divider $launch] {
 }
 add_leaf [nearest_parent $parents {*}[pins_center $tx_sinks]] $tx_sinks clkbuf_tx_aclk
 
+# A leaf of the builder whose sinks have all moved to these leaves drives
+# nothing now (the launch flops stand together at the east edge and can get
+# a leaf of their own), and it is taken out with its net.
+set idle_leaves {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [[$output getNet] getBTerms]] == 0} {
+    lappend idle_leaves $inst
+  }
+}
+foreach inst $idle_leaves {
+  set net [[$inst findITerm Y] getNet]
+  utl::report "[$inst getName] drives nothing and is removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
 # A layout may restitch its chains by clock net once every leaf stands,
 # ahead of the hold repair of the scan paths (SCAN_RESTITCH_TCL).
 if {[info exists ::env(SCAN_RESTITCH_TCL)] && $::env(SCAN_RESTITCH_TCL) ne ""} {

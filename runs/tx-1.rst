@@ -130,6 +130,23 @@ model calls safe. The header rule is loose at lighter loads: at one read per
 rule allows up to 264. The probe is not part of the project, so these
 figures are not repeated by ``make``; the cases and the model's tests are.
 
+The locked unit testbench of the register bank and framer
+(``tb_npa_regs_tx``) fails on the repaired RTL::
+
+    ERROR cycle 2382: 34 reads dropped at the allowed rate
+    tb_npa_regs_tx: FAIL, 1 errors
+
+Its first phase sends 600 packets, three in four of them reads, one every
+four cycles, while its own store model starts a set 4 to 300 cycles after
+the previous one ends, and it requires that no read is dropped. Responses
+then need about 75% of the TX words for 2,400 cycles, and sets stream in
+nearly all of them, so only a framer that lets responses hold a set on TX
+without bound meets it, which is the first defect. The testbench runs only
+as the command of release 1.0's planted fault ``s5_no_gap_before_header``,
+which now fails because the command fails without the fault, so that
+fault stands in ``tb/pending`` with this reason. The fault's case variant
+(``make tx-framing``) still catches it.
+
 5. Layouts
 ==========
 
