@@ -152,23 +152,23 @@ that the stage did not give the figure.
 |                |         | seven     |                 |        |        |        |          |     |           |
 |                |         | lanes     |                 |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
-| r18-rel,       | 625a6a2 | GDS,      | 42,685          | +23.0  | 0      | +6.4   | 0        | -   | 6,568     |
-| rec18          |         | record    | (release 1.0)   |        |        |        |          |     |           |
+| r18-rel,       | 1b92887 | GDS,      | 42,893          | +24.4  | 0      | +6.1   | 0        | -   | 6,616     |
+| rec18b         |         | record    | (release 1.0)   |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
-| r18-grade,     | 625a6a2 | GDS,      | 44,224          | +21.5  | 0      | +5.7   | 0        | -   | 6,673     |
-| rec18          |         | record    | (release 1.2)   |        |        |        |          |     |           |
+| r18-grade,     | 1b92887 | GDS,      | 44,668          | +27.7  | 0      | +1.1   | 0        | -   | 6,721     |
+| rec18b         |         | record    | (release 1.2)   |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
-| r18-lp,        | 625a6a2 | GDS,      | 39,768          | +21.2  | 0      | +6.6   | 0        | -   | 6,373     |
-| rec18          |         | record    | (release 1.3)   |        |        |        |          |     |           |
+| r18-lp,        | 1b92887 | GDS,      | 40,203          | +18.8  | 0      | +4.5   | 0        | -   | 6,412     |
+| rec18b         |         | record    | (release 1.3)   |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
-| r18-cp,        | 625a6a2 | GDS,      | 39,175          | +18.2  | 0      | +7.2   | 0        | -   | 6,317     |
-| rec18          |         | record    | (release 1.4)   |        |        |        |          |     |           |
+| r18-cp,        | 1b92887 | GDS,      | 39,020          | +19.8  | 0      | +7.4   | 0        | -   | 6,312     |
+| rec18b         |         | record    | (release 1.4)   |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
-| r18-rf,        | 50d51ce | GDS,      | 39,005          | +21.1  | 0      | +5.2   | 0        | -   | 6,303     |
-| rec18          |         | record    | (release 1.5)   |        |        |        |          |     |           |
+| r18-rf,        | 1b92887 | GDS,      | 39,463          | +18.6  | 0      | +0.2   | 0        | -   | 6,358     |
+| rec18b         |         | record    | (release 1.5)   |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
-| r18-lpr,       | 625a6a2 | GDS,      | 38,986          | +18.5  | 0      | +6.6   | 0        | -   | 6,316     |
-| rec18          |         | record    | (release 1.7)   |        |        |        |          |     |           |
+| r18-lpr,       | 1b92887 | GDS,      | 39,096          | +20.1  | 0      | +6.1   | 0        | -   | 6,330     |
+| rec18b         |         | record    | (release 1.7)   |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
@@ -182,9 +182,16 @@ The records of the runs are the following files in this folder:
 register-file derivative), ``closure-1.rst`` (the test closure) and
 ``hold-1.rst`` (the hold recovery of the low-power build) and ``tx-1.rst``
 (the TX framing and default writes of release 1.8). The r18 runs are
-release 1.8's layouts, made beside the checkout in a clone, and rec18 their
-record runs (``--only`` bench, size, placement, routing, power, slack, sdc,
-constrained and exceptions, ``--record``), whose DRC is the release run's. lpr-1 was the
+release 1.8's final layouts, made beside the checkout in a clone, and rec18b
+their record runs (``--only`` bench, size, placement, routing, power, slack, sdc,
+constrained and exceptions, ``--record``), whose DRC is the release run's.
+Earlier layouts of release 1.8's RTL on the way to 1b92887 were judged by the
+own checks alone (``tx-1.rst``, section 5), and record runs rec18 on those of
+625a6a2 were renewed by rec18b. rel24, a release run of 90eede4, was stopped
+once the planted faults' patches were found not to apply to the new framer.
+fn18 ran the function checks (lock, design, bench, coverage, mutants) of
+release 1.0 on 50d51ce: 30 of 30 mutants and 19 of 20 control mutants were
+caught, the survivor being the start guard's flop. lpr-1 was the
 only layout of release 1.7, and lpr_full2 its record run; lpr_full1 was
 stopped at its start to run again with ``--record``. rel22 ran out of
 memory with six sign-off runs at once and was stopped; rel23 passed all

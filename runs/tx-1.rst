@@ -167,8 +167,7 @@ checkout in a clone) showed four misses in the project's own checks.
   289 macro inputs under the 10 ps margin at the tree stage. With the
   launch cells placed in release 1.7's own tree script it counted 759 and
   351; with the placement in the shared pre-tree script, 589 and 168, with
-  75 repaired macro inputs. Release 1.3's layout counts 1,372 and 912, so
-  the ceilings are now 686 and 304.
+  75 repaired macro inputs, against release 1.3's 1,372 and 912.
 * Release 1.0's hand-off model was 10.08 ps optimistic at SS on ``rx0``
   hold (tolerance 9 ps) before the fence rows were fixed, and within 9 ps
   after.
@@ -176,30 +175,42 @@ checkout in a clone) showed four misses in the project's own checks.
 Release 1.5's standard cells then drew 20.977 mW against release 1.3's
 20.894 mW, 3.848 mW of it in the clock group, with 327 leaf buffers under
 release 1.5's bound of 24 sinks. A trial layout on release 1.3's tree
-options drew 3.644 mW in the clock group and 20.788 mW in all, and it is
-the derivative's layout.
+options drew 3.644 mW in the clock group and 20.788 mW in all, and the
+derivative takes those options.
 
-The following table gives the layouts (runs r18-rel, r18-grade, r18-lp,
-r18-cp, r18-rf and r18-lpr). DEFs are the routed DEFs' md5 sums, slacks
-come from the record runs and the rest from the project's own checks.
+Two more changes followed. The store's answer to register reads during the
+default writes replaced the solver's yield (section 2), which changed every
+layout. In release 1.3 and release 1.7 the tree builder then gave the TX
+launch cells, now together at the east edge, a leaf of their own, and moving
+them to the shared TX leaf left that buffer driving nothing, which the count
+of cells added for hold refused (``added cell clkbuf_leaf_134_aclk drives
+nothing``). The post-tree step now removes such a buffer. The layouts of the
+other four builds were byte-identical with and without that step.
+
+The following table gives the final layouts of commit 1b92887 (runs r18-rel,
+r18-grade, r18-lp, r18-cp, r18-rf and r18-lpr). DEFs are the routed DEFs'
+md5 sums, slacks come from the record runs rec18b and the rest from the
+project's own checks.
 
 +----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
 | Build                | DEF      | Setup    | Hold    | ACLK     | RX over   | TX spread | Cells added  |
 |                      |          |          |         | skew     | all lanes |           | for hold     |
 +======================+==========+==========+=========+==========+===========+===========+==============+
-| 1.0                  | 8c6c521f | +23.0 ps | +6.4 ps | 31.9 ps  | 23.6 ps   | 27.0 ps   | -            |
+| 1.0                  | 8e4b3b61 | +24.4 ps | +6.1 ps | 29.6 ps  | 19.9 ps   | 27.8 ps   | -            |
 +----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
-| 1.2 (1.2 GHz)        | 01d0e128 | +21.5 ps | +5.7 ps | 24.0 ps  | 18.2 ps   | 43.2 ps   | -            |
+| 1.2 (1.2 GHz)        | 7e398445 | +27.7 ps | +1.1 ps | 32.7 ps  | 16.3 ps   | 38.6 ps   | -            |
 +----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
-| 1.3                  | 8873f860 | +21.2 ps | +6.6 ps | 31.0 ps  | 28.4 ps   | 30.5 ps   | 1,372 (912)  |
+| 1.3                  | c39e9176 | +18.8 ps | +4.5 ps | 28.7 ps  | 23.8 ps   | 35.8 ps   | 1,617        |
+|                      |          |          |         |          |           |           | (1,201)      |
 +----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
-| 1.4 (compact)        | a0768d12 | +18.2 ps | +7.2 ps | 58.6 ps  | 9.1 ps    | 33.4 ps   | -            |
+| 1.4 (compact)        | 840d4e36 | +19.8 ps | +7.4 ps | 63.2 ps  | 10.9 ps   | 32.3 ps   | -            |
 +----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
-| 1.5 (register files) | a98485df | +21.1 ps | +5.2 ps | 62.0 ps  | 17.8 ps   | 32.5 ps   | -            |
+| 1.5 (register files) | 204dba46 | +18.6 ps | +0.2 ps | 35.8 ps  | 4.2 ps    | 41.3 ps   | -            |
 +----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
-| 1.7                  | 51d711c6 | +18.5 ps | +6.6 ps | 57.2 ps  | 12.0 ps   | 28.6 ps   | 589 (168)    |
+| 1.7                  | 008447dd | +20.1 ps | +6.1 ps | 55.2 ps  | 10.8 ps   | 27.7 ps   | 618 (219)    |
 +----------------------+----------+----------+---------+----------+-----------+-----------+--------------+
 
 The cells added for hold are counted by role, with those on macro inputs in
-brackets. Release 1.0's abstract and pin file are unchanged, and releases
-1.2, 1.3, 1.5 and 1.7 keep their pin positions.
+brackets, and release 1.3's count sets release 1.7's ceilings at 808 and
+400. Release 1.0's abstract and pin file are unchanged, and releases 1.2,
+1.3, 1.5 and 1.7 keep their pin positions.

@@ -52,24 +52,25 @@ The release run of release 1.8 (`make signoff` from a clean clone placed beside 
 check applies) has not ended at this commit; until it has, release 1.8 is laid out and checked as the table below
 gives but **not signed off as a release**.
 
-The following table gives the layouts of release 1.8. Setup and hold slack come from the record runs (sign-off
-`--only` power, timing and layout checks with `--record`) on the layouts of commit 625a6a2 (the derivative's of
-commit 50d51ce), and the other figures from the project's own checks of the same layouts. Every path through a
-macro rests on its typical-only view and is an estimate.
+The following table gives the layouts of release 1.8 (commit 1b92887). Setup and hold slack and the standard
+cells' power come from the record runs rec18b (sign-off `--only` bench, size, placement, routing, power, slack, sdc,
+constrained and exceptions, with `--record`), and the other figures from the project's own checks of the same
+layouts. Every path through a macro rests on its typical-only view and is an estimate.
 
 | Build | Routed DEF | Setup, SS | Hold, FF | ACLK skew | RX over all lanes | TX spread | Standard cells, TT |
 |---|---|---|---|---|---|---|---|
 | Limit | - | +10 ps | 0 ps | 80 ps | 60 ps (30 ps from 1.4) | 50 ps | 1.4, 1.5, 1.7: no higher than 1.3 |
-| 1.0 | 8c6c521f | +23.0 ps | +6.4 ps | 31.9 ps | 23.6 ps | 27.0 ps | - |
-| 1.2 (1.2 GHz) | 01d0e128 | +21.5 ps | +5.7 ps | 24.0 ps | 18.2 ps | 43.2 ps | - |
-| 1.3 | 8873f860 | +21.2 ps | +6.6 ps | 31.0 ps | 28.4 ps | 30.5 ps | 20.894 mW |
-| 1.4 (compact) | a0768d12 | +18.2 ps | +7.2 ps | 58.6 ps | 9.1 ps | 33.4 ps | 20.807 mW |
-| 1.5 (register files) | a98485df | +21.1 ps | +5.2 ps | 62.0 ps | 17.8 ps | 32.5 ps | 20.788 mW |
-| 1.7 | 51d711c6 | +18.5 ps | +6.6 ps | 57.2 ps | 12.0 ps | 28.6 ps | 20.692 mW |
+| 1.0 | 8e4b3b61 | +24.4 ps | +6.1 ps | 29.6 ps | 19.9 ps | 27.8 ps | - |
+| 1.2 (1.2 GHz) | 7e398445 | +27.7 ps | +1.1 ps | 32.7 ps | 16.3 ps | 38.6 ps | - |
+| 1.3 | c39e9176 | +18.8 ps | +4.5 ps | 28.7 ps | 23.8 ps | 35.8 ps | 21.054 mW |
+| 1.4 (compact) | 840d4e36 | +19.8 ps | +7.4 ps | 63.2 ps | 10.9 ps | 32.3 ps | 20.708 mW |
+| 1.5 (register files) | 204dba46 | +18.6 ps | +0.2 ps | 35.8 ps | 4.2 ps | 41.3 ps | 21.045 mW |
+| 1.7 | 008447dd | +20.1 ps | +6.1 ps | 55.2 ps | 10.8 ps | 27.7 ps | 20.724 mW |
 
-Release 1.7's cells added for hold are 589 (168 on macro inputs) against release 1.3's 1,372 (912), under the
-ceilings of half and a third (686 and 304); its leakage is 1.2088 against 1.2105 mW and its cell area 6,333.7
-against 6,390.7 um2. Release 1.0's abstract and pin file are unchanged, and the releases in its slot keep them; the
+Release 1.7's cells added for hold are 618 (219 on macro inputs) against release 1.3's 1,617 (1,201), under the
+ceilings of half and a third (808 and 400); its leakage is 1.2081 against 1.2093 mW and its cell area 6,347.6
+against 6,429.1 um2. The hand-off models are within their tolerance (9 ps, the grade's 8.25 ps) of every routed
+block. Release 1.0's abstract and pin file are unchanged, and the releases in its slot keep them; the
 compact outline's abstract and pin file in `handoff/compact/` change, since its fences follow its cells. Every
 build's timing models, mode and context SDCs and scan description are committed anew in `handoff/`.
 
@@ -90,6 +91,12 @@ build's timing models, mode and context SDCs and scan description are committed 
 
 ### Open points of release 1.8
 
+- The locked unit testbench of the register bank and framer (`tb/unit/tb_npa_regs_tx.sv`) fails on release 1.8's
+  RTL (34 reads dropped at the allowed rate): it sends reads at one per four cycles beside back-to-back sets and
+  requires none dropped, which only a framer that holds a set on TX without bound meets. It runs only as the
+  command of release 1.0's planted fault `s5_no_gap_before_header`, which therefore stands in `tb/pending` with
+  that reason, so **release 1.0's sign-off run cannot end in SIGNOFF PASS** until the locked testbench changes.
+  The fault's case variant still catches it.
 - Release 1.1 has no layout of release 1.8 (above). Its sign-off configuration, ECO scripts, faults and hand-off
   views in `handoff/eco1/` stay those of commit 2446f61.
 - The start guard's inverted flop (Kirtle-NPA Specification, section 9.2) can no longer lose a set, so no test can
@@ -99,10 +106,11 @@ build's timing models, mode and context SDCs and scan description are committed 
   24 were seen), and the rules were measured by a probe that is not part of the project.
 - The first usable marker after a lane reset reaches 31 words at one seed with late synchronizer settling, so
   rule 4's 31 words has no margin there.
-- Release 1.7's hold ceilings now come from release 1.3's layout of release 1.8. Its count (589 of 686, 168 of 304
-  on macro inputs) depends on the tree: layouts of the same RTL without the TX launch placement, and with it in
-  release 1.7's own tree script, counted 887 and 759.
-- Release 1.5's standard cells are 0.5% under release 1.3's only after its tree dropped release 1.5's cluster bound.
+- Release 1.7's hold ceilings now come from release 1.3's layout of release 1.8, whose count rose from 1,372 to
+  1,617 when its idle tree leaf was taken out. Release 1.7's count (618 of 808, 219 of 400 on macro inputs) depends
+  on the tree: earlier layouts of nearly the same RTL counted 887, 759 and 589.
+- Margins are thin in places: release 1.5's hold at FF is +0.2 ps and its standard cells are 0.009 mW under release
+  1.3's, the grade's hold is +1.1 ps, and release 1.7's leakage is 0.0012 mW under release 1.3's.
 
 The paragraphs below describe releases 1.7 to 1.0 as they were signed off, on the RTL before release 1.8 and on
 layouts that release 1.8 replaces. Their figures and DEFs are those of their own runs.
