@@ -1893,6 +1893,6 @@ build by ``make case-runs``, cover the three defects that the repair mends.
 |                | positions; none may be dropped                               |
 +----------------+--------------------------------------------------------------+
 
-Each of them fails on the RTL of release 1.7 and passes on release 1.8's.
+Each of them fails on the RTL before the repair and passes on release 1.8's.
 The locked testbenches pass unchanged, the four-state run among them, whose
 reads at the full rate follow the first set.

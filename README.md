@@ -37,7 +37,7 @@ have ended the store answers register reads with the default word beside them, w
 revision 1.3, gives the no-drop read rate (one per eight `aclk` cycles), the set's bounds (header within 300
 cycles of its solve's last coefficient write, last word within 1,850) and the documents' other corrections.
 Run Record: TX Framing and Default Writes, Release 1.8 (`runs/tx-1.rst`) gives the defects, the cases that fail
-on release 1.7's RTL and pass on release 1.8's, the model's rules against the RTL, and the layouts.
+on the RTL before the repair and pass on release 1.8's, the model's rules against the RTL, and the layouts.
 
 Releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.7 are **laid out again** from the repaired RTL by their own flows, with two
 flow changes: release 1.0 takes its released core and fence rows as settings, so that its abstract and pins stay
@@ -78,8 +78,8 @@ build's timing models, mode and context SDCs and scan description are committed 
 
 - Issue items 1 to 3: a set is never held on TX and every solve's set arrives (case `read_load`), reads one per
   eight cycles are never dropped across set starts and swaps (case `swap_reads`), and a `COEF` read after the first
-  sample word no longer stalls the queue (case `first_coef`). Each case fails on release 1.7's RTL and passes on
-  release 1.8's, on the RTL of every build (`make case-runs` in each lane).
+  sample word no longer stalls the queue (case `first_coef`). Each case fails on the frozen RTL before the repair
+  (commit 996fdb5) and passes on release 1.8's, and runs on the RTL of every build (`make case-runs` in each lane).
 - The reference model's response, set start and set end rules are bounds of the RTL again, with tests that pin them.
 - The locked testbench without the reads run's start guard sweep is the project's copy, and the four-state
   testbench passes unchanged.
