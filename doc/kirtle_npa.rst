@@ -1800,7 +1800,9 @@ clusters, which on the new netlist cost 0.2 mW in its clock group and took
 its standard cells above release 1.3's. ECO 1's metal ECO finds its nets
 by their logic function, and release 1.0's netlist of the repaired RTL has
 no STEP read select for it, so release 1.1 has no layout of release 1.8.
-Releases 1.3 and 1.7 carry its function.
+Releases 1.3 and 1.7 carry its function. Release 1.7's ceilings of section
+16.1 follow release 1.3's layout of release 1.8, which counts 1,617 cells
+added for hold, 1,201 of them on macro inputs, so they are 808 and 400.
 
 17.1 Framer
 -----------
@@ -1894,5 +1896,11 @@ build by ``make case-runs``, cover the three defects that the repair mends.
 +----------------+--------------------------------------------------------------+
 
 Each of them fails on the RTL before the repair and passes on release 1.8's.
-The locked testbenches pass unchanged, the four-state run among them, whose
-reads at the full rate follow the first set.
+The locked top-level and four-state testbenches pass unchanged, the
+four-state run's reads at the full rate following the first set. The locked
+unit testbench of the register bank and framer does not: it requires that
+no read at one per four cycles is dropped beside back-to-back sets, which
+only a framer that holds a set on TX without bound can meet. ``make
+rx-latency`` measures the RX latency, the words used after a ``LANE_RESET``
+write and the first marker used after it against Kirtle-NPA Interface,
+sections 2.3 and 7, over 32 lane phases and three settling rates.
