@@ -328,13 +328,13 @@ each response is followed by at least one data word before the next. Under
 any read load, the header therefore comes within 300 cycles of the last
 coefficient write, and the last data word within 1,850 cycles. Solves end
 at least 4,096 cycles apart, so the previous set has always finished when a
-solve ends. The data words run over
-conditions 0 to 15, readers 0 and 1 within a condition, coefficient words 0
-and 1 within a reader, and 16-bit parts 0 to 3 within a word, with bits 15:0
-first. Each reader's five 24-bit values are packed as value i at bits 24i+23
-to 24i of a 128-bit pair, word 0 being bits 63:0 and bits 127:120 zero. The
-values are, in order: own-reader lag-1 tap, other-reader lag-1 tap,
-own-reader lag-2 tap, other-reader lag-2 tap, and residual noise variance.
+solve ends. The data words run over conditions 0 to 15, readers 0 and 1
+within a condition, coefficient words 0 and 1 within a reader, and 16-bit
+parts 0 to 3 within a word, with bits 15:0 first. Each reader's five 24-bit
+values are packed as value i at bits 24i+23 to 24i of a 128-bit pair, word 0
+being bits 63:0 and bits 127:120 zero. The values are, in order: own-reader
+lag-1 tap, other-reader lag-1 tap, own-reader lag-2 tap, other-reader lag-2
+tap, and residual noise variance.
 
 The first set after reset holds zero taps and a variance of
 ``{DEFAULT_VAR, 8'h00}`` for every condition. Both coefficient sets are written
