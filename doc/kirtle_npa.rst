@@ -1904,3 +1904,14 @@ only a framer that holds a set on TX without bound can meet. ``make
 rx-latency`` measures the RX latency, the words used after a ``LANE_RESET``
 write and the first marker used after it against Kirtle-NPA Interface,
 sections 2.3 and 7, over 32 lane phases and three settling rates.
+
+17.4 Results
+------------
+
+The layouts of releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.7 meet their setup,
+hold, clock, TX spread, power and hold-cell targets, with the figures that
+the README and Run Record: TX Framing and Default Writes, Release 1.8,
+section 5, give. Release run rel26 signed off releases 1.2, 1.3, 1.4, 1.5
+and 1.7. Release 1.0's run passed every check but one planted fault, whose
+command is the locked unit testbench of section 17.3, so release 1.0 is
+laid out but not signed off.

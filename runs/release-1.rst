@@ -389,3 +389,59 @@ the compact outline's 20.561 mW and release 1.7's 20.566 mW, all measured
 in this run. The sign-off runs of release 1.7 and the derivative waited
 about 30 minutes each for a slot, and the grade's faults check was again
 the longest step (3,258 s). The build folder took 32 GB.
+
+10. Release 1.8
+===============
+
+Release 1.8 repairs the TX framer, the default writes and the coefficient
+store's read return in the RTL of every build and lays releases 1.0, 1.2,
+1.3, 1.4, 1.5 and 1.7 out again (Run Record: TX Framing and Default Writes,
+Release 1.8). ECO 1's layout steps left ``make signoff``, whose release lane
+now runs ECO 1's function checks and simulations on its RTL.
+
+Run rel24, from a clean clone of commit 90eede4, was stopped about 15
+minutes in: three planted faults no longer applied to the new framer and
+solver lines. Run rel25, from a clean clone of commit 3597bf9, was
+stopped after 51 minutes, when release 1.3's and the compact outline's
+faults checks had each failed on one fault whose patch applied with an
+offset, which left an ``.orig`` file that the derived builds' source step
+refuses::
+
+    error lp_r2_launch_every_edge: the fault's build failed, which is no
+      catch ... make: *** [eco/eco.mk:31: build/eco/src/.applied] Error 1
+
+Commit e307c64 rebased six fault patches onto their exact lines.
+
+Run rel26, from a clean clone of commit e307c64 placed beside the
+project's checkout (the lock check applied, and passed in every run), ran
+``make signoff`` in 86 minutes (11:34 to 13:01) and exited 2, with a build
+folder of 29 GB. Five of the six release runs ended in SIGNOFF PASS::
+
+    SIGNOFF FAIL kirtle_npa: 30 passed; failed: faults; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_1200: 31 passed
+    SIGNOFF PASS kirtle_npa_lp: 31 passed
+    SIGNOFF PASS kirtle_npa_compact: 31 passed
+    SIGNOFF PASS kirtle_npa_regfile: 31 passed
+    SIGNOFF PASS kirtle_npa_lpr: 31 passed
+
+Release 1.0's faults check caught 34 of 35. The miss is the pending row::
+
+    error s5_no_gap_before_header: the command fails without the fault:
+      ERROR cycle 2382: 34 reads dropped at the allowed rate [open: ...]
+
+The command runs the locked unit testbench ``tb_npa_regs_tx``, which
+requires no drop at one read per four cycles beside back-to-back sets; the
+fault's case variant was caught. The faults checks of the other runs caught
+18 of 18 (the grade), 27 of 27 (release 1.3), 29 of 29 (the compact
+outline), 35 of 35 (the derivative) and 29 of 29 (release 1.7), and every
+record check passed 18 of 18 against the rows of the record runs rec18b.
+142 of 143 own-check steps passed, the failed one being release 1.0's
+sign-off run; the comparisons gave release 1.3's standard cells 21.054 mW
+against 20.708 mW (compact outline), 21.045 mW (derivative) and 20.724 mW
+(release 1.7), release 1.7's leakage 1.2081 against 1.2093 mW and its cells
+added for hold 618 (219 on macro inputs) against ceilings of 808 and 400.
+The routed DEFs were those of the layouts r18 (8e4b3b61, 7e398445,
+c39e9176, 840d4e36, 204dba46, 008447dd). The mutants checks of all six runs
+left the start guard's mutant 91 as a new control survivor, beside the
+earlier survivors 0 and 99 of the four low-power builds (and 22 of the
+derivative).

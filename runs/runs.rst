@@ -170,6 +170,15 @@ that the stage did not give the figure.
 | r18-lpr,       | 1b92887 | GDS,      | 39,096          | +20.1  | 0      | +6.1   | 0        | -   | 6,330     |
 | rec18b         |         | record    | (release 1.7)   |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel24, rel25   | 90eede4,| release   | -               | -      | -      | -      | -        | -   | -         |
+|                | 3597bf9 | sign-off, |                 |        |        |        |          |     |           |
+|                |         | stopped   |                 |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel26          | e307c64 | release   | 42,893          | +24.4  | 0      | +6.1   | 0        | 0   | 6,616     |
+|                |         | sign-off, | (release 1.0;   |        |        |        |          |     |           |
+|                |         | six lanes | five lanes      |        |        |        |          |     |           |
+|                |         |           | passed)         |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
@@ -187,8 +196,10 @@ their record runs (``--only`` bench, size, placement, routing, power, slack, sdc
 constrained and exceptions, ``--record``), whose DRC is the release run's.
 Earlier layouts of release 1.8's RTL on the way to 1b92887 were judged by the
 own checks alone (``tx-1.rst``, section 5), and record runs rec18 on those of
-625a6a2 were renewed by rec18b. rel24, a release run of 90eede4, was stopped
-once the planted faults' patches were found not to apply to the new framer.
+625a6a2 were renewed by rec18b. rel24 and rel25 were stopped when planted
+faults' patches did not apply cleanly to the new RTL, and rel26 passed five
+of the six release runs (Release 1.0 sign-off runs, section 10); its row
+gives release 1.0's figures.
 fn18 ran the function checks (lock, design, bench, coverage, mutants) of
 release 1.0 on 50d51ce: 30 of 30 mutants and 19 of 20 control mutants were
 caught, the survivor being the start guard's flop. lpr-1 was the

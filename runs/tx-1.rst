@@ -214,3 +214,25 @@ The cells added for hold are counted by role, with those on macro inputs in
 brackets, and release 1.3's count sets release 1.7's ceilings at 808 and
 400. Release 1.0's abstract and pin file are unchanged, and releases 1.2,
 1.3, 1.5 and 1.7 keep their pin positions.
+
+6. Sign-off
+===========
+
+The record runs rec18b renewed the rows of ``runs/signoff.csv`` on the
+final layouts. Release run rel26 (Release 1.0 sign-off runs, section 10),
+from a clean clone of commit e307c64, ended in SIGNOFF PASS for releases
+1.2, 1.3, 1.4, 1.5 and 1.7 and in SIGNOFF FAIL for release 1.0, whose only
+miss is the pending fault of section 2, and passed 142 of 143 own-check
+steps. The routed DEFs were those of section 5.
+
+7. Not checked
+==============
+
+* The rules of section 4 were measured by a probe outside the project;
+  ``make`` repeats only the cases and the model's tests.
+* The new cases run at seed 16 on every build's RTL, and their failure on
+  the unrepaired RTL was seen on release 1.0's RTL alone.
+* Release 1.1 has no layout of release 1.8, so its sign-off configuration
+  was not run; its ECO scripts stay as at commit 2446f61.
+* The locked unit testbench of the register bank and framer fails, as
+  section 2 gives.

@@ -48,9 +48,15 @@ release 1.0's netlist by their function and finds no STEP read select in the new
 commit 2446f61 and are not part of `make signoff` or CI. Its RTL, cases and checks are kept, and releases 1.3 and
 1.7 carry its function.
 
-The release run of release 1.8 (`make signoff` from a clean clone placed beside the checkout, so that the lock
-check applies) has not ended at this commit; until it has, release 1.8 is laid out and checked as the table below
-gives but **not signed off as a release**.
+Release run rel26 ran `make signoff` from a clean clone of commit e307c64 placed beside the checkout, so that the
+lock check applied, in 86 minutes (11:34 to 13:01, 29 GB of build folder); later commits change documents only.
+The release runs of releases 1.2, 1.3, 1.4, 1.5 and 1.7 ended in **SIGNOFF PASS** (31 checks passed each; planted
+faults 18 of 18, 27 of 27, 29 of 29, 35 of 35 and 29 of 29; record 18 of 18 each), so these five layouts are
+**signed off as releases**. Release 1.0's ended in **SIGNOFF FAIL** (30 checks passed, faults 34 of 35): the one
+miss is the pending fault `s5_no_gap_before_header`, whose command runs a locked unit testbench that the repaired
+RTL cannot pass (below), so release 1.0 is laid out and checked but **not signed off**. All other 142 own-check
+steps passed, among them the comparisons with release 1.3 and every lane's new cases. The six routed DEFs are the
+table's, byte for byte.
 
 The following table gives the layouts of release 1.8 (commit 1b92887). Setup and hold slack and the standard
 cells' power come from the record runs rec18b (sign-off `--only` bench, size, placement, routing, power, slack, sdc,
@@ -76,6 +82,9 @@ build's timing models, mode and context SDCs and scan description are committed 
 
 ### Closed in release 1.8
 
+- Release runs of releases 1.2, 1.3, 1.4, 1.5 and 1.7 in SIGNOFF PASS (rel26), with 142 of 143 own-check steps
+  passed; the one failed step is release 1.0's sign-off run (open point below). A clean clone of 3597bf9 with an
+  empty home folder passed CI, 35 of 35 steps, in 29.7 minutes beside a release run.
 - Issue items 1 to 3: a set is never held on TX and every solve's set arrives (case `read_load`), reads one per
   eight cycles are never dropped across set starts and swaps (case `swap_reads`), and a `COEF` read after the first
   sample word no longer stalls the queue (case `first_coef`). Each case fails on the frozen RTL before the repair
@@ -100,8 +109,9 @@ build's timing models, mode and context SDCs and scan description are committed 
 - Release 1.1 has no layout of release 1.8 (above). Its sign-off configuration, ECO scripts, faults and hand-off
   views in `handoff/eco1/` stay those of commit 2446f61.
 - The start guard's inverted flop (Kirtle-NPA Specification, section 9.2) can no longer lose a set, so no test can
-  catch it: it is control mutant 91 of the sign-off's draw and survives (19 of 20 control mutants and 30 of 30
-  over all modules are caught, run fn18 on commit 50d51ce).
+  catch it: it is control mutant 91 of the sign-off's draw and survives in every build's run (rel26), beside the
+  earlier survivors 0 and 99 of the low-power builds (and 22 of the derivative); release 1.0's draw catches 19 of
+  20 control mutants and 30 of 30 over all modules.
 - The model's header bound is loose under light read loads (up to 264 cycles after the start request, where 18 to
   24 were seen), and the rules were measured by a probe that is not part of the project.
 - The first usable marker after a lane reset reaches 31 words at one seed with late synchronizer settling, so
