@@ -84,7 +84,7 @@ build's timing models, mode and context SDCs and scan description are committed 
 
 - Release runs of releases 1.2, 1.3, 1.4, 1.5 and 1.7 in SIGNOFF PASS (rel26), with 142 of 143 own-check steps
   passed; the one failed step is release 1.0's sign-off run (open point below). A clean clone of c5869d2 with an
-  empty home folder passed CI, 35 of 35 steps (`make rx-latency` among them), in 19.5 minutes.
+  empty home folder passed CI, 35 of 35 steps (`make rx-latency` among them), in 18.7 minutes.
 - Issue items 1 to 3: a set is never held on TX and every solve's set arrives (case `read_load`), reads one per
   eight cycles are never dropped across set starts and swaps (case `swap_reads`), and a `COEF` read after the first
   sample word no longer stalls the queue (case `first_coef`). Each case fails on the frozen RTL before the repair
