@@ -34,7 +34,6 @@ module npa_tx
 
   localparam int SET_WORDS = 256;
   localparam int SET_FETCH = 64;
-  localparam int PATIENCE  = 256;          // cycles in which responses go ahead of a set
 
   // ---------------------------------------------------------------------------
   // TCLK divider
@@ -167,12 +166,9 @@ module npa_tx
   // Word selection
   // ---------------------------------------------------------------------------
   // A header needs one idle word before it, and the idle word is sent only
-  // once the prefetch buffer is ready. For PATIENCE cycles after a set's
-  // start a waiting response goes ahead of the set's idle word, header and
-  // data, so that a burst of reads at the full rate is not dropped. After
-  // that the idle word and header go first, and each response owes the set
-  // one data word, so that a steady response load cannot hold a set on the
-  // link.
+  // once the prefetch buffer is ready. The idle word and header go ahead of
+  // a waiting response, and each response owes the set one data word, so
+  // that a steady response load cannot hold a set on the link.
   typedef enum logic [2:0] {
     SLOT_IDLE,
     SLOT_GAP,
@@ -186,8 +182,6 @@ module npa_tx
   logic [7:0]  word_index;
   logic [11:0] set_number;
   logic        data_owed;
-  logic [8:0]  set_age;
-  logic        patient;
   logic        tx_valid_q;
   logic        tx_resp_q;
   logic [15:0] tx_data_q;
@@ -195,13 +189,9 @@ module npa_tx
   logic        next_valid;
   logic        next_resp;
 
-  assign patient = set_age != 9'(PATIENCE);
-
   always_comb begin
     if (resp_second) begin
       slot = SLOT_RESP1;
-    end else if (resp_ready & patient) begin
-      slot = SLOT_RESP0;
     end else if (set_pending & ~in_set & fifo_ready & tx_valid_q) begin
       slot = SLOT_GAP;
     end else if (set_pending & ~in_set & fifo_ready) begin
@@ -261,7 +251,6 @@ module npa_tx
       in_set      <= 1'b0;
       resp_second <= 1'b0;
       data_owed   <= 1'b0;
-      set_age     <= 9'd0;
       word_index  <= 8'd0;
       set_number  <= 12'd0;
     end else begin
@@ -269,12 +258,6 @@ module npa_tx
         set_pending <= 1'b1;
       end else if (launch & (slot == SLOT_HEADER)) begin
         set_pending <= 1'b0;
-      end
-
-      if (stream_start) begin
-        set_age <= 9'd0;
-      end else if ((set_pending | in_set) & patient) begin
-        set_age <= set_age + 9'd1;
       end
 
       if (launch) begin
@@ -290,7 +273,7 @@ module npa_tx
           end
           SLOT_RESP1: begin
             resp_second <= 1'b0;
-            data_owed   <= in_set & ~patient;
+            data_owed   <= in_set;
           end
           SLOT_DATA: begin
             data_owed  <= 1'b0;
