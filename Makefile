@@ -54,16 +54,16 @@ signoff-function:
 # Whole sign-off of the routed layout, then the project's own checks of the
 # targets that the command does not measure. The placed DEF and netlist are
 # built first, because the planted faults of the floorplan, placement and
-# scan shift checks damage copies of them. ECO 1's RTL follows with its
-# function checks and simulations. Its metal ECO finds no STEP read select
-# in release 1.0's netlist since release 1.8, so ECO 1 has no layout of its
-# own (eco-gds and the steps after it run at commit 2446f61). The 1.2 GHz
-# grade, the low-power build and its derivatives (compact outline, register
-# files, hold recovery) are built and signed off in folders of their own,
-# beside them: they share only patched sources, which are made first.
-# Release 1.7 is compared with release 1.3 once both lanes have ended. Every
-# step runs, and the target fails on any step that failed.
-ECO_SIGNOFF_STEPS := eco-src eco-function eco-four-state eco-case-runs eco-hold-case-runs \
+# scan shift checks damage copies of them. Release 1.1, the 1.2 GHz grade,
+# the low-power build and its derivatives (compact outline, register files,
+# hold recovery) are built and signed off in folders of their own, beside
+# them: they share only patched sources, which are made first. Release 1.7
+# is compared with release 1.3 once both lanes have ended. Every step runs,
+# and the target fails on any step that failed.
+ECO_SIGNOFF_STEPS := eco-gds eco-route-def eco-route-picture eco-place-def eco-place-netlist \
+                     eco-handoff eco-check-handoff eco-signoff-full eco-check-place \
+                     eco-check-floorplan eco-clock-report eco-layout-figures eco-four-state \
+                     eco-scan-shift-routed eco-macro-clock-pins eco-case-runs eco-hold-case-runs \
                      eco-tx-framing
 
 GRADE_SIGNOFF_STEPS := grade-gds grade-route-def grade-route-picture grade-place-def grade-place-netlist \
@@ -109,8 +109,7 @@ LPR_COMPARE_STEPS := lpr-synth-compare lpr-hold-compare lpr-hold-base lpr-power-
 
 RELEASE_SIGNOFF_STEPS := gds route-def route-picture place-def place-netlist handoff check-handoff \
                          signoff-full clock-report layout-figures four-state scan-shift-routed \
-                         macro-clock-pins case-runs tx-framing \
-                         $(ECO_SIGNOFF_STEPS)
+                         macro-clock-pins case-runs tx-framing
 
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 
@@ -122,19 +121,20 @@ signoff:
 	scripts/ci_steps.sh eco-src grade-src lp-src compact-src regfile-src lpr-src
 	export SIGNOFF_SLOTS=$(SIGNOFF_SLOTS); \
 	  scripts/ci_steps.sh $(RELEASE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/releases.log 2>&1 & releases=$$!; \
+	  scripts/ci_steps.sh $(ECO_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
 	  scripts/ci_steps.sh $(GRADE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
 	  scripts/ci_steps.sh $(LP_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lp.log 2>&1 & lp=$$!; \
 	  scripts/ci_steps.sh $(REGFILE_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/regfile.log 2>&1 & regfile=$$!; \
 	  scripts/ci_steps.sh $(LPR_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/lpr.log 2>&1 & lpr=$$!; \
 	  scripts/ci_steps.sh $(COMPACT_SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/compact.log 2>&1; compact=$$?; \
-	  wait $$releases; releases=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; \
+	  wait $$releases; releases=$$?; wait $$eco; eco=$$?; wait $$grade; grade=$$?; wait $$lp; lp=$$?; \
 	  wait $$regfile; regfile=$$?; wait $$lpr; lpr=$$?; \
 	  scripts/ci_steps.sh compact-power-compare regfile-power-compare $(LPR_COMPARE_STEPS) \
 	    > $(SIGNOFF_LOGS)/power.log 2>&1; power=$$?; \
-	  cat $(SIGNOFF_LOGS)/releases.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/lp.log \
+	  cat $(SIGNOFF_LOGS)/releases.log $(SIGNOFF_LOGS)/eco.log $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/lp.log \
 	    $(SIGNOFF_LOGS)/compact.log $(SIGNOFF_LOGS)/regfile.log $(SIGNOFF_LOGS)/lpr.log \
 	    $(SIGNOFF_LOGS)/power.log; \
-	  test $$releases = 0 -a $$grade = 0 -a $$lp = 0 -a $$compact = 0 -a $$regfile = 0 -a $$lpr = 0 \
+	  test $$releases = 0 -a $$eco = 0 -a $$grade = 0 -a $$lp = 0 -a $$compact = 0 -a $$regfile = 0 -a $$lpr = 0 \
 	    -a $$power = 0
 
 # A release run: every check, the release faults included, and nothing may

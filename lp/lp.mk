@@ -142,7 +142,8 @@ endef
 
 .PHONY: lp-power-base lp-power-spans
 
-lp-power-base: $(ECO_ROUTED_DEF) $(ECO_NETLIST)
+lp-power-base: $(ECO_STAMP)
+	+$(ECO_MAKE) route-def route-netlist
 	$(call lp_power_spans,lp_base,eco/design.json,$(ECO_FLOW),$(ECO_SYNTH))
 
 lp-power-spans: $(LP_STAMP)

@@ -72,38 +72,10 @@ stage = "layout"
 reason = "scan flops and chains are added after the floorplan; functional mode holds scan_en at 0"
 
 # ============================================================================
-# Frozen layout of release 1.0
-# ============================================================================
-# ECO 1 changes signal wires and vias on M1 to M7 only. The netlist, the
-# logic and the clock tree are not kept: the spares take new connections,
-# the tap update and read data loads move to the new gates, one chain link
-# goes through the new flop, and the flop is a new sink of an ACLK leaf.
-[frozen]
-start = "build/flow/kirtle_npa_routed.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# ============================================================================
 # Hand-off views
 # ============================================================================
 # The abstract and the pin order are compared with those of release 1.0,
-# which ECO 1 must leave as they are.
+# which release 1.1 keeps.
 [[rebuilt]]
 committed = "handoff/kirtle_npa.lef"
 built = "build/eco/handoff/kirtle_npa.lef"
@@ -141,47 +113,72 @@ committed = "handoff/eco1/kirtle_npa_context.sdc"
 built = "build/eco/handoff/kirtle_npa_context.sdc"
 
 # ============================================================================
-# Faults of the ECO connections
+# Faults of the layout and its checks
 # ============================================================================
-# Each build moves one pin of the ECO layout to a wrong net, one for every
-# class of connection that the ECO stage makes.
+# Release 1.0's faults of the layout, the clocks and the own checks are
+# planted in release 1.1's layout and sources. Where a build damages a built
+# file, the command hands that file to the inner make as it stands (-o),
+# since the copies lack the stages that would remake it.
+
+# Lane 1 capture flop far from its lane
+[[fault]]
+name = "eco_clock_lane_flop"
+build = "python3 tests/faults/clock_lane_flop.py build/eco/flow"
+command = "make eco-clock-report"
+says = "clock_report: missed Lane 1 skew"
+needs = ["build/eco/flow/results/6_final.def", "build/eco/flow/results/6_final.spef",
+         "build/eco/flow/kirtle_npa_routed.def"]
 
 [[fault]]
-name = "eco_load_mux"
-build = "python3 tests/faults/eco_rewire.py load_mux"
-fails = "equiv"
-needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+name = "eco_floorplan_flipped_macro"
+build = "python3 tests/faults/floorplan_flipped_macro.py build/eco/flow"
+command = "make eco-check-floorplan ECO_MAKE_FLAGS='-o build/eco/flow/kirtle_npa_placed.def'"
+says = "the band wants"
+needs = ["build/eco/flow/kirtle_npa_placed.def"]
 
 [[fault]]
-name = "eco_reset_term"
-build = "python3 tests/faults/eco_rewire.py reset_term"
-fails = "equiv"
-needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+name = "eco_floorplan_tx_pin_west"
+build = "python3 tests/faults/floorplan_tx_pin_west.py build/eco/flow"
+command = "make eco-check-floorplan ECO_MAKE_FLAGS='-o build/eco/flow/kirtle_npa_placed.def'"
+says = "port tx_valid is on the west edge"
+needs = ["build/eco/flow/kirtle_npa_placed.def"]
 
 [[fault]]
-name = "eco_clock_gated_leaf"
-build = "python3 tests/faults/eco_rewire.py clock_gated"
-fails = "equiv"
-needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+name = "eco_place_cell_on_macro"
+build = "python3 tests/faults/place_cell_on_macro.py build/eco/flow"
+command = "make eco-check-place ECO_MAKE_FLAGS='-o build/eco/flow/kirtle_npa_placed.def'"
+says = "FAIL: placement is not legal"
+needs = ["build/eco/flow/kirtle_npa_placed.def"]
 
 [[fault]]
-name = "eco_update_gate"
-build = "python3 tests/faults/eco_rewire.py update_gate"
-fails = "equiv"
-needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+name = "eco_scan_bypassed_flop"
+build = "python3 tests/faults/scan_bypassed_flop.py build/eco/flow"
+command = "make eco-scan-shift ECO_MAKE_FLAGS='-o build/eco/flow/kirtle_npa_placed.v'"
+says = "chain 3: the first known bit left"
+needs = ["build/eco/flow/kirtle_npa_placed.v", "build/eco/flow/scan_chains.txt"]
 
 [[fault]]
-name = "eco_readback_select"
-build = "python3 tests/faults/eco_rewire.py readback_select"
-fails = "equiv"
-needs = ["build/eco/flow/kirtle_npa_routed.def", "build/eco/flow/eco1_nets.tcl"]
+name = "eco_fourstate_unreset_flop"
+patch = "tests/faults/fourstate_unreset_flop.patch"
+build = "make eco-src"
+command = "make eco-four-state"
+says = "tb_four_state_ones: failed"
 
 [[fault]]
-name = "eco_scan_link"
-build = "python3 tests/faults/eco_rewire.py scan_link"
-command = "make eco-scan-shift -o build/eco/flow/kirtle_npa_routed.v -o build/eco/flow/results/6_1_fill.odb"
-says = "wrong bits at scan_out"
-needs = ["build/eco/flow/kirtle_npa_routed.v", "build/eco/flow/scan_chains.txt", "build/eco/flow/eco1_nets.tcl"]
+name = "eco_handoff_short_latency"
+build = "tclsh tests/faults/handoff_short_latency.tcl build/eco/handoff"
+command = "make eco-check-handoff"
+says = "aclk latency: model optimistic"
+needs = ["build/eco/handoff/kirtle_npa.gds", "build/eco/handoff/kirtle_npa.v",
+         "build/eco/handoff/kirtle_npa.spef", "build/eco/flow/kirtle_npa_routed.def"]
+
+[[fault]]
+name = "eco_handoff_missing_pin"
+build = "tclsh tests/faults/handoff_missing_pin.tcl build/eco/handoff"
+command = "make eco-check-handoff"
+says = "fast Liberty lacks port rxc_pkt"
+needs = ["build/eco/handoff/kirtle_npa.gds", "build/eco/handoff/kirtle_npa.v",
+         "build/eco/handoff/kirtle_npa.spef", "build/eco/flow/kirtle_npa_routed.def"]
 
 # ============================================================================
 # Review-row faults of ECO 1
