@@ -20,7 +20,7 @@
  ``WINDOW_COUNT``                       visible from t + 5, unchecked for reads
                                         sampled at t + 1 to t + 6
  New region's hit counters and flags    cleared at t + 5, unchecked for reads
-@@ -159,6 +163,8 @@
+@@ -154,6 +158,8 @@
  hit and drop count visibility, the steal slots, the markers that are used
  after a reset and a lane reset, the first hit of a reused region, the close
  update and correlator restart, tap writes before, on and after the close
@@ -40,7 +40,7 @@
  DEFAULT_VAR_RESET = 0x0100
  PHASE_RESET = 0
  
-@@ -284,6 +285,7 @@
+@@ -279,6 +280,7 @@
          self.pending = {"length": WINDOW_LEN_RESET, "lam": LAMBDA_RESET,
                          "step": STEP_RESET, "phase": PHASE_RESET}
          self.default_var = DEFAULT_VAR_RESET
@@ -48,7 +48,7 @@
          self.sticky = 0
          self.counters = {name: 0 for name in (
              "window", "solve_cycles", "drop", "skip", "pivot", "read_drop",
-@@ -513,6 +515,7 @@
+@@ -498,6 +500,7 @@
              self.pending["lam"] = data & 7
          elif address == REG_STEP:
              self.pending["step"] = data & 0xF
@@ -76,7 +76,7 @@
              self.corr[index] = 0
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -577,6 +577,183 @@
+@@ -570,6 +570,183 @@
  
  
  # -----------------------------------------------------------------------------

@@ -25,7 +25,8 @@ TARGET_TAPS = [4 * TARGET[r][t][j] for r in range(2) for t in range(2) for j in 
 cases_dir = CASES_DIR
 
 # Reads at READ_SPACING are never dropped. Reads at FAST_READ_SPACING are
-# safe only while no set can be on TX.
+# safe only while no set can be on TX, from SET_RESPONSE_LATENCY cycles
+# before a set's request to the set's end.
 READ_SPACING = 8
 FAST_READ_SPACING = 4
 
@@ -911,14 +912,12 @@ def case_lane_reset_words():
 CASES.append(case_lane_reset_words)
 
 
-# Reads at one per four cycles take every TX slot, so a header that is due
-# inside a burst waits for a pause in the responses and follows a response
+# Reads at one per eight cycles keep a response on TX in half of the word
+# times, so a header that is due inside a burst often follows a response
 # word and an idle word. Each burst opens with a read of BAD_PKT_COUNT, which
-# no other read of a burst names, so that a run of reads that may be dropped
-# never ends on an address of its own. In the RTL the header of the first set
+# no other read of a burst names. In the RTL the header of the first set
 # after a reset is due about 150 words after the first sample word, and that
-# of a later set about 25 words after the end of its solve. Each burst ends
-# before the set's patience, so the header leaves just after the burst.
+# of a later set about 25 words after the end of its solve.
 FIRST_SET_READS = (60, 260)
 LATER_SET_READS = (-40, 120)
 STEADY_REGISTERS = (npa.REG_ID, npa.REG_WINDOW_LEN, npa.REG_LAMBDA, npa.REG_STEP,
@@ -927,19 +926,18 @@ STEADY_REGISTERS = (npa.REG_ID, npa.REG_WINDOW_LEN, npa.REG_LAMBDA, npa.REG_STEP
 
 
 def read_burst(case, reference, span, shift):
-    """Reads at one per four cycles over span, counted from reference and
+    """Reads at one per eight cycles over span, counted from reference and
     moved on by shift words."""
     first, last = span
     begin = reference + first + shift
     if begin <= case.position:
         raise ValueError("a read burst must start after the current word")
-    for index in range((last - first) // FAST_READ_SPACING):
+    for index in range((last - first) // READ_SPACING):
         if index == 0:
             address = npa.REG_BAD_PKT_COUNT
         else:
             address = STEADY_REGISTERS[index % len(STEADY_REGISTERS)]
-        case.queue_read(address, earliest=begin + FAST_READ_SPACING * index,
-                        spacing=FAST_READ_SPACING)
+        case.queue_read(address, earliest=begin + READ_SPACING * index)
 
 
 def open_epoch(case, default_var):
@@ -1000,7 +998,9 @@ def quiet(case):
 def case_read_load():
     """Reads every four positions from before the first sample word through
     two window closes, four in each 16-word frame of a marker, reads, idle
-    words with the lead-in and two sample words."""
+    words with the lead-in and two sample words. From a set's span opening to
+    its header's bound every other read is left out, so that the reads keep
+    to the no-drop rate at the set's start."""
     case = Case("read_load", seed=2020)
     model = case.model
     choice = random.Random(2020)
@@ -1011,8 +1011,11 @@ def case_read_load():
     # read after such a run, so that the testbench can match them.
     previous_may_drop = False
 
-    def load_read():
+    def load_read(slot):
         nonlocal previous_may_drop
+        if slot % 2 == 1 and model.read_near_set_start():
+            case.lead_in()
+            return
         may_drop = model.read_may_drop()
         if may_drop:
             address = npa.REG_ID
@@ -1032,7 +1035,7 @@ def case_read_load():
                 case.marker()
             else:
                 case.lead_in()
-            load_read()
+            load_read(slot)
             if slot < 3:
                 case.lead_in()
                 case.lead_in()
@@ -1068,12 +1071,12 @@ def case_swap_reads():
     model = case.model
     choice = random.Random(2121)
     length = npa.WINDOW_LEN_RESET
-    span = npa.SWAP_REQUEST + npa.PATIENCE + npa.STREAM_CYCLES_MAX
+    span = npa.SWAP_REQUEST + npa.HEADER_SETTLE + npa.STREAM_CYCLES_MAX
     case.start()
 
     # the first set, with COEF words while the defaults are written
     first = case.position
-    read_mix(case, choice, first, first + npa.INIT_REQUEST + npa.PATIENCE + npa.STREAM_CYCLES_MAX,
+    read_mix(case, choice, first, first + npa.INIT_REQUEST + npa.HEADER_SETTLE + npa.STREAM_CYCLES_MAX,
              coef_until=first + 128)
     case.samples(length)
 
@@ -1103,7 +1106,8 @@ FIRST_COEF_GAPS = (0, 3, 6, 9, 12, 15, 18, 20)
 
 def case_first_coef():
     """A COEF read just after the first sample word of each epoch, followed by
-    60 reads every four positions."""
+    60 reads every four positions, and every eight from the first set's span
+    opening."""
     case = Case("first_coef", seed=2222)
     choice = random.Random(2222)
     case.idle(32)
@@ -1119,7 +1123,9 @@ def case_first_coef():
         case.idle(gap)
         case.read(npa.REG_COEF_BASE + choice.randrange(npa.REG_COEF_END - npa.REG_COEF_BASE + 1))
         for _ in range(60):
-            case.idle(3)
+            case.idle(FAST_READ_SPACING - 1)
+            if case.model.read_in_set_span():
+                case.idle(READ_SPACING - FAST_READ_SPACING)
             case.read(choice.choice((npa.REG_ID, npa.REG_READ_DROP_COUNT)))
         quiet(case)
     if any(entry["flags"] & npa.FLAG_MAY_DROP for entry in case.model.responses):
@@ -1128,6 +1134,54 @@ def case_first_coef():
 
 
 CASES.append(case_first_coef)
+
+
+# Registers and COEF words of both sets, no two alike, read in turn, so that
+# no address comes twice in eight reads and the testbench can match the
+# responses around the reads that are dropped.
+HEADER_LOAD_ADDRESSES = (npa.REG_ID, npa.coef_address(0, 3, 0, 0, 1), npa.REG_WINDOW_LEN,
+                         npa.coef_address(1, 9, 1, 1, 2), npa.REG_LAMBDA, npa.REG_STEP,
+                         npa.coef_address(0, 14, 1, 0, 0), npa.REG_PHASE,
+                         npa.coef_address(1, 6, 0, 1, 3), npa.REG_DEFAULT_VAR)
+
+
+def case_header_load():
+    """Reads at one per four cycles across the start of solve 1's set, above
+    the no-drop rate there, in 16-word frames of a marker, reads at words 1,
+    5, 9 and 13 with lead-in words between them, and two sample words."""
+    case = Case("header_load", seed=2323)
+    model = case.model
+    case.start()
+
+    # window 0 in sectors
+    window = model.window
+    for _ in range(15):
+        case.samples(window.length // 16)
+        case.gap()
+    case.samples(window.length - window.count)
+    solve_end = model.windows[0].last + 4 + npa.solver.SOLVE_CYCLES + 1
+
+    # frames from about 120 cycles before solve 1's last write to 700 after it
+    case.samples(solve_end - 120 - case.position)
+    serial = 0
+    while case.position < solve_end + 700:
+        case.marker()
+        for slot in range(4):
+            case.read(HEADER_LOAD_ADDRESSES[serial % len(HEADER_LOAD_ADDRESSES)])
+            serial += 1
+            if slot < 3:
+                for _ in range(3):
+                    case.lead_in()
+        case.samples(2)
+    if len(model.windows) != 2 or model.windows[1].last is not None:
+        raise ValueError("header_load: the case must close exactly one window")
+    if not any(entry["flags"] & npa.FLAG_MAY_DROP for entry in model.responses):
+        raise ValueError("header_load: no read above the no-drop rate")
+    quiet(case)
+    return case
+
+
+CASES.append(case_header_load)
 
 
 if __name__ == "__main__":

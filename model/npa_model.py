@@ -87,12 +87,10 @@ TAG_NONE = 0xFF
 # store INIT_WRITES to INIT_REQUEST cycles after the first sample word of an
 # epoch, the defaults being written in between, and SWAP_REQUEST cycles after
 # the end of a solve. Its header is on TX within HEADER_SETTLE cycles of the
-# request while no response waits, and within HEADER_GAP cycles of the last
-# response that holds it, but never later than PATIENCE + HEADER_GAP after
-# the request. The set ends STREAM_CYCLES after its latest header plus one
-# response time for every read since its earliest request, and never later
-# than PATIENCE + STREAM_CYCLES_MAX after its latest request, since from then
-# on at most one response goes between two of its data words. The first set
+# request, whatever the responses. The set ends STREAM_CYCLES after its
+# latest header plus one response time for every read since its earliest
+# request, and never later than STREAM_CYCLES_MAX after its latest header,
+# since at most one response goes between two of its words. The first set
 # of an epoch is on TX within INIT_SETTLE positions of the first sample word,
 # the margin that the stimulus keeps.
 INIT_SETTLE = 640
@@ -101,17 +99,14 @@ INIT_REQUEST = 192
 SWAP_REQUEST = 8
 SWAP_SETTLE = 40
 HEADER_SETTLE = SWAP_SETTLE - SWAP_REQUEST
-HEADER_GAP = 8
-PATIENCE = 256
 STREAM_CYCLES = 2 * SET_WORDS + 32
 STREAM_CYCLES_MAX = 2 * (3 * SET_WORDS - 2) + 32
 
 # Response queue. An entry is freed RESPONSE_LATENCY cycles after its read or
-# RESPONSE_CYCLES after the entry ahead, whichever is later. For PATIENCE
-# cycles after a set's request its responses go ahead of it. A read from
-# SET_RESPONSE_LATENCY cycles before that time up to the set's end takes the
-# SET_ bounds, because there each response owes the set a data word and the
-# idle word and header go ahead of it.
+# RESPONSE_CYCLES after the entry ahead, whichever is later. A read from
+# SET_RESPONSE_LATENCY cycles before a set's request up to the set's end
+# takes the SET_ bounds, because there the idle word and header go ahead of
+# a waiting response and each response owes the set a data word.
 RESPONSE_CYCLES = 4
 RESPONSE_LATENCY = 16
 SET_RESPONSE_CYCLES = 8
@@ -357,7 +352,7 @@ class Model:
 
     def _is_uncertain(self, address, cycle):
         if address == REG_SET_COUNT and any(
-                stream.counted <= cycle <= self._header_latest(stream, cycle - 2)
+                stream.counted <= cycle <= self._header_latest(stream)
                 for stream in self.streams):
             return True
         return any(low <= cycle <= high for low, high in self.uncertain.get(address, []))
@@ -432,31 +427,21 @@ class Model:
             raise ModelError("word %d: reset near the end of a solve" % raw)
         self._new_epoch(raw_index=raw)
 
-    def _header_latest(self, stream, now):
-        # Each response that may be waiting at the header's latest time moves
-        # that time on, up to the end of the patience.
-        latest = stream.request_late + HEADER_SETTLE
-        limit = stream.request_late + PATIENCE + HEADER_GAP
-        index = bisect.bisect_left(self.read_free, stream.request)
-        while index < len(self.read_positions) and latest < limit:
-            position = self.read_positions[index]
-            if position > now or position > latest:
-                break
-            latest = max(latest, self.read_free[index] + HEADER_GAP)
-            index += 1
-        return min(latest, limit)
+    def _header_latest(self, stream):
+        return stream.request_late + HEADER_SETTLE
 
     def _stream_end(self, stream, now):
+        header = self._header_latest(stream)
         responses = bisect.bisect_right(self.read_positions, now) \
             - bisect.bisect_left(self.read_positions, stream.request)
-        return min(self._header_latest(stream, now) + STREAM_CYCLES + RESPONSE_CYCLES * responses,
-                   stream.request_late + PATIENCE + STREAM_CYCLES_MAX)
+        return min(header + STREAM_CYCLES + RESPONSE_CYCLES * responses,
+                   header + STREAM_CYCLES_MAX)
 
     def _in_set_span(self, position):
         reach = position + SET_RESPONSE_LATENCY
-        if self.solve_pending is not None and reach >= self.solve_pending + PATIENCE:
+        if self.solve_pending is not None and reach >= self.solve_pending:
             return True
-        return any(reach >= stream.request + PATIENCE and position <= self._stream_end(stream, position)
+        return any(reach >= stream.request and position <= self._stream_end(stream, position)
                    for stream in self.streams)
 
     def _start_set(self, counted, request, request_late):
@@ -556,6 +541,21 @@ class Model:
         """Whether a read in the next word would be flagged as may-drop."""
         self._run_until(self.pos)
         return sum(1 for free in self.read_free[-4:] if free > self.pos) >= 4
+
+    def read_in_set_span(self):
+        """Whether a read in the next word takes the bounds beside a set."""
+        self._run_until(self.pos)
+        return self._in_set_span(self.pos)
+
+    def read_near_set_start(self):
+        """Whether a read in the next word falls between a set's span opening
+        and its header's bound."""
+        self._run_until(self.pos)
+        reach = self.pos + SET_RESPONSE_LATENCY
+        if self.solve_pending is not None and reach >= self.solve_pending:
+            return True
+        return any(reach >= stream.request and self.pos <= self._header_latest(stream)
+                   for stream in self.streams)
 
     def tag_last(self, serial):
         """Tag the last read as a HIT_COUNT read of window serial."""

@@ -261,26 +261,28 @@ def test_response_rule_outside_sets():
     assert model.read_free[-4:] == [first + 16, first + 20, first + 24, first + 28]
 
 
-def test_response_rule_in_patience():
-    # for PATIENCE cycles after the request, reads at one per four cycles
+def test_response_rule_at_a_set_start():
+    # from 20 cycles before the request, reads at one per four cycles take
+    # the set's bounds and the fifth finds four entries taken
     rng = random.Random(20)
     model = aligned()
     request = first_sample(model, rng) + npa.INIT_WRITES
-    idle_until(model, rng, request)
+    idle_until(model, rng, request - 20)
     positions = []
-    while model.pos + 4 < request + npa.PATIENCE - 20:
+    for _ in range(5):
         positions.append(model.pos)
         read(model, npa.REG_ID)
         settle(model, rng, 3)
-    assert len(positions) == 58
-    assert model.read_free == [position + 16 for position in positions]
-    assert not any(entry["flags"] & npa.FLAG_MAY_DROP for entry in model.responses)
+    assert model.read_free == [positions[0] + 20, positions[0] + 28, positions[0] + 36,
+                               positions[0] + 44, positions[0] + 52]
+    flags = [entry["flags"] & npa.FLAG_MAY_DROP for entry in model.responses]
+    assert flags == [0, 0, 0, 0, npa.FLAG_MAY_DROP]
 
 
 def test_response_rule_beside_a_set():
     rng = random.Random(16)
     model = aligned()
-    start = first_sample(model, rng) + npa.INIT_WRITES + npa.PATIENCE
+    start = first_sample(model, rng) + npa.INIT_WRITES + 100
     idle_until(model, rng, start)
 
     # one read per four cycles: the fifth finds four entries taken
@@ -306,16 +308,17 @@ def test_set_span():
     rng = random.Random(17)
     model = aligned()
     first = first_sample(model, rng)
-    start = first + npa.INIT_WRITES + npa.PATIENCE
+    start = first + npa.INIT_WRITES
 
-    # the span opens 20 cycles before the patience ends
+    # the span opens 20 cycles before the request
     idle_until(model, rng, start - 21)
     read(model, npa.REG_ID)
     read(model, npa.REG_ID)
     assert model.read_free == [start - 21 + 16, start - 21 + 16 + 8]
 
-    # and closes at the end bound, which counts the reads since the request
-    end = first + npa.INIT_REQUEST + npa.HEADER_SETTLE + npa.STREAM_CYCLES + 8
+    # and closes at the end bound, which counts only the reads since the
+    # request
+    end = first + npa.INIT_REQUEST + npa.HEADER_SETTLE + npa.STREAM_CYCLES
     for position in (end, end + 4, end + 9):
         idle_until(model, rng, position)
         read(model, npa.REG_ID)
@@ -328,10 +331,10 @@ def test_set_span_before_a_swap():
     model.push(random_word(rng, valid=0))
     fill_window(model, rng, LENGTH)
     end = model.windows[0].last + 4 + solver.SOLVE_CYCLES + 1
-    idle_until(model, rng, end + npa.PATIENCE - 21)
+    idle_until(model, rng, end - 21)
     read(model, npa.REG_ID)
     read(model, npa.REG_ID)
-    assert model.read_free[-2:] == [end + npa.PATIENCE - 21 + 16, end + npa.PATIENCE - 21 + 16 + 8]
+    assert model.read_free[-2:] == [end - 21 + 16, end - 21 + 16 + 8]
 
 
 def held_reads(model, positions):
@@ -339,20 +342,14 @@ def held_reads(model, positions):
     model.read_free = [position + 16 for position in positions]
 
 
-def test_header_held_by_responses():
+def test_header_bound():
+    # the header goes ahead of waiting responses, so reads do not move it
     model = aligned()
     stream = npa.Stream(100, 100, 108)
     held_reads(model, [])
-    assert model._header_latest(stream, 10 ** 6) == 140
-    held_reads(model, [141, 145])
-    assert model._header_latest(stream, 10 ** 6) == 140
-    held_reads(model, [139])
-    assert model._header_latest(stream, 10 ** 6) == 163
-    held_reads(model, [90 + 4 * index for index in range(40)])
-    assert model._header_latest(stream, 10 ** 6) == 90 + 4 * 39 + 24
-    assert model._header_latest(stream, 150) == 150 + 24
+    assert model._header_latest(stream) == 140
     held_reads(model, [90 + 4 * index for index in range(200)])
-    assert model._header_latest(stream, 10 ** 6) == 108 + 256 + 8
+    assert model._header_latest(stream) == 140
 
 
 def test_set_end_bound():
@@ -363,7 +360,7 @@ def test_set_end_bound():
     assert model._stream_end(stream, 419) == 140 + npa.STREAM_CYCLES + 20
     held_reads(model, [400 + 4 * index for index in range(1000)])
     assert npa.STREAM_CYCLES_MAX == 2 * (3 * 257 - 2) + 32
-    assert model._stream_end(stream, 10 ** 6) == 108 + 256 + npa.STREAM_CYCLES_MAX
+    assert model._stream_end(stream, 10 ** 6) == 140 + npa.STREAM_CYCLES_MAX
 
 
 def test_default_set_request():
@@ -378,13 +375,9 @@ def test_set_count_until_header():
     rng = random.Random(21)
     model = aligned()
     first = first_sample(model, rng)
-    idle_until(model, rng, first + 100)
-    while model.pos <= first + 296:
-        read(model, npa.REG_ID)
-        settle(model, rng, 3)
-    idle_until(model, rng, first + 318)
+    idle_until(model, rng, first + 200)
     held = read(model, npa.REG_SET_COUNT)
-    idle_until(model, rng, first + 350)
+    idle_until(model, rng, first + 240)
     late = read(model, npa.REG_SET_COUNT)
     settle(model, rng)
     assert held["flags"] & npa.FLAG_DONT_CARE

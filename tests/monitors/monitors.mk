@@ -100,17 +100,21 @@ load-monitor:
 # ----------------------------------------------------------------------------
 # TX framing
 # ----------------------------------------------------------------------------
-# An idle TX word before every set header, watched at the block's ports
-# (Kirtle-NPA Interface, section 5). The ports alone are watched, yet the
-# check stays an own simulation, because the bench's twelve runs are taken.
-# It runs on every layout's RTL: make tx-framing, eco-tx-framing and the
-# grade-, lp-, compact- and regfile- prefixed targets.
-# The case resp_before_header puts a response word ahead of the idle word
-# at every header, and read_load has reads every four positions over every
-# header. The cases resets and reads run at the seeds of their bench runs:
-# resets has one such header, in its epoch 1, and reads one set alone.
+# An idle TX word before every set header, and the launch of a later set's
+# header and last word within 40 and 1,608 cycles of its solve's last
+# coefficient write (Kirtle-NPA Interface, section 5). The TX ports and the
+# store's write are watched, and the check stays an own simulation, because
+# the bench's twelve runs are taken. It runs on every layout's RTL: make
+# tx-framing, eco-tx-framing and the grade-, lp-, compact- and regfile-
+# prefixed targets.
+# The case resp_before_header puts a response word near most headers,
+# read_load has reads every four positions over every set but its start, and
+# header_load has them across a set's start. The cases resets and reads run
+# at the seeds of their bench runs: resets has one header with a response
+# near it, in its epoch 1, and reads one set alone.
 TX_FRAMING_RUNS ?= resp_before_header:16:response_near,response_gap,later_header,later_reset \
                    read_load:16:response_near,response_gap,later_header \
+                   header_load:16:response_near,response_gap,later_header \
                    resets:7:response_near,later_reset \
                    reads:5:
 

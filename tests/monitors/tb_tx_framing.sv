@@ -1,14 +1,16 @@
 // ============================================================================
 // tb_tx_framing.sv
-// Idle TX word before every predictor-set header
+// Idle TX word before every set header, and the set bounds
 // ============================================================================
 
 module tx_framing (
-  input  logic        rst_n,     // block reset, active low
-  input  logic        tclk,      // forwarded TX clock
-  input  logic [15:0] tx_data,   // TX word
-  input  logic        tx_valid,  // TX word valid
-  input  logic        tx_resp    // TX word belongs to a register response
+  input  logic        aclk,       // core clock
+  input  logic        rst_n,      // block reset, active low
+  input  logic        coef_write, // coefficient store write
+  input  logic        tclk,       // forwarded TX clock
+  input  logic [15:0] tx_data,    // TX word
+  input  logic        tx_valid,   // TX word valid
+  input  logic        tx_resp     // TX word belongs to a register response
 );
 
   timeunit 1ns;
@@ -16,6 +18,12 @@ module tx_framing (
 
   localparam int SET_WORDS = 257;
   localparam int SHOW_MAX  = 20;
+
+  // Bounds of a later set, in ACLK cycles from the last coefficient write
+  // of its solve to the launch of its header and of its last word
+  // (Kirtle-NPA Interface, section 5)
+  localparam int HEADER_BOUND    = 40;
+  localparam int LAST_WORD_BOUND = 1608;
 
   // ---------------------------------------------------------------------------
   // Event classes
@@ -44,17 +52,22 @@ module tx_framing (
 
   string word_name [5] = '{"no word", "an idle word", "a response word", "a set word", "an unknown word"};
 
-  word_t       previous       = NO_WORD;
-  word_t       earlier        = NO_WORD;
-  logic [15:0] previous_data  = 16'h0;
-  bit          in_set         = 1'b0;
-  int          set_fill       = 0;
-  int          epoch_sets     = 0;
-  int          epoch          = 0;
-  bit          released       = 1'b0;
-  longint      words          = 0;
-  longint      checks         = 0;
-  longint      misses         = 0;
+  word_t       previous        = NO_WORD;
+  word_t       earlier         = NO_WORD;
+  logic [15:0] previous_data   = 16'h0;
+  bit          in_set          = 1'b0;
+  int          set_fill        = 0;
+  int          epoch_sets      = 0;
+  int          epoch           = 0;
+  bit          released        = 1'b0;
+  longint      words           = 0;
+  longint      checks          = 0;
+  longint      misses          = 0;
+  longint      cycle           = 0;
+  longint      last_write      = -1;
+  longint      set_write       = -1;
+  longint      header_worst    = -1;
+  longint      last_word_worst = -1;
 
   function automatic void miss(input string message);
     misses++;
@@ -84,6 +97,18 @@ module tx_framing (
 
   always @(posedge rst_n)
     released = 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // Coefficient writes
+  // ---------------------------------------------------------------------------
+  // The count runs ahead of the launch flops, which take their word in the
+  // same time step, so a word seen on a rising tclk edge was launched on the
+  // edge before, at cycle - 1.
+  always @(posedge aclk) begin
+    cycle++;
+    if (coef_write === 1'b1)
+      last_write = cycle;
+  end
 
   // ---------------------------------------------------------------------------
   // TX words
@@ -121,13 +146,31 @@ module tx_framing (
           else if (previous != IDLE_WORD)
             miss($sformatf("header %h follows %s %h, not an idle word", tx_data,
                            word_name[previous], previous_data));
+          if (epoch_sets > 0) begin
+            set_write = last_write;
+            if (cycle - 1 - set_write > header_worst)
+              header_worst = cycle - 1 - set_write;
+            if (cycle - 1 - set_write > HEADER_BOUND)
+              miss($sformatf("header %h launched %0d cycles after the last coefficient write, above %0d",
+                             tx_data, cycle - 1 - set_write, HEADER_BOUND));
+          end else begin
+            set_write = -1;
+          end
           in_set   = 1'b1;
           set_fill = 0;
           epoch_sets++;
         end
         set_fill++;
-        if (set_fill == SET_WORDS)
+        if (set_fill == SET_WORDS) begin
           in_set = 1'b0;
+          if (set_write >= 0) begin
+            if (cycle - 1 - set_write > last_word_worst)
+              last_word_worst = cycle - 1 - set_write;
+            if (cycle - 1 - set_write > LAST_WORD_BOUND)
+              miss($sformatf("last set word launched %0d cycles after the last coefficient write, above %0d",
+                             cycle - 1 - set_write, LAST_WORD_BOUND));
+          end
+        end
       end
 
       earlier       = previous;
@@ -186,6 +229,8 @@ module tx_framing (
       end
     end
     $display("tx framing: %0d TX words, %0d headers checked, %0d misses", words, checks, misses);
+    $display("tx framing: later sets, worst header %0d and last word %0d cycles after the last coefficient write",
+             header_worst, last_word_worst);
     $display("tx framing: events%s", line);
     if (misses == 0 && checks > 0 && missing == 0)
       $display("tx framing: PASS");
@@ -208,7 +253,9 @@ module tb_tx_framing;
   tb_kirtle_npa u_bench ();
 
   tx_framing u_monitor (
-    .rst_n    (u_bench.dut.rst_n),
+    .aclk       (u_bench.dut.aclk),
+    .rst_n      (u_bench.dut.rst_n),
+    .coef_write (u_bench.dut.sv_req & u_bench.dut.sv_we),
     .tclk     (u_bench.dut.tclk),
     .tx_data  (u_bench.dut.tx_data),
     .tx_valid (u_bench.dut.tx_valid),
