@@ -170,11 +170,11 @@ lpr-synth-compare:
 # Cells added for hold
 # ----------------------------------------------------------------------------
 # The build's count with its ceilings: half of release 1.3's cells added for
-# hold by the same count (1,617), and a third of those on its macro inputs
-# (1,201), from release 1.3's layout of release 1.8 (Run Record: TX Framing
-# and Default Writes, Release 1.8, section 5).
-LPR_HOLD_BASE     := --base-total 1617 --base-macro 1201
-LPR_HOLD_CEILINGS := --max-total 808 --max-macro 400
+# hold by the same count (1,604), and a third of those on its macro inputs
+# (1,036), from release 1.3's layout of release 1.8 (Run Record: Set Start
+# under Read Load, Release 1.8, section 3).
+LPR_HOLD_BASE     := --base-total 1604 --base-macro 1036
+LPR_HOLD_CEILINGS := --max-total 802 --max-macro 345
 
 .PHONY: lpr-hold-cells lp-hold-cells lpr-tree-leaves lp-tree-leaves lpr-hold-compare lpr-hold-base
 

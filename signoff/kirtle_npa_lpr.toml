@@ -343,7 +343,7 @@ needs = ["build/lpr/flow/kirtle_npa_routed.def"]
 # so that the count fails only if it sees every one
 [[fault]]
 name = "lpr_pin_side_buffers"
-build = "python3 tests/faults/pin_side_buffers.py build/lpr/flow/kirtle_npa_routed.v build/lpr/checks/hold/hold_cells.json 400"
+build = "python3 tests/faults/pin_side_buffers.py build/lpr/flow/kirtle_npa_routed.v build/lpr/checks/hold/hold_cells.json 345"
 command = "make lpr-hold-cells"
 says = "on macro inputs, above its ceiling"
 needs = ["build/lpr/flow/kirtle_npa_routed.v", "build/lpr/flow/kirtle_npa_placed.v",
