@@ -90,8 +90,10 @@ them.
    precede the sector's first sample (the lead-in word).
 3. Register reads are sent at most once per four ``aclk`` cycles, with at most
    four responses outstanding. Reads closer than eight cycles apart can be
-   dropped from 256 cycles after a predictor set's start until it ends, so
-   reads that must all be answered are sent at most once per eight cycles.
+   dropped from 20 cycles before a solve's last coefficient write, or from
+   108 cycles after the first sample word after reset, until 4 cycles after
+   the predictor set's last data word, so reads that must all be answered
+   are sent at most once per eight cycles.
 4. After a write to ``LANE_RESET``, a marker must follow once the 16-cycle pulse
    and its 8-cycle hold have passed, at least 31 words after the write.
 5. Markers are at least 16 words apart.
@@ -260,8 +262,7 @@ The block holds 420 spare cells for metal-only ECOs, in 30 groups on a 6 by
 group has a TIELO, two INVx1, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1,
 AOI22x1, OAI22x1, two BUFx2 and one SDFHx1. Their inputs are tied low
 through the group's TIELO and their outputs are open. They are named
-``spare_<column>_<row>_<cell>``. Release 1.1 uses eight of them (section 12),
-and 412 remain free.
+``spare_<column>_<row>_<cell>``. Every build leaves them all free.
 
 11. Estimates
 =============
@@ -281,31 +282,32 @@ loads a target writes ``HOLD`` first and then the taps. With ``HOLD`` at 0 the
 block behaves cycle for cycle as release 1.0, so no equalizer or detector
 change is needed.
 
-The change is metal-only. The outline, pins, abstract and pin order are
-those of release 1.0, and ``kirtle_npa.lef`` and ``kirtle_npa_pins.txt`` serve
-both releases unchanged. The sign-off of ECO 1 rebuilds both from the ECO
-layout and compares them with the committed files. The views that changed
-are committed in ``handoff/eco1/``, and ``make eco-handoff`` writes the full
-set into ``build/eco/handoff/``. They are listed in the following table.
+Release 1.1 is laid out from its own RTL by release 1.0's flow and
+settings. The outline, pins, abstract and pin order are those of release
+1.0, and ``kirtle_npa.lef`` and ``kirtle_npa_pins.txt`` serve both releases
+unchanged. The sign-off of release 1.1 rebuilds both from its layout and
+compares them with the committed files. Its own views are committed in
+``handoff/eco1/``, and ``make eco-handoff`` writes the full set into
+``build/eco/handoff/``. They are listed in the following table.
 
 ==================================  ============================================
 File                                Change for a chip top
 ==================================  ============================================
-``kirtle_npa_slow.lib``,            Timing models of the ECO layout, one
+``kirtle_npa_slow.lib``,            Timing models of the layout, one
 ``kirtle_npa_typical.lib``,         session a corner, as for release 1.0.
 ``kirtle_npa_fast.lib``
-``kirtle_npa_func.sdc``,            Written again from the ECO layout, with the
-``kirtle_npa_shift.sdc``,           same exceptions.
+``kirtle_npa_func.sdc``,            Written from the layout, with release
+``kirtle_npa_shift.sdc``,           1.0's exceptions.
 ``kirtle_npa_context.sdc``
-``kirtle_npa_scan.txt``             Chain 5 holds 1,006 flops; the ``HOLD`` flop
-                                    ``spare_3_4_flop`` is its flop 35.
-``kirtle_npa.gds``, ``.v``,         The ECO layout, netlist and parasitics.
+``kirtle_npa_scan.txt``             8,051 flops in chains of 1,006 and 1,007;
+                                    the ``HOLD`` flop is flop 907 of chain 3.
+``kirtle_npa.gds``, ``.v``,         The layout, netlist and parasitics.
 ``.spef``
 ==================================  ============================================
 
-Scan patterns of chain 5 must be made again for the longer chain. The
-boundary timing of the ECO models against the routed ECO layout lies within
-the tolerance of section 5.2 at SS and FF.
+Scan patterns are made from the build's own scan description, since its
+flop order is its own. The boundary timing of its models against its routed
+layout lies within the tolerance of section 5.2 at SS and FF.
 
 13. Speed grade at 1.2 GHz
 ==========================
@@ -507,23 +509,21 @@ own, so scan patterns are made from its scan description.
 Release 1.8 repairs the TX framer, the default writes after reset and the
 coefficient store's read return in every build (Kirtle-NPA Specification,
 section 17). Registers, packets, TX frames and every latency in cycles are
-those of the earlier releases, except that a predictor set's header can
-wait for register responses and that reads beside a set can be dropped, as
-Kirtle-NPA Interface, sections 3 and 5, state. An equalizer keeps rules 3
-and 4 of section 3 as they now stand: reads that must all be answered are
-sent at most once per eight ``aclk`` cycles, and the marker after a lane
-reset at least 31 words after the write. A detector takes a set's header up
-to 300 cycles after the solve's last coefficient write and its last word up
-to 1,850 cycles after it.
+those of the earlier releases, except that register responses give way to a
+predictor set's idle word and header and to one data word between two
+responses, and that reads beside a set can be dropped, as Kirtle-NPA
+Interface, sections 3 and 5, state. An equalizer keeps rules 3 and 4 of
+section 3 as they now stand: reads that must all be answered are sent at
+most once per eight ``aclk`` cycles, and the marker after a lane reset at
+least 31 words after the write. A detector takes a set's header up to 40
+cycles after the solve's last coefficient write and its last word up to
+1,608 cycles after it.
 
-Releases 1.0, 1.2, 1.3, 1.5 and 1.7 are laid out again from the repaired
-RTL in release 1.0's slot, with release 1.0's die, abstract, pins and pin
-positions, so ``kirtle_npa.lef`` and ``kirtle_npa_pins.txt`` in ``handoff/``
-still serve them. Release 1.4 is laid out again in its own slot, and its
-abstract and pin file in ``handoff/compact/`` change with it. A chip top
-exchanges the timing models, the mode and context SDCs and the scan
-description of each build for those of release 1.8 in its folder of
-``handoff/``. Release 1.1 is not laid out with the repair: its metal ECO
-cannot be made on release 1.0's new netlist, and ``handoff/eco1/`` holds
-the views of its earlier layout. Releases 1.3 and 1.7 carry ECO 1's
-function with the repair in release 1.0's slot.
+Releases 1.0, 1.1, 1.2, 1.3, 1.5 and 1.7 are laid out again from the
+repaired RTL in release 1.0's slot, with release 1.0's die, abstract, pins
+and pin positions, so ``kirtle_npa.lef`` and ``kirtle_npa_pins.txt`` in
+``handoff/`` still serve them. Release 1.4 is laid out again in its own
+slot, and its abstract and pin file in ``handoff/compact/`` change with it.
+A chip top exchanges the timing models, the mode and context SDCs and the
+scan description of each build for those of release 1.8 in its folder of
+``handoff/``. Release 1.1 is laid out from its own RTL (section 12).

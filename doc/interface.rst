@@ -7,7 +7,7 @@
 Kirtle-NPA Interface
 ===============================
 
-:Revision: 1.3
+:Revision: 1.4
 
 The revisions of this document are as follows.
 
@@ -24,6 +24,10 @@ The revisions of this document are as follows.
 |          | rate (sections 3, 5 and 6), ``COEF`` reads before the       |
 |          | defaults, RX latency and lane resets (sections 2 and 7),    |
 |          | register notes (section 4)                                  |
++----------+-------------------------------------------------------------+
+| 1.4      | release 1.8: a set's header within 40 cycles under any read |
+|          | load, and the reads that can be dropped beside a set        |
+|          | (sections 3, 5 and 6)                                       |
 +----------+-------------------------------------------------------------+
 
 1. Ports
@@ -211,11 +215,12 @@ Each read is answered by a response of two TX words. The response queue holds
 four entries in request order, and an entry is freed when its second TX word
 is launched. The interface allows one read per four ACLK cycles and four
 outstanding responses. Reads one per eight ACLK cycles or slower are never
-dropped. Faster reads are never dropped while no set is on TX, and for 256
-cycles after a set's start waiting responses go ahead of the set. After
-that, the set's idle word and header go ahead of responses and at most one
+dropped. Faster reads are never dropped while no set is pending or on TX. A
+set's idle word and header go ahead of waiting responses, and at most one
 response goes between two of its data words (section 5), so reads faster
-than one per eight cycles can fill the queue until the set ends. A read that
+than one per eight cycles can fill the queue from 20 cycles before the last
+coefficient write of a solve, or from 108 cycles after the first sample word
+after reset, until 4 cycles after the set's last data word. A read that
 finds all four entries in use is dropped, counted in ``READ_DROP_COUNT`` and
 flagged in ``STATUS[4]``.
 
@@ -320,15 +325,12 @@ low while the block is in reset.
 A predictor set is a header word and 256 data words with ``tx_resp`` low. The
 header is ``{4'hA, SET_COUNT[11:0]}``, where ``SET_COUNT`` is the number of sets
 started before it, so the first set after reset has the header ``0xA000``.
-Each set after the first starts within 40 cycles of the last coefficient write
-of its solve while no register response waits. For 256 cycles from the
-start of a set, a waiting response goes ahead of its idle word, header and
-data words. After that, the idle word and header go ahead of responses, and
-each response is followed by at least one data word before the next. Under
-any read load, the header therefore comes within 300 cycles of the last
-coefficient write, and the last data word within 1,850 cycles. Solves end
-at least 4,096 cycles apart, so the previous set has always finished when a
-solve ends. The data words run over conditions 0 to 15, readers 0 and 1
+The header of each set after the first is launched within 40 cycles of the
+last coefficient write of its solve, under any read load, because a set's
+idle word and header go ahead of waiting responses. Each response is then
+followed by at least one data word before the next, so the last data word is
+launched within 1,608 cycles of that write. Solves end at least 4,096 cycles
+apart, so the previous set has always finished when a solve ends. The data words run over conditions 0 to 15, readers 0 and 1
 within a condition, coefficient words 0 and 1 within a reader, and 16-bit
 parts 0 to 3 within a word, with bits 15:0 first. Each reader's five 24-bit
 values are packed as value i at bits 24i+23 to 24i of a 128-bit pair, word 0
@@ -345,9 +347,9 @@ equalizer must therefore write ``DEFAULT_VAR`` in the gap after the first
 marker, before the first sector.
 
 A register response is two words with ``tx_resp`` high: ``{opcode, address}``
-and then the data. It is sent as soon as it is ready, except that a set
-older than 256 cycles takes a word between two responses, and its idle word
-and header go first.
+and then the data. It is sent as soon as it is ready, except that a pending
+set's idle word and header go first, and a set on TX takes a data word
+between two responses.
 
 ``tx_valid`` stays high from a set's header to its last data word, inserted
 responses included. At least one word time with ``tx_valid`` low precedes every
@@ -397,8 +399,8 @@ Where requests meet on one address or resource, the outcome is as follows.
 |                                          | close.                                                            |
 +------------------------------------------+-------------------------------------------------------------------+
 | Response against a set on TX             | The response is inserted between two set words, with ``tx_valid`` |
-|                                          | kept high. From 256 cycles after the set's start, at most one     |
-|                                          | response goes between two data words.                             |
+|                                          | kept high. At most one response goes between two data words, and  |
+|                                          | a pending set's idle word and header go ahead of a response.      |
 +------------------------------------------+-------------------------------------------------------------------+
 
 7. Resets

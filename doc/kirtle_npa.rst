@@ -443,7 +443,7 @@ word time later. Kirtle-NPA Interface, section 5, allows a set to start
 anywhere within 40 cycles, and ``SET_COUNT`` has no fixed latency, so no check
 may pin this cycle. A late start could otherwise lose a set only where a solve
 completes in the cycle of that start, that is while the previous set is still
-on TX. A set ends within 1,850 cycles of its solve's last coefficient write
+on TX. A set ends within 1,608 cycles of its solve's last coefficient write
 and solves end at least 4,096 cycles apart, so no input reaches that case,
 and no test can catch the mutant. Where the sign-off's draw takes it, it is listed as a surviving
 mutant.
@@ -1789,74 +1789,71 @@ section 12, names the test of each finding of the plan's review.
 Release 1.8 changes the TX framer, the solver's default writes and the
 coefficient store's read return in the shared RTL, so the RTL of every
 build carries them. Ports, registers and constraints are unchanged. The
-layouts of releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.7 are made again from
-their RTL by their own flows, with three flow changes. Release 1.0 takes its
-released core and fence rows as settings, as the drop-in builds do, so that
-its abstract stays the one that they all keep. Every build places each TX
+layouts of releases 1.0 to 1.5 and 1.7 are made again from their RTL by
+their own flows, with four flow changes. Release 1.0 takes its released
+core and fence rows as settings, as the drop-in builds do, so that its
+abstract stays the one that they all keep. Every build places each TX
 pin's launch flop, QN inverter and port buffer in the row of the pin before
 the tree, which holds the TX pin spread under 50 ps. The register-file
 derivative's tree drops release 1.5's bound of 24 sinks on its leaf
 clusters, which on the new netlist cost 0.2 mW in its clock group and took
-its standard cells above release 1.3's. ECO 1's metal ECO finds its nets
-by their logic function, and release 1.0's netlist of the repaired RTL has
-no STEP read select for it, so release 1.1 has no layout of release 1.8.
-Releases 1.3 and 1.7 carry its function. Release 1.7's ceilings of section
-16.1 follow release 1.3's layout of release 1.8, which counts 1,617 cells
-added for hold, 1,201 of them on macro inputs, so they are 808 and 400.
+its standard cells above release 1.3's. Release 1.1 is laid out from its own
+RTL by release 1.0's flow and settings, in release 1.0's slot, where it was
+a metal ECO of release 1.0's layout: that ECO found its nets by their logic
+function, and release 1.0's netlist of the repaired RTL has no STEP read
+select for it. Release 1.7's ceilings of section 16.1 follow release 1.3's
+layout of release 1.8.
 
 17.1 Framer
 -----------
 
 The framer launches one word per ``tclk`` period and chooses it in the order
-of the following table. A set's age counts ``aclk`` cycles from its start
-(``stream_start``) and stops at 256 (``PATIENCE``).
+of the following table.
 
 +-------+------------------------------------------------+----------------------------------------------+
 | Order | Word                                           | Condition                                    |
 +=======+================================================+==============================================+
 | 1     | second word of a response                      | its first word was launched last             |
 +-------+------------------------------------------------+----------------------------------------------+
-| 2     | first word of a response                       | a response waits and the set is younger than |
-|       |                                                | 256 cycles, or no set is pending or on TX    |
-+-------+------------------------------------------------+----------------------------------------------+
-| 3     | idle word before a header                      | a set is pending, its four prefetched words  |
+| 2     | idle word before a header                      | a set is pending, its four prefetched words  |
 |       |                                                | are ready and the last word was valid        |
 +-------+------------------------------------------------+----------------------------------------------+
-| 4     | header                                         | a set is pending and its words are ready     |
+| 3     | header                                         | a set is pending and its words are ready     |
 +-------+------------------------------------------------+----------------------------------------------+
-| 5     | data word owed                                 | the set is 256 cycles old and a response     |
-|       |                                                | went since its last data word                |
+| 4     | data word owed                                 | a response went since the set's last data    |
+|       |                                                | word                                         |
 +-------+------------------------------------------------+----------------------------------------------+
-| 6     | first word of a response                       | a response waits                             |
+| 5     | first word of a response                       | a response waits                             |
 +-------+------------------------------------------------+----------------------------------------------+
-| 7     | data word                                      | a set is on TX                               |
+| 6     | data word                                      | a set is on TX                               |
 +-------+------------------------------------------------+----------------------------------------------+
-| 8     | idle word                                      | otherwise                                    |
+| 7     | idle word                                      | otherwise                                    |
 +-------+------------------------------------------------+----------------------------------------------+
 
-In its first 256 cycles a set takes only the words that no response needs,
-as in release 1.0, so a burst of reads at the full rate beside a set start
-is answered in time. From then on each response costs the set one data word,
-and a set cannot be held on TX. A start request comes at most 8 cycles after
-the solve's last coefficient write. The four prefetched words take about 16
-cycles, and once the set is 256 cycles old a response in flight, the idle
-word and the header take at most 8 more, so the header leaves at most 272
-cycles after that write. The 256 data words then take at most 768 word times
-(1,536 cycles), one response before each, and the last data word leaves at
-most 1,834 cycles after the write. Kirtle-NPA Interface, section 5, states
-300 and 1,850 cycles. A window is at least 4,096 sample words and a solve
-takes 3,846 cycles, so a solve always ends after the previous set has
-finished, and the swap is never pending when the next solve writes the
-shadow set.
+A set's idle word and header go ahead of a waiting response, and each
+response costs the set one data word, so responses can neither hold a set
+back nor hold it on TX. A start request comes at most 8 cycles after the
+solve's last coefficient write. The four prefetched words take about 16
+cycles, and a response's second word and the idle word take 4 more, so the
+header leaves within 32 cycles of the request and 40 of the write. The 256
+data words then take at most 768 word times (1,536 cycles), one response
+before each, and the last data word leaves at most 1,576 cycles after the
+write. Kirtle-NPA Interface, section 5, allows 40 and 1,608 cycles, and the
+reference model's bounds, 32 cycles from its latest request for the header
+and 1,570 more for the last word, lie at most three cycles beyond them. A
+window is at least 4,096 sample words and a solve takes
+3,846 cycles, so a solve always ends after the previous set has finished,
+and the swap is never pending when the next solve writes the shadow set.
 
 The response queue still frees an entry when its second word is launched.
-Outside a set, and in a set's first 256 cycles, an entry is freed at most 16
-cycles after its read or 4 after the entry ahead. From 256 cycles on, one
-response in 6 cycles can pass, and the idle word and header cost one more
-response time, so an entry is freed at most 20 cycles after its read or 8
-after the entry ahead. Reads one per eight cycles therefore find at most two
-entries in use, and are never dropped. Reads at one per four cycles beside an
-older set are dropped and flagged as Kirtle-NPA Interface, section 3, states.
+Outside a set an entry is freed at most 16 cycles after its read or 4 after
+the entry ahead. From 20 cycles before a set's start request to the set's
+end, one response in 6 cycles can pass, and the idle word and header cost
+one more response time, so an entry is freed at most 20 cycles after its
+read or 8 after the entry ahead. Reads one per eight cycles therefore find
+at most two entries in use, and are never dropped. Reads at one per four
+cycles across a set are dropped and flagged as Kirtle-NPA Interface,
+section 3, states.
 
 17.2 Default writes
 -------------------
