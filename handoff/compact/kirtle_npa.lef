@@ -796,7 +796,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 86.784 136.296 86.808 ;
+        RECT  135.996 86.928 136.296 86.952 ;
     END
   END tclk
   PIN tx_data[0]
@@ -804,7 +804,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 76.704 136.296 76.728 ;
+        RECT  135.996 77.232 136.296 77.256 ;
     END
   END tx_data[0]
   PIN tx_data[10]
@@ -812,7 +812,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 89.04 136.296 89.064 ;
+        RECT  135.996 89.088 136.296 89.112 ;
     END
   END tx_data[10]
   PIN tx_data[11]
@@ -820,7 +820,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 90.144 136.296 90.168 ;
+        RECT  135.996 90.192 136.296 90.216 ;
     END
   END tx_data[11]
   PIN tx_data[12]
@@ -828,7 +828,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 91.296 136.296 91.32 ;
+        RECT  135.996 91.248 136.296 91.272 ;
     END
   END tx_data[12]
   PIN tx_data[13]
@@ -836,7 +836,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 92.4 136.296 92.424 ;
+        RECT  135.996 92.352 136.296 92.376 ;
     END
   END tx_data[13]
   PIN tx_data[14]
@@ -844,7 +844,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 93.552 136.296 93.576 ;
+        RECT  135.996 93.408 136.296 93.432 ;
     END
   END tx_data[14]
   PIN tx_data[15]
@@ -852,7 +852,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 94.656 136.296 94.68 ;
+        RECT  135.996 94.512 136.296 94.536 ;
     END
   END tx_data[15]
   PIN tx_data[1]
@@ -860,7 +860,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 77.808 136.296 77.832 ;
+        RECT  135.996 78.288 136.296 78.312 ;
     END
   END tx_data[1]
   PIN tx_data[2]
@@ -868,7 +868,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 78.912 136.296 78.936 ;
+        RECT  135.996 79.392 136.296 79.416 ;
     END
   END tx_data[2]
   PIN tx_data[3]
@@ -876,7 +876,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 80.064 136.296 80.088 ;
+        RECT  135.996 80.448 136.296 80.472 ;
     END
   END tx_data[3]
   PIN tx_data[4]
@@ -884,7 +884,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 81.168 136.296 81.192 ;
+        RECT  135.996 81.552 136.296 81.576 ;
     END
   END tx_data[4]
   PIN tx_data[5]
@@ -892,7 +892,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 82.32 136.296 82.344 ;
+        RECT  135.996 82.608 136.296 82.632 ;
     END
   END tx_data[5]
   PIN tx_data[6]
@@ -900,7 +900,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 83.424 136.296 83.448 ;
+        RECT  135.996 83.712 136.296 83.736 ;
     END
   END tx_data[6]
   PIN tx_data[7]
@@ -908,7 +908,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 84.528 136.296 84.552 ;
+        RECT  135.996 84.768 136.296 84.792 ;
     END
   END tx_data[7]
   PIN tx_data[8]
@@ -916,7 +916,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 85.68 136.296 85.704 ;
+        RECT  135.996 85.872 136.296 85.896 ;
     END
   END tx_data[8]
   PIN tx_data[9]
@@ -924,7 +924,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 87.936 136.296 87.96 ;
+        RECT  135.996 88.032 136.296 88.056 ;
     END
   END tx_data[9]
   PIN tx_resp
@@ -932,7 +932,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 96.912 136.296 96.936 ;
+        RECT  135.996 96.624 136.296 96.648 ;
     END
   END tx_resp
   PIN tx_valid
@@ -940,7 +940,7 @@ MACRO kirtle_npa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  135.996 95.76 136.296 95.784 ;
+        RECT  135.996 95.568 136.296 95.592 ;
     END
   END tx_valid
   PIN VDD
