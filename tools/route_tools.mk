@@ -21,12 +21,13 @@ LP_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50
 COMPACT_LANE_CTS_OPTIONS := -max_skew 40
 
 # The register-file derivative's tree and tree-stage repair: release 1.3's
-# tree options. Release 1.5 bounded the leaf clusters at 24 sinks, which
-# then cut the clock group's power, but on release 1.8's netlist the bound
-# gave 327 leaves and 3.848 mW against 3.644 mW without it (release 1.3:
-# 3.590 mW), and put the standard cells 0.4% above release 1.3's. The
-# repair otherwise also pads macro inputs that already meet its margin.
-REGFILE_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50
+# tree options, with BUFx6f driving the leaf clusters. A bound of 24 sinks
+# on the clusters gave 327 leaves and more clock power. Without a leaf cell
+# the builder drove 168 of 230 leaves with BUFx12f, and the clock group drew
+# 3.877 mW against release 1.3's 3.659, which put the standard cells 0.9%
+# above release 1.3's; with BUFx6f leaves it drew 3.548 mW. The repair
+# otherwise also pads macro inputs that already meet its margin.
+REGFILE_PNR_CTS_OPTIONS := -max_skew 40 -max_slew 50 -sink_clustering_buffer BUFx6f_ASAP7_75t_L
 REGFILE_REPAIR_OPTIONS  := -hold_missed_only
 
 # The hold recovery of the low-power build (release 1.7): its tree-stage
