@@ -33,9 +33,10 @@ run records.
 The power recovery at 1.1 GHz, which makes release 1.3, was reviewed from
 its plan (section 8). Its fixes are part of Kirtle-NPA Specification,
 section 12, and its tests belong to the build's sign-off and run records.
-Sections 9 to 12 hold the reviews of releases 1.4 to 1.7, and section 13
-that of release 1.8's TX framing and default writes, whose fixes are part
-of Kirtle-NPA Specification, section 17.
+Sections 9 to 12 hold the reviews of releases 1.4 to 1.7, section 13 that
+of release 1.8's TX framing and default writes, whose fixes are part of
+Kirtle-NPA Specification, section 17, and section 14 that of the set start
+under a read load, which was reviewed after its RTL was written.
 
 2. First review
 ===============
@@ -641,3 +642,62 @@ solver while a swap is pending. That stall would be logic that no input can
 reach, so it was not added. The review did not check the read-to-response
 latency behind the 16-cycle figure, the prefetch's pace, resets in the
 middle of a set, or the other builds' memories.
+
+The 256 cycles in which responses went ahead of a set, the fix of T1 and the
+bound of T4, were removed later (section 14): reads beside a set's start are
+now kept to one per eight cycles in ``first_coef`` and ``read_load``, and the
+model's span opens 20 cycles before a set's request.
+
+14. Set start review
+====================
+
+Removing the 256 cycles in which waiting responses went ahead of a set, so
+that a set's idle word and header go first from its start, was reviewed
+after the change was written, with the requirements, Specification,
+sections 9.2 and 17, Interface, sections 3, 5 and 6, the framer, store and
+register RTL and the reference model. The reviewer wrote a unit testbench of
+the register bank, store and framer with a stand-in for the solver and ran
+624 short simulations: reads one per four to one per eight cycles at every
+phase, ``COEF`` shares of 0 to 100%, solver accesses on and off, both launch
+parities, and changes of rate around a set's start. Each run's releases were
+compared with the model's response rule. The following table lists the
+findings. Every fix is a change of text.
+
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| ID  | Sev.   | Failing case                            | Fix                                      | Covered by                                  |
++=====+========+=========================================+==========================================+=============================================+
+| U1  | low    | Last write W = 500, header at 525, last | Interface, section 3, and Integration    | the model's span, which runs to the set's   |
+|     |        | data word on the edge ending 2,061,     | Notes, rule 3, give the drops up to 4    | end bound, and case ``read_load``           |
+|     |        | reads every 4 cycles: the read at 2,064 | cycles after the last data word.         |                                             |
+|     |        | finds four entries in use and is        |                                          |                                             |
+|     |        | dropped, after the set's last word,     |                                          |                                             |
+|     |        | where the interface allowed drops only  |                                          |                                             |
+|     |        | up to that word.                        |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| U2  | low    | First sample word F = 300, a ``COEF``   | Specification, section 17.3, states the  | case ``first_coef``                         |
+|     |        | read at 320 and 60 reads every 4        | case as it is: one read per eight cycles |                                             |
+|     |        | cycles: 8 reads are dropped from F+168, | from 20 cycles before the first set's    |                                             |
+|     |        | where the specification's description   | start request.                           |                                             |
+|     |        | of ``first_coef`` said none may be.     |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| U3  | low    | T1's fix and T4's bound, and the        | Section 13 notes the change, and the     | this record and the README                  |
+|     |        | README's release paragraph, still       | README states the release as it is.      |                                             |
+|     |        | described the 256 cycles.               |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+| U4  | low    | The model requests a set from the       | The model's notes give its request       | the TX framing monitor, which checks 40 and |
+|     |        | solve's end, W+1 to W+9, so its header  | window and end bound as the code has     | 1,608 cycles on the RTL                     |
+|     |        | bound is W+41 and its end bound         | them, and Specification, section 17.1,   |                                             |
+|     |        | W+1,611, where its notes gave 2 to 8    | their distance from the interface's.     |                                             |
+|     |        | cycles and 1,568 cycles after the       |                                          |                                             |
+|     |        | header.                                 |                                          |                                             |
++-----+--------+-----------------------------------------+------------------------------------------+---------------------------------------------+
+
+The review found sound the header at W+25 in every run under any read load,
+the first set's header at F+153, the last data word at W+1,561 at most, no
+read at one per eight cycles ever dropped, the RTL never freeing an entry
+later than the model's rule, no response waiting more than about 8 cycles
+beside a set, the prefetch never blocked by the solver for more than 2
+cycles, and a set after a reset in the middle of the previous one. It did
+not check the other cases on the whole block, the netlists, the four-state
+run, the ECO and derivative RTL, the solver's cycle-exact store accesses,
+lane resets near a set, or the start guard's mutant.

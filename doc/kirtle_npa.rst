@@ -452,8 +452,12 @@ mutant.
 =========
 
 Release 1.1 is release 1.0 with ECO 1, which adds the hold of the target
-adaptation. ECO 1 is a metal-only change on the routed layout of release 1.0
-and is built from the spare cells of section 7.1.
+adaptation. ECO 1 was made as a metal-only change on the routed layout of
+release 1.0, from the spare cells of section 7.1, and sections 10.2 to 10.4
+give that layout, whose steps run at commit 2446f61. From release 1.8 on,
+release 1.1 is laid out from its patched RTL by release 1.0's flow and
+settings (section 17), its ``HOLD`` flop is an ordinary scan flop of that
+layout, and its sign-off configuration has no frozen table.
 
 10.1 Function
 -------------
@@ -1872,43 +1876,51 @@ after the first sample word, and within 640 cycles under any read load.
 -----------------
 
 The reference model's response rule, set start and set end bounds follow
-section 17.1, and its tests pin them. Three cases, run on the RTL of every
-build by ``make case-runs``, cover the three defects that the repair mends.
+section 17.1, and its tests pin them. Four cases, run on the RTL of every
+build, cover the defects that the repair mends.
 
-+----------------+--------------------------------------------------------------+
-| Case           | Stimulus and check                                           |
-+================+==============================================================+
-| ``read_load``  | a read every four positions through two window closes, with  |
-|                | random samples and bits; every set, the default set and each |
-|                | solve's own, must arrive with its coefficients               |
-+----------------+--------------------------------------------------------------+
-| ``swap_reads`` | one read per eight cycles over the first set and two solve   |
-|                | swaps, about 30% of them ``COEF`` reads of both sets; no     |
-|                | read may be dropped, and ``READ_DROP_COUNT`` reads 0 at the  |
-|                | end                                                          |
-+----------------+--------------------------------------------------------------+
-| ``first_coef`` | a ``COEF`` read 0 to 20 words after the marker that follows  |
-|                | the first sample word, then 60 reads one every four          |
-|                | positions; none may be dropped                               |
-+----------------+--------------------------------------------------------------+
++-----------------+--------------------------------------------------------------+
+| Case            | Stimulus and check                                           |
++=================+==============================================================+
+| ``read_load``   | a read every four positions through two window closes, every |
+|                 | eight from 20 cycles before each set's start request to its  |
+|                 | header's bound; every set, the default set and each solve's  |
+|                 | own, must arrive with its coefficients                       |
++-----------------+--------------------------------------------------------------+
+| ``swap_reads``  | one read per eight cycles over the first set and two solve   |
+|                 | swaps, about 30% of them ``COEF`` reads of both sets; no     |
+|                 | read may be dropped, and ``READ_DROP_COUNT`` reads 0 at the  |
+|                 | end                                                          |
++-----------------+--------------------------------------------------------------+
+| ``first_coef``  | a ``COEF`` read 0 to 20 words after the marker that follows  |
+|                 | the first sample word, then 60 reads, one every four         |
+|                 | positions and every eight from 20 cycles before the first    |
+|                 | set's start request; none may be dropped                     |
++-----------------+--------------------------------------------------------------+
+| ``header_load`` | reads every four positions across the start of the first     |
+|                 | solve's set; the header must be launched within 40 cycles of |
+|                 | the solve's last coefficient write and the last word within  |
+|                 | 1,608, and the dropped reads must be flagged by the model    |
++-----------------+--------------------------------------------------------------+
 
-Each of them fails on the RTL before the repair and passes on release 1.8's.
-The locked top-level and four-state testbenches pass unchanged, the
-four-state run's reads at the full rate following the first set. The locked
-unit testbench of the register bank and framer does not: it requires that
-no read at one per four cycles is dropped beside back-to-back sets, which
-only a framer that holds a set on TX without bound can meet. ``make
-rx-latency`` measures the RX latency, the words used after a ``LANE_RESET``
-write and the first marker used after it against Kirtle-NPA Interface,
-sections 2.3 and 7, over 32 lane phases and three settling rates.
+``make case-runs`` runs the first three with the testbench alone, and ``make
+tx-framing`` runs ``header_load`` with the TX framing monitor, which checks
+both bounds on every later set of its runs. ``read_load`` and ``first_coef``
+fail on the RTL before the repair of the lost set and the stalled queue, and
+``header_load`` fails on the framer that let responses go ahead of a set for
+its first 256 cycles. The locked top-level, four-state and unit testbenches
+pass, the unit testbench of the register bank and framer with its reads at
+one per eight cycles beside back-to-back sets. ``make rx-latency`` measures
+the RX latency, the words used after a ``LANE_RESET`` write and the first
+marker used after it against Kirtle-NPA Interface, sections 2.3 and 7, over
+32 lane phases and three settling rates.
 
 17.4 Results
 ------------
 
-The layouts of releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.7 meet their setup,
-hold, clock, TX spread, power and hold-cell targets, with the figures that
-the README and Run Record: TX Framing and Default Writes, Release 1.8,
-section 5, give. Release run rel26 signed off releases 1.2, 1.3, 1.4, 1.5
-and 1.7. Release 1.0's run passed every check but one planted fault, whose
-command is the locked unit testbench of section 17.3, so release 1.0 is
-laid out but not signed off.
+The layouts of releases 1.0 to 1.5 and 1.7 meet their setup, hold, clock,
+TX spread, power and hold-cell targets, with the figures that the README
+and Run Record: Set Start under Read Load, Release 1.8, section 3, give.
+Release run rel27 signed off all seven. The register-file derivative's
+tree drives its leaves with BUFx6f, without which its standard cells drew
+more than release 1.3's.
