@@ -445,3 +445,42 @@ c39e9176, 840d4e36, 204dba46, 008447dd). The mutants checks of all six runs
 left the start guard's mutant 91 as a new control survivor, beside the
 earlier survivors 0 and 99 of the four low-power builds (and 22 of the
 derivative).
+
+11. Release 1.8, set start
+==========================
+
+The framer sends a set's idle word and header ahead of waiting responses
+from the set's start, release 1.1 is laid out from its own RTL in its own
+lane of ``make signoff``, the register-file derivative's tree drives its
+leaves with BUFx6f, and the locked unit testbench of the register bank and
+framer is the project's copy (Run Record: Set Start under Read Load,
+Release 1.8).
+
+Run rel27, from a clean clone of commit 102dd8f placed beside the
+project's checkout (the lock check applied, and passed in every run), ran
+``make signoff`` in 97 minutes (15:46 to 17:23) and exited 0, with a build
+folder of 31 GB. All seven release runs ended in SIGNOFF PASS::
+
+    SIGNOFF PASS kirtle_npa: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_eco1: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_1200: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_lp: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_regfile: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kirtle_npa_lpr: 31 passed; not applicable: frozen, antenna, levels
+
+The faults checks caught 35 of 35 (release 1.0, ``s5_no_gap_before_header``
+among them), 11 of 11 (release 1.1, release 1.0's faults of the layout and
+its checks and ECO 1's two review-row faults and macro clock pin fault), 18
+of 18 (the grade), 27 of 27 (release 1.3), 29 of 29 (the compact outline),
+35 of 35 (the derivative) and 29 of 29 (release 1.7), and every record
+check passed 18 of 18 against the rows of the record runs rec19. All 155
+own-check steps passed. The comparisons gave release 1.3's standard cells
+20.830 mW against 20.607 mW (compact outline), 20.708 mW (derivative) and
+20.636 mW (release 1.7), release 1.7's leakage 1.2069 against 1.2119 mW,
+its cell area 6,302.1 against 6,376.3 um2, and its cells added for hold 605
+(183 on macro inputs) against ceilings of 802 and 345. The routed DEFs were
+those of the layouts r19 (477b18f0, 965a46a4, d0b954aa, d61058d6,
+a29243ca, 02242180, 89de29fd). The mutants checks left control mutant 91
+as the survivor of releases 1.0, 1.1 and 1.2, and 0, 91 and 99 (and 22 in
+the derivative) in the four low-power builds.

@@ -179,6 +179,35 @@ that the stage did not give the figure.
 |                |         | six lanes | five lanes      |        |        |        |          |     |           |
 |                |         |           | passed)         |        |        |        |          |     |           |
 +----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r19-rel,       | c2fe679 | GDS,      | 43,179          | +29.7  | 0      | +7.4   | 0        | -   | 6,578     |
+| rec19          |         | record    | (release 1.0)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r19-eco,       | c2fe679 | GDS,      | 42,946          | +26.4  | 0      | +5.7   | 0        | -   | 6,577     |
+| rec19          |         | record    | (release 1.1)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r19-grade,     | c2fe679 | GDS,      | 44,768          | +20.3  | 0      | +7.5   | 0        | -   | 6,694     |
+| rec19          |         | record    | (release 1.2)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r19-lp,        | c2fe679 | GDS,      | 40,060          | +20.7  | 0      | +6.9   | 0        | -   | 6,359     |
+| rec19          |         | record    | (release 1.3)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r19-cp,        | c2fe679 | GDS,      | 39,077          | +17.3  | 0      | +5.3   | 0        | -   | 6,269     |
+| rec19          |         | record    | (release 1.4)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r19-rf,        | c2fe679 | GDS,      | 39,556          | +21.6  | 0      | +5.1   | 0        | -   | 6,316     |
+| rec19          |         | record    | (release 1.5)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| r19-lpr,       | c2fe679 | GDS,      | 39,221          | +19.1  | 0      | +7.3   | 0        | -   | 6,285     |
+| rec19          |         | record    | (release 1.7)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rftryA to C    | c2fe679 | tree,     | 39,556          | -      | -      | -      | -        | -   | -         |
+|                |         | power     | (release 1.5)   |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
+| rel27          | 102dd8f | release   | 43,179          | +29.7  | 0      | +7.4   | 0        | 0   | 6,578     |
+|                |         | sign-off, | (release 1.0;   |        |        |        |          |     |           |
+|                |         | seven     | seven lanes     |        |        |        |          |     |           |
+|                |         | lanes     | passed)         |        |        |        |          |     |           |
++----------------+---------+-----------+-----------------+--------+--------+--------+----------+-----+-----------+
 
 2. Records
 ==========
@@ -190,7 +219,14 @@ The records of the runs are the following files in this folder:
 ``compact-1.rst`` (the compact outline), ``regfile-1.rst`` (the
 register-file derivative), ``closure-1.rst`` (the test closure) and
 ``hold-1.rst`` (the hold recovery of the low-power build) and ``tx-1.rst``
-(the TX framing and default writes of release 1.8). The r18 runs are
+(the TX framing and default writes of release 1.8) and ``tx-2.rst`` (the
+set start under read load of release 1.8). The r19 runs are the final
+layouts of the set start's RTL, made beside the checkout in a clone, rec19
+their record runs, rftryA to rftryC three trees of the register-file
+derivative measured by the power check alone (``tx-2.rst``, section 3), and
+rel27 passed all seven release runs (Release 1.0 sign-off runs, section 11);
+its row gives release 1.0's figures. r19 rows count standard cells without
+taps and fill. The r18 runs are
 release 1.8's final layouts, made beside the checkout in a clone, and rec18b
 their record runs (``--only`` bench, size, placement, routing, power, slack, sdc,
 constrained and exceptions, ``--record``), whose DRC is the release run's.

@@ -10,13 +10,13 @@ forwarded-clock RX interface at the west edge, adapts the 2-D target and the noi
 conditions, and streams predictor sets and register responses on a forwarded-clock TX interface at the
 east edge.
 
-![kirtle_npa routed (run route-3)](doc/images/kirtle_npa_routed.png)
+![kirtle_npa routed (run r19-rel)](doc/images/kirtle_npa_routed.png)
 
-The picture shows the routed block of run route-3 (signal wires, without cells or the supply mesh): the eight
-covariance macros in the south band with their pin channels, the coefficient macro at the east edge, and the
+The picture (written by `make route-picture`) shows the routed release 1.0 of release 1.8, run r19-rel (signal
+wires, without cells or the supply mesh): the eight covariance macros in the south band with their pin channels, the coefficient macro at the east edge, and the
 RX lanes at the west edge. `doc/images/kirtle_npa_placed.png` shows the placed cells and fences of run route-3,
-`doc/images/kirtle_npa_eco1.png` (written by `make eco-picture`) the nets and spare cells of ECO 1 on the
-layout of run eco1-2, and `doc/images/kirtle_npa_1200.png` (written by `make grade-route-picture`) the routed
+`doc/images/kirtle_npa_eco1.png` (written at commit 2446f61 by `make eco-picture`) the nets and spare cells of
+the metal ECO 1 on the layout of run eco1-2, and `doc/images/kirtle_npa_1200.png` (written by `make grade-route-picture`) the routed
 1.2 GHz grade of run grade-2, and `doc/images/kirtle_npa_lp.png` (`make lp-route-picture`) the routed low-power
 build of run lp-g, and `doc/images/kirtle_npa_compact.png` (`make compact-route-picture`) the routed compact
 outline of run cp11, with its congestion map at global route in `doc/images/kirtle_npa_compact_congestion.png`
@@ -28,99 +28,104 @@ congestion map at global route in `doc/images/kirtle_npa_lpr_congestion.png` (`m
 
 ## Status
 
-**Release 1.8** repairs three defects of the shared RTL in every build (Kirtle-NPA Specification, section 17):
+**Release 1.8** repairs four defects of the shared RTL in every build (Kirtle-NPA Specification, section 17):
 a predictor set could be held on TX by register reads at the allowed rate and a solve's set lost, reads beside
-a set were dropped where the reference model called them safe, and a `COEF` read just after the first sample
-word stalled the response queue for 128 cycles. The framer now lets waiting responses go ahead of a set for 256
-cycles from its start and then owes the set one data word after each response, and until the 128 default writes
-have ended the store answers register reads with the default word beside them, without a macro cycle. Kirtle-NPA Interface,
-revision 1.3, gives the no-drop read rate (one per eight `aclk` cycles), the set's bounds (header within 300
-cycles of its solve's last coefficient write, last word within 1,850) and the documents' other corrections.
-Run Record: TX Framing and Default Writes, Release 1.8 (`runs/tx-1.rst`) gives the defects, the cases that fail
-on the RTL before the repair and pass on release 1.8's, the model's rules against the RTL, and the layouts.
+a set were dropped where the reference model called them safe, a `COEF` read just after the first sample word
+stalled the response queue for 128 cycles, and a set's header could wait up to 265 cycles behind register
+responses where the interface gives 40. A set's idle word and header now go ahead of waiting responses, each
+response owes the set one data word, and until the 128 default writes have ended the store answers register
+reads with the default word beside them, without a macro cycle. Kirtle-NPA Interface, revision 1.4, gives the
+no-drop read rate (one per eight `aclk` cycles), the span in which faster reads can be dropped (from 20 cycles
+before a solve's last coefficient write to 4 cycles after its set's last data word) and the set's bounds (header
+within 40 cycles of that write, last word within 1,608). Run Record: TX Framing and Default Writes, Release 1.8
+(`runs/tx-1.rst`) and Run Record: Set Start under Read Load, Release 1.8 (`runs/tx-2.rst`) give the defects,
+the cases that fail before the repair and pass after it, the model's rules and the layouts.
 
-Releases 1.0, 1.2, 1.3, 1.4, 1.5 and 1.7 are **laid out again** from the repaired RTL by their own flows, with two
-flow changes: release 1.0 takes its released core and fence rows as settings, so that its abstract and pins stay
-those that every drop-in build keeps, and every build places each TX pin's launch flop, inverter and port buffer
-in the row of its pin, which holds the TX pin spread under 50 ps. The register-file derivative's tree takes
-release 1.3's options. Release 1.1 (ECO 1) is **not laid out** with the repair: its metal ECO finds its nets in
-release 1.0's netlist by their function and finds no STEP read select in the new one; its layout steps run at
-commit 2446f61 and are not part of `make signoff` or CI. Its RTL, cases and checks are kept, and releases 1.3 and
-1.7 carry its function.
+Releases 1.0 to 1.5 and 1.7 are **laid out** from the repaired RTL by their own flows (commit c2fe679).
+Release 1.0 takes its released core and fence rows as settings, so that its abstract and pins stay those that
+every drop-in build keeps, and every build places each TX pin's launch flop, inverter and port buffer in the row
+of its pin. Release 1.1 is laid out from its own RTL by release 1.0's flow and settings, in release 1.0's slot,
+where it was a metal ECO of release 1.0's layout: the ECO finds its nets in release 1.0's netlist by their logic
+function, and the netlist of the repaired RTL has neither the STEP read select nor the read data inverter that it
+joins. The ECO's make rules (`eco/metal_eco.mk`), its stage (`flow/eco1.tcl`), net finder
+(`scripts/eco1_nets.py`) and connection faults (`tests/faults/eco_rewire.py`) stay in the tree, outside `make
+signoff` and CI, and run at commit 2446f61. The register-file derivative's tree drives its leaves with BUFx6f.
 
-Release run rel26 ran `make signoff` from a clean clone of commit e307c64 placed beside the checkout, so that the
-lock check applied, in 86 minutes (11:34 to 13:01, 29 GB of build folder); later commits change documents only.
-The release runs of releases 1.2, 1.3, 1.4, 1.5 and 1.7 ended in **SIGNOFF PASS** (31 checks passed each; planted
-faults 18 of 18, 27 of 27, 29 of 29, 35 of 35 and 29 of 29; record 18 of 18 each), so these five layouts are
-**signed off as releases**. Release 1.0's ended in **SIGNOFF FAIL** (30 checks passed, faults 34 of 35): the one
-miss is the pending fault `s5_no_gap_before_header`, whose command runs a locked unit testbench that the repaired
-RTL cannot pass (below), so release 1.0 is laid out and checked but **not signed off**. All other 142 own-check
-steps passed, among them the comparisons with release 1.3 and every lane's new cases. The six routed DEFs are the
-table's, byte for byte.
+Release run rel27 ran `make signoff` from a clean clone of commit 102dd8f placed beside the checkout, so that the
+lock check applied, in 97 minutes (15:46 to 17:23, 31 GB of build folder); later commits change documents only.
+All seven release runs ended in **SIGNOFF PASS** (31 checks passed each; planted faults 35 of 35 for release 1.0,
+11 of 11 for release 1.1, 18 of 18, 27 of 27, 29 of 29, 35 of 35 and 29 of 29 for releases 1.2 to 1.5 and 1.7;
+record 18 of 18 each), and all 155 own-check steps passed, so releases 1.0 to 1.5 and 1.7 are **signed off as
+releases**. The seven routed DEFs are the table's, byte for byte.
 
-The following table gives the layouts of release 1.8 (commit 1b92887). Setup and hold slack and the standard
-cells' power come from the record runs rec18b (sign-off `--only` bench, size, placement, routing, power, slack, sdc,
-constrained and exceptions, with `--record`), and the other figures from the project's own checks of the same
-layouts. Every path through a macro rests on its typical-only view and is an estimate.
+The following table gives the layouts of release 1.8 (commit c2fe679). Setup and hold slack come from the
+record runs rec19 (sign-off `--only` bench, size, placement, routing, power, slack, sdc, constrained and
+exceptions, with `--record`), the standard cells' power from the release run's power checks, and the other figures
+from the project's own checks of the same layouts. Every path through a macro rests on its typical-only view and
+is an estimate.
 
 | Build | Routed DEF | Setup, SS | Hold, FF | ACLK skew | RX over all lanes | TX spread | Standard cells, TT |
 |---|---|---|---|---|---|---|---|
 | Limit | - | +10 ps | 0 ps | 80 ps | 60 ps (30 ps from 1.4) | 50 ps | 1.4, 1.5, 1.7: no higher than 1.3 |
-| 1.0 | 8e4b3b61 | +24.4 ps | +6.1 ps | 29.6 ps | 19.9 ps | 27.8 ps | - |
-| 1.2 (1.2 GHz) | 7e398445 | +27.7 ps | +1.1 ps | 32.7 ps | 16.3 ps | 38.6 ps | - |
-| 1.3 | c39e9176 | +18.8 ps | +4.5 ps | 28.7 ps | 23.8 ps | 35.8 ps | 21.054 mW |
-| 1.4 (compact) | 840d4e36 | +19.8 ps | +7.4 ps | 63.2 ps | 10.9 ps | 32.3 ps | 20.708 mW |
-| 1.5 (register files) | 204dba46 | +18.6 ps | +0.2 ps | 35.8 ps | 4.2 ps | 41.3 ps | 21.045 mW |
-| 1.7 | 008447dd | +20.1 ps | +6.1 ps | 55.2 ps | 10.8 ps | 27.7 ps | 20.724 mW |
+| 1.0 | 477b18f0 | +29.7 ps | +7.4 ps | 31.0 ps | 17.9 ps | 40.2 ps | - |
+| 1.1 | 965a46a4 | +26.4 ps | +5.7 ps | 28.3 ps | 22.0 ps | 34.3 ps | - |
+| 1.2 (1.2 GHz) | d0b954aa | +20.3 ps | +7.5 ps | 27.4 ps | 27.7 ps | 34.9 ps | - |
+| 1.3 | d61058d6 | +20.7 ps | +6.9 ps | 34.0 ps | 24.8 ps | 15.1 ps | 20.830 mW |
+| 1.4 (compact) | a29243ca | +17.3 ps | +5.3 ps | 59.1 ps | 10.0 ps | 12.0 ps | 20.607 mW |
+| 1.5 (register files) | 02242180 | +21.6 ps | +5.1 ps | 61.7 ps | 8.0 ps | 10.1 ps | 20.708 mW |
+| 1.7 | 89de29fd | +19.1 ps | +7.3 ps | 58.0 ps | 7.1 ps | 18.7 ps | 20.830 mWR |
 
-Release 1.7's cells added for hold are 618 (219 on macro inputs) against release 1.3's 1,617 (1,201), under the
-ceilings of half and a third (808 and 400); its leakage is 1.2081 against 1.2093 mW and its cell area 6,347.6
-against 6,429.1 um2. The hand-off models are within their tolerance (9 ps, the grade's 8.25 ps) of every routed
-block. Release 1.0's abstract and pin file are unchanged, and the releases in its slot keep them; the
-compact outline's abstract and pin file in `handoff/compact/` change, since its fences follow its cells. Every
-build's timing models, mode and context SDCs and scan description are committed anew in `handoff/`.
+Release 1.7's cells added for hold are 605 (183 on macro inputs) against release 1.3's 1,604 (1,036), under the
+ceilings of half and a third (802 and 345); its leakage is 1.2069 against 1.2119 mW and its cell area 6,302.1
+against 6,376.3 um2. The hand-off models are within their tolerance (9 ps, the grade's 8.25 ps) of every routed
+block. Release 1.0's abstract and pin file are unchanged, and the releases in its slot keep them; the compact
+outline's abstract and pin file in `handoff/compact/` change, since its fences follow its cells. Every build's
+timing models, mode and context SDCs and scan description are committed anew in `handoff/`.
 
 ### Closed in release 1.8
 
-- Release runs of releases 1.2, 1.3, 1.4, 1.5 and 1.7 in SIGNOFF PASS (rel26), with 142 of 143 own-check steps
-  passed; the one failed step is release 1.0's sign-off run (open point below). A clean clone of c5869d2 with an
-  empty home folder passed CI, 35 of 35 steps (`make rx-latency` among them), in 18.7 minutes.
-- Issue items 1 to 3: a set is never held on TX and every solve's set arrives (case `read_load`), reads one per
-  eight cycles are never dropped across set starts and swaps (case `swap_reads`), and a `COEF` read after the first
-  sample word no longer stalls the queue (case `first_coef`). Each case fails on the frozen RTL before the repair
-  (commit 996fdb5) and passes on release 1.8's, and runs on the RTL of every build (`make case-runs` in each lane).
-- The reference model's response, set start and set end rules are bounds of the RTL again, with tests that pin them.
-- The locked testbench without the reads run's start guard sweep is the project's copy, and the four-state
-  testbench passes unchanged.
-- Interface corrections: lane reset words and the marker after a lane reset (31 words), the RX latency from
-  capture to stream position (6 to 8 `aclk` edges), lane phases, realignment, `WINDOW_LEN` clamping, visibility
-  cycles, the first window, the empty `LANE_RESET` write, the solver's floor, and region 0. `make rx-latency` (CI)
-  measures the RX figures against their stated bounds.
-- The design review of the repair (Kirtle-NPA Design Review Record, section 13).
+- Release runs of all seven layouts in SIGNOFF PASS (rel27), with all 155 own-check steps passed, release 1.0's
+  and release 1.1's among them.
+- A clean clone of f7b09d4 with an empty home folder passed CI, 35 of 35 steps, in 18.0 minutes beside the
+  release run.
+- Defects mended in every build's RTL, each with a case that fails before its repair and passes after it: a set is
+  never held on TX and every solve's set arrives (case `read_load`), reads one per eight cycles are never dropped
+  across set starts and swaps (case `swap_reads`), a `COEF` read after the first sample word no longer stalls the
+  queue (case `first_coef`; these three fail on commit 996fdb5), and a later set's header leaves within 40 cycles of
+  its solve's last coefficient write under reads at one per four cycles (case `header_load` under `make
+  tx-framing`: 265 cycles on commit 99e5fd4, 25 now). The TX framing check fails any later set whose header or
+  last word misses its bound in every lane's runs.
+- The reference model's response, set start and set end rules are bounds of the RTL, with tests that pin them.
+- The locked testbenches are the project's copies, the unit testbench of the register bank and framer among them,
+  and all pass; `tb/pending` holds no row.
+- Release 1.1 laid out from its own RTL in release 1.0's slot, with its hand-off views in `handoff/eco1/`.
+- Interface corrections: the read-drop span and the set bounds (revision 1.4), lane reset words and the marker
+  after a lane reset (31 words), the RX latency from capture to stream position (6 to 8 `aclk` edges), lane phases,
+  realignment, `WINDOW_LEN` clamping, visibility cycles, the first window, the empty `LANE_RESET` write, the
+  solver's floor, and region 0. `make rx-latency` (CI) measures the RX figures against their stated bounds.
+- The design reviews of the repair and of the set start (Kirtle-NPA Design Review Record, sections 13 and 14).
 
 ### Open points of release 1.8
 
-- The locked unit testbench of the register bank and framer (`tb/unit/tb_npa_regs_tx.sv`) fails on release 1.8's
-  RTL (34 reads dropped at the allowed rate): it sends reads at one per four cycles beside back-to-back sets and
-  requires none dropped, which only a framer that holds a set on TX without bound meets. It runs only as the
-  command of release 1.0's planted fault `s5_no_gap_before_header`, which therefore stands in `tb/pending` with
-  that reason, so **release 1.0's sign-off run cannot end in SIGNOFF PASS** until the locked testbench changes.
-  The fault's case variant still catches it.
-- Release 1.1 has no layout of release 1.8 (above). Its sign-off configuration, ECO scripts, faults and hand-off
-  views in `handoff/eco1/` stay those of commit 2446f61.
 - The start guard's inverted flop (Kirtle-NPA Specification, section 9.2) can no longer lose a set, so no test can
-  catch it: it is control mutant 91 of the sign-off's draw and survives in every build's run (rel26), beside the
-  earlier survivors 0 and 99 of the low-power builds (and 22 of the derivative); release 1.0's draw catches 19 of
-  20 control mutants and 30 of 30 over all modules.
-- The model's header bound is loose under light read loads (up to 264 cycles after the start request, where 18 to
-  24 were seen), and the rules were measured by a probe that is not part of the project.
+  catch it: it is control mutant 91 of the sign-off's draw and survives in every build's run (rel27), beside
+  the earlier survivors 0 and 99 of the low-power builds (and 22 of the derivative); release 1.0's draw catches 19
+  of 20 control mutants and 30 of 30 over all modules.
+- The model's response rule was measured against the RTL by simulations outside the project (a probe for release
+  1.8's first framer, and the review's 624 runs of the register bank, store and framer for the current one); the
+  project repeats the cases, the model's tests and the TX framing monitor. The model's header and end bounds lie
+  up to three cycles beyond the interface's 40 and 1,608.
 - The first usable marker after a lane reset reaches 31 words at one seed with late synchronizer settling, so
   rule 4's 31 words has no margin there.
-- Release 1.7's hold ceilings now come from release 1.3's layout of release 1.8, whose count rose from 1,372 to
-  1,617 when its idle tree leaf was taken out. Release 1.7's count (618 of 808, 219 of 400 on macro inputs) depends
-  on the tree: earlier layouts of nearly the same RTL counted 887, 759 and 589.
-- Margins are thin in places: release 1.5's hold at FF is +0.2 ps and its standard cells are 0.009 mW under release
-  1.3's, the grade's hold is +1.1 ps, and release 1.7's leakage is 0.0012 mW under release 1.3's.
+- Release 1.1 is no longer a metal-only change of release 1.0: its cells are placed anew, so a chip top that made
+  release 1.0's base layers cannot take release 1.1 by metal masks alone; the metal ECO's steps run at commit
+  2446f61 only.
+- Release 1.7's hold ceilings come from release 1.3's layout of each RTL and move with it (1,617 and 1,201 on the
+  first framer of release 1.8, 1,604 and 1,036 now); release 1.7's count of 605 (183 on macro inputs) has varied
+  from 589 to 887 over near-identical RTL.
+- The derivative's tree leaves are driven by BUFx6f to keep its standard cells under release 1.3's (20.708 against
+  20.830 mW in the record runs), and its ACLK skew rose from 35.8 ps to 61.7 ps (limit 80 ps). Hold at FF is +5.1
+  to +7.5 ps in every build.
 
 The paragraphs below describe releases 1.7 to 1.0 as they were signed off, on the RTL before release 1.8 and on
 layouts that release 1.8 replaces. Their figures and DEFs are those of their own runs.
@@ -801,8 +806,8 @@ power. With the macros at exactly the specification's figures the same drop anal
 | `doc/` | specification, interface, solver, integration notes, review record |
 | `runs/` | run table and run records |
 | `handoff/` | committed hand-off views: LEF abstract, timing models, hand-off and context SDCs, pin order, scan chains |
-| `eco/` | ECO 1: patches of RTL, model, cases and bench runs, its design file and make include |
-| `handoff/eco1/` | hand-off views of the ECO 1 layout that differ from release 1.0's |
+| `eco/` | release 1.1 (ECO 1): patches of RTL, model, cases and bench runs, its design file and make includes |
+| `handoff/eco1/` | hand-off views of release 1.1 that differ from release 1.0's |
 | `grade1200/` | 1.2 GHz grade: its constraints, design file, layout settings and make include |
 | `handoff/grade1200/` | hand-off views of the grade that differ from release 1.0's |
 | `lp/` | low-power build (release 1.3): its RTL patch, design file, layout settings and make include |
@@ -833,7 +838,8 @@ the TX framing check (`make tx-framing`) and the derivative's and release 1.3's 
 regfile-access-monitor regfile-load-monitor lp-load-monitor`), and for release 1.7 the early sign-off run on its
 placed layout and the comparison of its pins' positions with release 1.0's (`make lpr-signoff-early
 lpr-pin-positions`), and the RX latency and lane reset simulation of release 1.8 (`make rx-latency`). The
-extra cases include release 1.8's `read_load`, `swap_reads` and `first_coef`. A first step (`make config-sections`) fails on a layout setting outside the sections that
+extra cases include release 1.8's `read_load`, `swap_reads` and `first_coef`, and the TX framing check runs its
+`header_load` and checks every later set's header and last word against their bounds. A first step (`make config-sections`) fails on a layout setting outside the sections that
 the stage stamps read.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed with their
@@ -844,12 +850,10 @@ whole sign-off command as a release run (every check and planted fault, nothing 
 project's own checks: the clock targets (`scripts/clock_report.tcl`), utilization and SLVT share, the
 four-state run and the scan shift of the routed netlist. `SIGNOFF_FLAGS=--record` cannot go with a
 release run; the record is renewed by a run of its own (`signoff run signoff/kirtle_npa.toml --record`).
-It then runs ECO 1's RTL checks: the sign-off command's function checks on the patched RTL (`make
-eco-function`), its four-state run, its extra cases and the TX framing check. ECO 1 has no layout of release
-1.8: its metal ECO finds its nets in release 1.0's netlist by their function and finds no STEP read select in
-the netlist of the repaired RTL, so `make eco-gds` and the ECO layout's checks run at commit 2446f61 and
-are not part of `make signoff` or CI. The 1.2 GHz grade is built
-and signed off beside them, as a release run of `signoff/kirtle_npa_1200.toml`, with its hand-off views, their
+Release 1.1 is built and signed off beside it, as a release run of `signoff/kirtle_npa_eco1.toml` with its
+hand-off views, their checks, the own checks of its layout, its four-state run, its extra cases and the TX
+framing check; `make eco-NAME` runs the project's layout targets NAME for it in `build/eco/`. The 1.2 GHz grade
+is built and signed off beside them, as a release run of `signoff/kirtle_npa_1200.toml`, with its hand-off views, their
 checks and the own checks of its layout; `make grade-NAME` runs any of the project's targets NAME for the grade
 in `build/grade1200/`. The low-power build is the third lane beside them, as a release run of
 `signoff/kirtle_npa_lp.toml` with its hand-off views, their checks, the own checks of its layout, its hold buffer
