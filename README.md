@@ -73,7 +73,7 @@ is an estimate.
 | 1.3 | d61058d6 | +20.7 ps | +6.9 ps | 34.0 ps | 24.8 ps | 15.1 ps | 20.830 mW |
 | 1.4 (compact) | a29243ca | +17.3 ps | +5.3 ps | 59.1 ps | 10.0 ps | 12.0 ps | 20.607 mW |
 | 1.5 (register files) | 02242180 | +21.6 ps | +5.1 ps | 61.7 ps | 8.0 ps | 10.1 ps | 20.708 mW |
-| 1.7 | 89de29fd | +19.1 ps | +7.3 ps | 58.0 ps | 7.1 ps | 18.7 ps | 20.830 mWR |
+| 1.7 | 89de29fd | +19.1 ps | +7.3 ps | 58.0 ps | 7.1 ps | 18.7 ps | 20.636 mW |
 
 Release 1.7's cells added for hold are 605 (183 on macro inputs) against release 1.3's 1,604 (1,036), under the
 ceilings of half and a third (802 and 345); its leakage is 1.2069 against 1.2119 mW and its cell area 6,302.1
